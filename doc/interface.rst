@@ -32,7 +32,7 @@ punt_ready     north in    1      the host path takes the beat
 core_clk       south in    1      1.125 GHz core clock
 core_rst_n     south in    1      core reset, active low, asynchronous at the pin
 tref_clk       south in    1      312.5 MHz time reference, asynchronous
-tref_rst_n     south in    1      time reference reset, active low
+tref_rst_n     south in    1      time reference reset, active low, asynchronous
 scan_en        south in    1      scan shift enable, low in functional operation
 scan_in        south in    9      scan chain inputs
 scan_out       south out   9      scan chain outputs
@@ -176,8 +176,8 @@ Token bucket
 The refill time advances by one tick every 64 periods of ``tref_clk``
 (204.8 ns). It is 16 bits wide and wraps every 13.42 ms. Every frame,
 refresh slot and configuration operation takes the refill time in the
-cycle in which it is issued from the header buffer, so stored times never
-run ahead of a later operation on the same record.
+cycle in which the ingress issues it into the pipeline, so stored times
+never run ahead of a later operation on the same record.
 
 Tokens are counted in units of 1/256 byte, 24 bits wide (at most 65,535.996
 bytes). The rate is in tokens per tick (1 unit = 1/256 byte per 204.8 ns, or
@@ -449,9 +449,9 @@ changes.
 * A frame can be issued from the header buffer in cycle 2 at the earliest.
   In each cycle the ingress issues at most one item, the oldest waiting one,
   and a pending refresh slot goes ahead of frames.
-* An item can be issued in cycle ``c`` only if none was issued in ``c - 1``,
-  and none in ``c - 3`` unless one was also issued in ``c - 2``. Back-to-back
-  items are therefore issued two cycles apart, or four or more, never three.
+* An item can be issued in cycle ``c`` only if none was issued in ``c - 1``
+  or in ``c - 3``. Back-to-back items are therefore issued two cycles apart,
+  or four or more, never three.
 * A frame is issued only while the verdict FIFO (8 entries) can take the
   verdicts of every frame in flight, this one included.
 * A refresh slot is requested every 4,096 cycles, counted from the end of
@@ -505,8 +505,9 @@ core_rst_n 8 core cycles  Empties the header buffer, the pipeline, the verdict
                           cleared in 256 cycles, then 12 credits are returned,
                           one per cycle. Session records are kept.
 tref_rst_n 4 tref cycles  Stops the time reference. The refill time holds its
-                          value while the reset lasts and advances again after
-                          it. The core keeps running.
+                          value while the reset lasts, apart from one toggle
+                          edge (1/64 tick) that the reset itself can cause, and
+                          advances again after it. The core keeps running.
 ========== ============== =====================================================
 
 Both resets may be asserted together and released in either order. While the
