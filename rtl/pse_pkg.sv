@@ -101,4 +101,35 @@ package pse_pkg;
   localparam logic [9:0] CRC_POLY_WAY0 = 10'h233;
   localparam logic [9:0] CRC_POLY_WAY1 = 10'h3D9;
 
+  // SESSION AND VERDICT OFFSETS
+  localparam int STATE_CYCLE   = HIT_CYCLE;          // state address to the state macros
+  localparam int UPDATE_CYCLE  = STATE_CYCLE + 3;    // session update, state write sampled
+  localparam int VERDICT_CYCLE = UPDATE_CYCLE + 1;   // verdict assembly
+  localparam int DRAIN_CYCLES  = UPDATE_CYCLE - ISSUE_CYCLE;
+
+  // HEADER BYTES READ BY THE PARSER
+  localparam int PARSE_FIRST_BYTE = 6;
+  localparam int PARSE_BYTES      = 32;
+
+  // SESSION RECORD
+  localparam int PART_W    = 39;   // one state macro word
+  localparam int TOKEN_W   = 24;
+  localparam int RATE_W    = 16;
+  localparam int BURST_W   = 12;
+  localparam int PACKETS_W = 32;
+  localparam int BYTES_W   = 40;
+  localparam int REC_BYTES   = 0;
+  localparam int REC_TOKENS  = 40;
+  localparam int REC_MRU     = 64;
+  localparam int REC_PACKETS = 78;
+  localparam int REC_TIME    = 110;
+  localparam int REC_RATE    = 126;
+  localparam int REC_BURST   = 142;
+  localparam int REC_POLICE  = 154;
+  localparam int REC_BLOCK   = 155;
+
+  // PUNT MESSAGE KINDS
+  localparam logic [3:0] KIND_FRAME    = 4'd1;
+  localparam logic [3:0] KIND_RESPONSE = 4'd2;
+
 endpackage
