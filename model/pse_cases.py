@@ -744,20 +744,22 @@ def case_core_reset():
     case.cmd("core_reset", 8, 0)
     rows = [0] + [1 << k for k in range(8)]
     full = {p: next(b for b in range(3 * 256 + 200, 1024) if parity(b) == p) for p in (0, 1)}
-    spare = [3 * 256 + 129 + k for k in range(60)]
+    spare = [2 * 256 + 129 + k for k in range(127)] + [3 * 256 + 129 + k for k in range(60)]
     placed = []
     for bucket in full.values():
         for _ in range(2):
             other = next(s for s in spare if parity(s) == parity(bucket))
             spare.remove(other)
             placed.append(case.colliding(1000 + len(placed), bucket, other, 0))
+    # both slots of every target bucket are taken, so rows that alias run out of room
     for bank in range(4):
         for row in rows:
             target = bank * 256 + row
-            other = next(s for s in spare if parity(s) == parity(target))
-            spare.remove(other)
-            placed.append(case.colliding(1000 + len(placed), target, other, len(placed) % 3))
-            placed.append(case.colliding(1000 + len(placed), full[parity(target)], target, len(placed) % 3))
+            for _ in range(2):
+                other = next(s for s in spare if parity(s) == parity(target))
+                spare.remove(other)
+                placed.append(case.colliding(1000 + len(placed), target, other, len(placed) % 3))
+                placed.append(case.colliding(1000 + len(placed), full[parity(target)], target, len(placed) % 3))
     for session in placed:
         case.insert(session, 2)
     case.idle()
