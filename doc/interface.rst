@@ -147,7 +147,9 @@ punt message and the verdict of a frame carry the same sequence number.
 
 A punt that finds no room is dropped and counted in the punt drop counter.
 The verdict then has its ``punt_drop`` bit set, and a PUNT verdict becomes
-DROP with the same reason. A HOST verdict stays HOST.
+DROP with the same reason. A HOST verdict stays HOST. A dropped
+configuration frame has ``punt_drop`` clear, since its reason already
+says that no response was queued.
 
 Session update
 ~~~~~~~~~~~~~~
@@ -302,7 +304,7 @@ opcode       183:176 configuration opcode (response), else 0
 status       175:168 response status, else 0
 tag          167:152 request tag, echoed (response), else 0
 rsp_index    151:141 session index of the result (response), else 0
-location     140:139 0 way 0, 1 way 1, 2 stash, 3 none (response)
+location     140:139 0 way 0, 1 way 1, 2 stash, 3 none (response), else 0
 moves        138:135 relocations made by an insert, 0 to 8
 zero         134:131 0
 packets      130:99  packet counter (READ_COUNTERS), else 0
@@ -368,6 +370,13 @@ status  name          meaning
 3       NOT_FOUND     DELETE of a key that is not present
 4       BAD_OP        unknown opcode
 ======= ============= ===================================================
+
+The index and location of a response tell where the key stands after the
+operation: for INSERT the place where the inserted key ends after every
+move, for KEY_PRESENT and DELETE the place of the entry that was found.
+WRITE_PARAMS and READ_COUNTERS give the request's index and location 3.
+TABLE_FULL, NOT_FOUND, READ_STATS and BAD_OP give index 0 and location 3.
+Fields that an operation does not read are 0.
 
 WRITE_PARAMS stores tokens = ``burst x 4096``, time = its issue time, and
 keeps or clears the counters. The index is not checked against the table,
@@ -455,7 +464,8 @@ changes.
 * A frame is issued only while the verdict FIFO (8 entries) can take the
   verdicts of every frame in flight, this one included.
 * A refresh slot is requested every 4,096 cycles, counted from the end of
-  the bank clear.
+  the bank clear. It needs no verdict room, and it waits while a
+  configuration operation holds the ingress.
 * Without contention a frame's verdict is on ``verdict_data`` in cycle 12,
   so the latency from header in to verdict out is 12 cycles.
 * A punted frame is admitted in its cycle 7 if fewer than 4 admission places
