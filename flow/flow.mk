@@ -1,0 +1,125 @@
+# FLOW SETTINGS
+FLOW_BUILD  ?= build/flow
+FLOW_SDC    ?= constraints/flow.sdc
+OPENROAD    ?= openroad -no_init -no_splash -threads 8 -exit
+STAGE       := python3 scripts/run_stage.py
+ORFS_WORK   := $(FLOW_BUILD)/orfs
+SYNTH_DIR   := $(ORFS_WORK)/results/asap7/brownbul_pse/base
+SYNTH_V     := $(SYNTH_DIR)/1_2_yosys.v
+RTL_FILES   := $(sort $(wildcard rtl/*.sv))
+
+# The platform overwrites DONT_USE_CELLS, so it is given on make's command
+# line. DFFHQx4 has no scan twin.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+SDC_FILES   := $(FLOW_SDC) constraints/clocks.sdc constraints/interfaces.sdc /opt/signoff/sdc.tcl
+STAGE_TCL   := flow/platform.tcl
+
+.PHONY: flow synth floorplan pdn scan place floorplan-narrow pdn-narrow scan-narrow place-narrow \
+        global-place global-place-narrow check-floorplan check-floorplan-negative ci-flow flow-images
+
+# Both outlines through detailed placement, with their checks.
+flow: check-floorplan check-floorplan-negative
+
+# SYNTHESIS
+# ORFS judges by dates, so its results go whenever the content changes.
+synth:
+	@$(STAGE) $(FLOW_BUILD)/synth.stamp --log $(FLOW_BUILD)/synth.log \
+	  --inputs $(RTL_FILES) flow/config.mk --outputs $(SYNTH_V) -- \
+	  sh -c 'rm -rf $(ORFS_WORK) && $(MAKE) -C $(FLOW_HOME) \
+	    DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(ORFS_WORK)) FLOW_VARIANT=base \
+	    "DONT_USE_CELLS=$(SYNTH_DONT_USE)" $(abspath $(SYNTH_V))'
+
+# BASE AND NARROWED OUTLINES
+# stage-rule VARIANT STAGE SCRIPT INPUTS OUTPUT
+define stage-rule
+	@mkdir -p $(FLOW_BUILD)/$(1)
+	@$(STAGE) $(FLOW_BUILD)/$(1)/$(2).stamp --log $(FLOW_BUILD)/$(1)/$(2).log \
+	  --inputs flow/$(3) $(STAGE_TCL) $(4) --outputs $(FLOW_BUILD)/$(1)/$(5) -- \
+	  env FLOW_VARIANT=$(1) OUTPUT_DIR=$(FLOW_BUILD)/$(1) NETLIST=$(SYNTH_V) FLOW_SDC=$(FLOW_SDC) \
+	    CHAIN_FILE=$(FLOW_BUILD)/base/scan_chains.txt $(OPENROAD) flow/$(3)
+endef
+
+floorplan: synth
+	$(call stage-rule,base,floorplan,floorplan.tcl,$(SYNTH_V),1_floorplan.odb)
+floorplan-narrow: synth
+	$(call stage-rule,narrow,floorplan,floorplan.tcl,$(SYNTH_V),1_floorplan.odb)
+
+pdn: floorplan
+	$(call stage-rule,base,pdn,pdn.tcl,$(FLOW_BUILD)/base/1_floorplan.odb,2_pdn.odb)
+pdn-narrow: floorplan-narrow
+	$(call stage-rule,narrow,pdn,pdn.tcl,$(FLOW_BUILD)/narrow/1_floorplan.odb,2_pdn.odb)
+
+scan: pdn
+	$(call stage-rule,base,scan,scan.tcl,$(FLOW_BUILD)/base/2_pdn.odb,3_scan.odb)
+scan-narrow: pdn-narrow
+	$(call stage-rule,narrow,scan,scan.tcl,$(FLOW_BUILD)/narrow/2_pdn.odb,3_scan.odb)
+
+# The narrowed outline is stitched with the base outline's chains.
+global-place: scan
+	$(call stage-rule,base,global_place,global_place.tcl,$(FLOW_BUILD)/base/3_scan.odb flow/routing.tcl $(SDC_FILES),4_global_place.odb)
+global-place-narrow: scan-narrow global-place
+	$(call stage-rule,narrow,global_place,global_place.tcl,$(FLOW_BUILD)/narrow/3_scan.odb $(FLOW_BUILD)/base/scan_chains.txt flow/routing.tcl $(SDC_FILES),4_global_place.odb)
+
+place: global-place
+	$(call stage-rule,base,detail_place,detail_place.tcl,$(FLOW_BUILD)/base/4_global_place.odb flow/routing.tcl $(SDC_FILES),5_detail_place.odb)
+	$(call report-rule,base,func)
+	$(call report-rule,base,shift)
+place-narrow: global-place-narrow
+	$(call stage-rule,narrow,detail_place,detail_place.tcl,$(FLOW_BUILD)/narrow/4_global_place.odb flow/routing.tcl $(SDC_FILES),5_detail_place.odb)
+	$(call report-rule,narrow,func)
+	$(call report-rule,narrow,shift)
+
+# Placed timing in each sign-off mode at the slow corner.
+# report-rule VARIANT MODE
+define report-rule
+	@$(STAGE) $(FLOW_BUILD)/$(1)/$(2)_timing.stamp --log $(FLOW_BUILD)/$(1)/$(2)_timing.log \
+	  --inputs flow/timing_report.tcl $(STAGE_TCL) flow/routing.tcl $(FLOW_BUILD)/$(1)/5_detail_place.odb \
+	    constraints/$(2).sdc constraints/clocks.sdc constraints/interfaces.sdc /opt/signoff/sdc.tcl \
+	  --outputs $(FLOW_BUILD)/$(1)/$(2)_timing.rpt -- \
+	  env OUTPUT_DIR=$(FLOW_BUILD)/$(1) TIMING_MODE=$(2) MODE_SDC=constraints/$(2).sdc $(OPENROAD) flow/timing_report.tcl
+endef
+
+# FLOORPLAN AND SCAN CHECKS
+CHECKER      := openroad -python -no_init -no_splash -exit scripts/check_floorplan.py
+PLACED_STAGE ?= 5_detail_place
+CHECK_LEGAL  := $(if $(filter 5_detail_place,$(PLACED_STAGE)),--legal)
+
+check-floorplan: $(if $(filter 4_global_place,$(PLACED_STAGE)),global-place global-place-narrow,place place-narrow)
+	$(CHECKER) --variant base --db $(FLOW_BUILD)/base/$(PLACED_STAGE).odb \
+	  --scan-db $(FLOW_BUILD)/base/3_scan.odb $(CHECK_LEGAL)
+	$(CHECKER) --variant narrow --db $(FLOW_BUILD)/narrow/$(PLACED_STAGE).odb \
+	  --scan-db $(FLOW_BUILD)/narrow/3_scan.odb --reference $(FLOW_BUILD)/base/$(PLACED_STAGE).odb $(CHECK_LEGAL)
+
+# The checker must fail on a copy of the base database with a bank turned
+# on its side and a header pin moved to the north edge.
+check-floorplan-negative: global-place
+	mkdir -p $(FLOW_BUILD)/negative
+	env INPUT_DB=$(FLOW_BUILD)/base/4_global_place.odb OUTPUT_DB=$(FLOW_BUILD)/negative/bad.odb \
+	  $(OPENROAD) tests/cases/floorplan_bad_macro.tcl > $(FLOW_BUILD)/negative/mutate.log 2>&1
+	if $(CHECKER) --variant base --db $(FLOW_BUILD)/negative/bad.odb --scan-db $(FLOW_BUILD)/base/3_scan.odb \
+	    --skip-clocks > $(FLOW_BUILD)/negative/check.log 2>&1; then \
+	  echo "the checker passed a rotated bank and a moved pin"; exit 1; fi
+	grep -q "^FAIL banks stand upright" $(FLOW_BUILD)/negative/check.log
+	grep -q "^FAIL every pin is on its interface's edge" $(FLOW_BUILD)/negative/check.log
+	@echo "check-floorplan-negative: the checker failed the bad database as it must"
+
+# LAYOUT PICTURES
+flow-images: place place-narrow
+	openroad -python -no_init -no_splash -exit scripts/layout_picture.py \
+	  --db $(FLOW_BUILD)/base/5_detail_place.odb --png $(FLOW_BUILD)/base/placement.png
+	openroad -python -no_init -no_splash -exit scripts/layout_picture.py \
+	  --db $(FLOW_BUILD)/narrow/5_detail_place.odb --png $(FLOW_BUILD)/narrow/placement.png
+
+# CI
+# The flow through global placement on both outlines, with the floorplan and
+# scan checks, the negative check and no constraint that matches nothing.
+ci-flow:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-floorplan PLACED_STAGE=4_global_place
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-floorplan-negative
+	! grep -H "WARNING STA-.*not found" $(FLOW_BUILD)/base/global_place.log $(FLOW_BUILD)/narrow/global_place.log
+
+# CLOCK TREE
+# The next stage takes the macros' clock pins off the tree builder's macro tree
+# and hangs them on the register tree, so that each macro is clocked together
+# with its flops and the hold repair at the 2,864 macro inputs stays small.
