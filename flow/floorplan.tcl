@@ -62,7 +62,6 @@ source $platform_dir/openRoad/make_tracks.tcl
 
 # MACRO SIZES
 set bank_width 33.250
-set bank_height 84.000
 set state_length 166.600
 set state_depth 20.330
 set punt_width 33.250
@@ -168,6 +167,14 @@ if {[llength $macros] != 14} {
   error "found [llength $macros] macros, expected 14"
 }
 
+# Both outlines carry the same macro placement, so every stack must fit
+# under the narrowed core's north edge.
+foreach macro $macros {
+  if {[[$macro getBBox] yMax] > round(($core_y0 + $narrow_height) * $dbu)} {
+    error "[$macro getName] reaches into the north strip"
+  }
+}
+
 # PINS
 # Each pin is put on its own layer's track. A west or east pin alternates
 # between M4 and M6, a north or south pin between M5 and M7.
@@ -216,9 +223,9 @@ proc bus {name width} {
   return $bits
 }
 
-# West: header in, on the lower part of the edge.
+# West: header in, on the lower part of the edge under the punt queue.
 set header_pins [concat hdr_credit hdr_valid [bus hdr_port 4] [bus hdr_len 14] [bus hdr_data 512]]
-place_side $header_pins west [expr {$core_y0 + 2.0}] 0.128 $die_x1 $die_y1
+place_side $header_pins west [expr {$core_y0 + 2.0}] 0.096 $die_x1 $die_y1
 
 # East: verdict out, centred on the edge below the north strip.
 set verdict_pins [concat verdict_valid verdict_ready [bus verdict_data 128]]

@@ -40,8 +40,10 @@ define stage-rule
 	    CHAIN_FILE=$(FLOW_BUILD)/base/scan_chains.txt $(OPENROAD) flow/$(3)
 endef
 
+# Sign-off reads the synthesized netlist from the base outline's folder.
 floorplan: synth
 	$(call stage-rule,base,floorplan,floorplan.tcl,$(SYNTH_V),1_floorplan.odb)
+	@cmp -s $(SYNTH_V) $(FLOW_BUILD)/base/1_synth.v || cp $(SYNTH_V) $(FLOW_BUILD)/base/1_synth.v
 floorplan-narrow: synth
 	$(call stage-rule,narrow,floorplan,floorplan.tcl,$(SYNTH_V),1_floorplan.odb)
 
@@ -123,3 +125,46 @@ ci-flow:
 # The next stage takes the macros' clock pins off the tree builder's macro tree
 # and hangs them on the register tree, so that each macro is clocked together
 # with its flops and the hold repair at the 2,864 macro inputs stays small.
+
+.PHONY: cts global-route detail-route finish gds
+
+ROUTE_TCL := flow/corners.tcl flow/stage_report.tcl flow/routing.tcl $(SDC_FILES)
+
+cts: place
+	$(call stage-rule,base,cts,cts.tcl,$(FLOW_BUILD)/base/5_detail_place.odb $(ROUTE_TCL),6_cts.odb)
+
+# ROUTING
+global-route: cts
+	$(call stage-rule,base,global_route,global_route.tcl,$(FLOW_BUILD)/base/6_cts.odb $(ROUTE_TCL),7_grt.odb)
+
+detail-route: global-route
+	$(call stage-rule,base,detail_route,detail_route.tcl,$(FLOW_BUILD)/base/7_grt.odb $(ROUTE_TCL),8_route.odb)
+
+# FILL AND STREAM
+finish: detail-route
+	$(call stage-rule,base,finish,finish.tcl,$(FLOW_BUILD)/base/8_route.odb $(ROUTE_TCL),6_final.odb)
+
+# The GDS is streamed as the platform streams it: its KLayout technology with
+# the LEF paths counted from the DEF's folder, its layer map, and the cells'
+# layouts merged by name. The SRAMs have no layout in the kit, so they stay
+# empty cells, and sign-off takes them as black boxes.
+KIT_DIR  := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+            $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+            $(KIT_DIR)/lef/fakeram7_256x256.lef $(KIT_DIR)/lef/fakeram7_2048x39.lef $(KIT_DIR)/lef/fakeram7_64x256.lef
+KIT_GDS  := $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+gds: finish
+	@$(STAGE) $(FLOW_BUILD)/base/gds.stamp --log $(FLOW_BUILD)/base/gds.log \
+	  --inputs $(FLOW_BUILD)/base/6_final.def $(KIT_LEFS) $(KIT_GDS) --outputs $(FLOW_BUILD)/base/6_final.gds -- \
+	  sh -c 'python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt \
+	      --output $(FLOW_BUILD)/base/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $(FLOW_BUILD)/base && \
+	    GDS_ALLOW_EMPTY="fakeram7_.*" klayout -zz -rd design_name=brownbul_pse \
+	      -rd in_def=$(FLOW_BUILD)/base/6_final.def -rd "in_files=$(KIT_GDS)" -rd seal_file= \
+	      -rd out_file=$(FLOW_BUILD)/base/6_final.gds -rd tech_file=$(FLOW_BUILD)/base/klayout.lyt \
+	      -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py'
+
+# The routed layout's picture in runs/, from the GDS.
+runs/brownbul_pse_routed.png: gds scripts/routed_picture.py
+	klayout -zz -rd gds=$(FLOW_BUILD)/base/6_final.gds -rd lyp=$(KIT_DIR)/KLayout/asap7.lyp \
+	  -rd png=$@ -rd width=1400 -r scripts/routed_picture.py

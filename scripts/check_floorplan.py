@@ -313,7 +313,9 @@ def check_pins(block, narrow_top, punts, boxes, reference):
     check(not wrong_layer, f"every pin is on its edge's layers {wrong_layer[:3]}")
     check(not high, f"west and east pins lie below the north strip {high[:3]}")
     header_top = max(box.y1 for name, shapes in pins.items() if name.startswith("hdr_") for _, box in shapes)
-    check(header_top < (die.y0 + die.y1) / 2, f"header pins fill the lower part of the west edge (top {header_top:.2f} um)")
+    punt_bottom = min(boxes[p.getName()].y0 for p in punts)
+    check(header_top < min((die.y0 + die.y1) / 2, punt_bottom),
+          f"header pins lie in the lower half of the west edge, under the punt queue (top {header_top:.2f} um)")
     punt_pins = [box for name, shapes in pins.items() if name.startswith("punt_") for _, box in shapes]
     centre = sum((b.x0 + b.x1) / 2 for b in punt_pins) / len(punt_pins)
     punt_x0 = min(boxes[p.getName()].x0 for p in punts)

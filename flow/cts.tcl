@@ -1,0 +1,180 @@
+source [file join [file dirname [info script]] platform.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] stage_report.tcl]
+set output_dir $::env(OUTPUT_DIR)
+read_db $output_dir/5_detail_place.odb
+read_corner_liberty
+set_kit_dont_use
+read_sdc $::env(FLOW_SDC)
+set_kit_rc
+set_clock_wire_rc
+source [file join [file dirname [info script]] routing.tcl]
+set block [ord::get_db_block]
+
+# MACRO CLOCK PINS
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# well ahead of their flops, and hold repair at their inputs would then run out
+# of room. Their clock pins are taken off here and joined to the register tree
+# once it is built.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm clk]
+  dict set macro_clocks [$inst getName] [[$iterm getNet] getName]
+  $iterm disconnect
+}
+
+# CLOCK TREE
+# Levels are balanced across the 68 clock gates, so that gated and free
+# registers are clocked together. The tree gets no non-default rule, since
+# with one the repair after the tree can stop on ODB-0445. Dummy loads are
+# left out because with two corners loaded the tree builder finds no master
+# for them (CTS-0118).
+clock_tree_synthesis \
+  -sink_clustering_enable \
+  -balance_levels \
+  -apply_ndr none \
+  -dont_use_dummy_load \
+  -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Nets of the ungated tree, each with its driver's place and latency at the
+# slow corner. A macro is never hung below a clock gate.
+proc ungated_nets {block root} {
+  set found {}
+  set nets [list [$block findNet $root]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set pin [get_pins [$iterm getName]]
+        set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        set latency [sta::time_sta_ui [dict get [lindex [dict values $arrival] 0] slow]]
+        lappend found [list $net {*}[lrange [$iterm getAvgXY] 1 2] $latency]
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Register clock pins with their place and latency at the slow corner.
+proc register_latencies {} {
+  set found {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
+      lappend found [list {*}[lrange [$iterm getAvgXY] 1 2] [sta::time_sta_ui [dict get $corners slow]]]
+    }
+  }
+  return $found
+}
+
+# Each macro gets a buffer of its own at its clock pin, so that its wire loads
+# no leaf of the tree. The buffer takes the ungated net whose latency, plus
+# the buffer and about 0.4 ps/um of buffered wire, comes nearest the median
+# latency of the 200 registers closest to the pin. A small charge per um keeps
+# the wires short where latencies tie.
+set buffer_ps 45.0
+set wire_ps_per_dbu 0.0004
+set length_ps_per_dbu 0.00005
+set macro_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set registers [register_latencies]
+set hung {}
+foreach root [lsort -unique [dict values $macro_clocks]] {
+  set candidates [ungated_nets $block $root]
+  dict for {name net} $macro_clocks {
+    if {$net ne $root} continue
+    set iterm [[$block findInst $name] findITerm clk]
+    lassign [lrange [$iterm getAvgXY] 1 2] x y
+    set nearest [lrange [lsort -real -index 0 [lmap register $registers {
+      lassign $register register_x register_y latency
+      list [expr {abs($register_x - $x) + abs($register_y - $y)}] $latency
+    }]] 0 199]
+    set latencies [lsort -real [lmap register $nearest {lindex $register 1}]]
+    set target [lindex $latencies [expr {[llength $latencies] / 2}]]
+    set best ""
+    set best_cost -1
+    foreach candidate $candidates {
+      lassign $candidate candidate_net net_x net_y latency
+      set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+      set cost [expr {abs($latency + $buffer_ps + $wire_ps_per_dbu * $distance - $target) + $length_ps_per_dbu * $distance}]
+      if {$best_cost < 0 || $cost < $best_cost} {
+        set best $candidate
+        set best_cost $cost
+      }
+    }
+    lassign $best candidate_net net_x net_y latency
+
+    set index [dict size $hung]
+    set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set leaf [odb::dbNet_create $block clknet_macro_$index]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $candidate_net
+    [$buffer findITerm Y] connect $leaf
+    $iterm connect $leaf
+    dict set hung $name [format "%s distance_um %.1f net_ps %.1f target_ps %.1f" [$candidate_net getName] \
+      [expr {(abs($net_x - $x) + abs($net_y - $y)) / 1000.0}] $latency $target]
+  }
+}
+estimate_parasitics -placement
+repair_clock_nets
+estimate_parasitics -placement
+
+sta::worst_slack_cmd max
+set achieved {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram7_*"] -filter "name == clk"] {
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  dict set achieved [[sta::sta_to_db_inst [$pin instance]] getName] [sta::time_sta_ui [dict get [lindex [dict values $arrival] 0] slow]]
+}
+set hung_report [open $output_dir/cts_macro_clocks.rpt w]
+dict for {name line} $hung {
+  puts $hung_report [format "%s %s latency_ps %.1f" $name $line [dict get $achieved $name]]
+}
+close $hung_report
+
+# PORT BUDGETS FROM THE BUILT TREE
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+report_clock_skew -setup > $output_dir/cts_skew.rpt
+report_clock_skew -hold >> $output_dir/cts_skew.rpt
+write_stage_report $output_dir/cts_unrepaired.rpt cts
+
+# TIMING REPAIR
+# Setup first at both corners, then hold with a margin against the change
+# from placement to routed parasitics. Hold repair never takes setup slack.
+repair_design
+repair_timing -setup -repair_tns 100
+allow_delay_cells 1
+repair_timing -hold -hold_margin 10 -verbose
+allow_delay_cells 0
+repair_timing -setup -repair_tns 100
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+write_db $output_dir/6_cts.odb
+
+# REPORTS
+estimate_parasitics -placement
+report_clock_skew -setup >> $output_dir/cts_skew.rpt
+report_clock_skew -hold >> $output_dir/cts_skew.rpt
+report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 > $output_dir/cts_paths.rpt
+report_checks -path_delay max -scenes slow -to [macro_input_pins] -group_path_count 40 \
+  -endpoint_path_count 1 -format end > $output_dir/cts_macro_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 40 -endpoint_path_count 1 \
+  -format end > $output_dir/cts_hold.rpt
+write_stage_report $output_dir/cts.rpt cts

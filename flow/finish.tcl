@@ -1,0 +1,53 @@
+source [file join [file dirname [info script]] platform.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] stage_report.tcl]
+set output_dir $::env(OUTPUT_DIR)
+read_db $output_dir/8_route.odb
+read_corner_liberty
+set_kit_dont_use
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_kit_rc
+
+# FILL
+# Plain fillers only. Decap cells carry metal that can break spacing to the
+# routed wires.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+
+# Every cell is one row high, so the rows are full when the standard cells
+# cover exactly their area.
+set block [ord::get_db_block]
+set row_area 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  incr row_area [expr {[$box dx] * [$box dy]}]
+}
+set cell_area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  incr cell_area [expr {[$master getWidth] * [$master getHeight]}]
+}
+set site [[lindex [$block getRows] 0] getSite]
+set empty_sites [expr {($row_area - $cell_area) / ([$site getWidth] * [$site getHeight])}]
+
+global_connect
+write_db $output_dir/6_final.odb
+write_def $output_dir/6_final.def
+write_verilog $output_dir/6_final.v
+
+# FINAL TIMING
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $output_dir/6_final.spef
+read_spef -corner slow $output_dir/6_final.spef
+read_spef -corner fast $output_dir/6_final.spef
+report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 > $output_dir/final_paths.rpt
+report_checks -path_delay min -scenes fast -group_path_count 40 -endpoint_path_count 1 \
+  -format end > $output_dir/final_hold.rpt
+write_stage_report $output_dir/final.rpt final
+set report [open $output_dir/final.rpt a]
+puts $report "empty_sites $empty_sites"
+close $report
