@@ -33,7 +33,7 @@ plan*, and what they change at the ports into *brownbul_pse interface*.
        was not taken, because the control CPU needs all 64 bytes. The
        admission rule was changed again by DR-19.
      - testbench run ``+test=workload`` (one frame per two cycles) and
-       ``+test=punt_storm`` (each punt delivered whole or counted, drop count
+       ``+test=punts`` (each punt delivered whole or counted, drop count
        as the model's)
    * - DR-2
      - high
@@ -43,7 +43,7 @@ plan*, and what they change at the ports into *brownbul_pse interface*.
        the banks, so only the stash sessions start to miss.
      - A core reset empties the table. The eight banks are cleared in
        parallel in 256 cycles before the first credit is returned.
-     - testbench run ``+test=resets`` on RTL and on both netlists from random
+     - testbench run ``+test=core_reset`` on RTL and on both netlists from random
        and all-ones memory, with lookups after a mid-traffic reset that must
        all miss, and the four-state reset simulation
    * - DR-3
@@ -54,7 +54,8 @@ plan*, and what they change at the ports into *brownbul_pse interface*.
        credit.
      - The port parser's credit count is cleared by the same core reset, and
        the block returns exactly its 12 credits after the bank clear.
-     - testbench run ``+test=resets`` (core reset alone and both together at
+     - testbench runs ``+test=core_reset``, ``+test=tref_reset`` and
+       ``+test=reset_sweep`` (core reset alone and both together at
        the minimum length, credit-checking sender, a frame in the first
        cycle that a credit allows)
    * - DR-4
@@ -66,8 +67,9 @@ plan*, and what they change at the ports into *brownbul_pse interface*.
      - A configuration frame checks for a response place before it takes
        the ingress. An insert with a full stash is answered with TABLE_FULL,
        and a frame that finds no room is dropped and counted.
-     - testbench run ``+test=config`` (full stash then insert, ``punt_ready``
-       low during configuration, traffic keeps flowing)
+     - testbench runs ``+test=config`` (full stash then insert) and
+       ``+test=contention`` (``punt_ready`` low during configuration, traffic
+       keeps flowing)
    * - DR-5
      - high
      - A punt macro stacked over a bank needs 84 + 2 + 46.8 = 132.8 um, more
@@ -92,7 +94,7 @@ plan*, and what they change at the ports into *brownbul_pse interface*.
        and tokens never fall.
      - The block's models of all three macros write plainly and leave the
        output unknown outside the cycle after a read.
-     - testbench run ``+test=macros`` on RTL and in the gate-level runs on
+     - testbench run ``+test=config`` on RTL and in the gate-level runs on
        both netlists
    * - DR-8
      - medium
@@ -129,7 +131,7 @@ plan*, and what they change at the ports into *brownbul_pse interface*.
        cycle for its slot.
      - Items are issued two or at least four cycles apart, never three, and
        a lone frame has a latency of 12 cycles.
-     - testbench run ``+test=latency`` (isolated frames, gaps of two, three
+     - testbench run ``+test=timing`` (isolated frames, gaps of two, three
        and four cycles)
    * - DR-12
      - high
@@ -139,7 +141,7 @@ plan*, and what they change at the ports into *brownbul_pse interface*.
      - An entry and its credit are held until the punt decision in cycle 7
        or the copy of beat 1. The copy has its own read port, and the buffer
        has 12 entries, derived in the plan.
-     - testbench run ``+test=punt_storm`` (every credit in use, every frame a
+     - testbench run ``+test=punts`` (every credit in use, every frame a
        miss, each punt's header its own frame's, one frame per two cycles)
    * - DR-13
      - medium
@@ -173,7 +175,7 @@ plan*, and what they change at the ports into *brownbul_pse interface*.
      - A discovery frame's verdict is HOST, which asks the traffic manager
        for the whole frame on the host path, and the verdict and the punt
        carry the same sequence number.
-     - testbench run ``+test=discovery`` (with and without two tags)
+     - testbench run ``+test=punts`` (with and without two tags)
    * - DR-16
      - low
      - A frame holds a verdict place for 11 cycles, so fewer than 6
@@ -181,7 +183,7 @@ plan*, and what they change at the ports into *brownbul_pse interface*.
        plan gave no depth.
      - The verdict FIFO has 8 places, derived in the plan.
      - testbench run ``+test=workload`` (``bench_mpps``) and
-       ``+test=backpressure`` (``verdict_ready`` toggling)
+       ``+test=timing`` (``verdict_ready`` toggling)
    * - DR-17
      - low
      - The compare of the entry in hand during a relocation is dead logic,
@@ -205,7 +207,7 @@ plan*, and what they change at the ports into *brownbul_pse interface*.
      - Admitted punts wait in an admission list of 4 places with their
        header buffer entries held. Drops happen only when the list or the
        queue is full.
-     - testbench run ``+test=punt_storm`` (two punts two cycles apart on an
+     - testbench run ``+test=punts`` (two punts two cycles apart on an
        empty queue, both queued)
    * - DR-20
      - high
@@ -233,7 +235,7 @@ plan*, and what they change at the ports into *brownbul_pse interface*.
        configuration frame waited for the drain. The response was then lost
        or the ingress locked.
      - The room is reserved at the check, so earlier punts cannot take it.
-     - testbench run ``+test=config`` (one message of room, ``punt_ready``
+     - testbench run ``+test=contention`` (one message of room, ``punt_ready``
        low, a miss ahead of an INSERT)
    * - DR-23
      - medium
@@ -243,5 +245,5 @@ plan*, and what they change at the ports into *brownbul_pse interface*.
      - A ``punt_last`` output on the north edge, driven from the read-side
        beat count, and the host path discards a partial message after a
        core reset.
-     - testbench run ``+test=backpressure`` (every punt beat checked with
+     - testbench run ``+test=punts`` (every punt beat checked with
        ``punt_last``)
