@@ -65,7 +65,8 @@
       "+test=tref_reset",
       "+test=reset_sweep",
       "+test=random +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=random +seed=2 +verilator+rand+reset+2 +verilator+seed+12"
+      "+test=random +seed=2 +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=timebase"
     ]
   },
   "spec": "doc/interface.rst",

@@ -58,7 +58,7 @@ Verdict out and punt out
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Both are valid/ready interfaces. A beat moves in a cycle in which valid and
-ready are both high. Once valid is high, the data and ``punt_last`` stay
+ready are both high. Ready may depend on valid. Once valid is high, the data and ``punt_last`` stay
 unchanged until the beat moves, and valid stays high. Valid is low in reset.
 The verdict path never stalls the header stream for backpressure alone. The
 block stops issuing frames while its verdict FIFO could not take the
@@ -227,7 +227,10 @@ block        155     1      drop every data frame of the session
 ============ ======= ====== ==========================================
 
 Records are not cleared by a reset. A session must be given its parameters
-(WRITE_PARAMS) after it is inserted and before its frames are counted.
+(WRITE_PARAMS) after it is inserted and before its frames are counted. After a
+core reset the refill time starts again at 0 while records keep their stored
+times, so a session inserted again without WRITE_PARAMS computes ``elapsed``
+by the formula above from a wrapped value.
 
 Verdict format
 --------------
@@ -393,7 +396,8 @@ the bank and bits 7:0 the bucket in it. For each bit ``b``:
 ``feedback = crc[9] ^ b``, ``crc = (crc << 1) mod 1024``, and the polynomial
 is XORed into ``crc`` when ``feedback`` is 1.
 
-The stash holds 8 entries in flops (``STASH_DEPTH``). A lookup compares the
+The stash holds 4 entries in flops (``STASH_DEPTH``, a parameter of the top
+from 4 to 16). A lookup compares the
 key with both slots of its bucket in each way and with every valid stash
 entry. At most one matches, because an insert of a present key is refused.
 
@@ -485,7 +489,12 @@ changes.
 * A configuration frame that is the oldest waiting item checks for room and
   reserves it in the first cycle in which it could otherwise be issued. It is
   issued once the last earlier frame has passed its cycle 10, and no item is
-  issued after it until its response has been queued.
+  issued after it until its response has taken its admission place.
+* ``punt_data`` moves at most one beat a cycle. A read of a punt macro gives
+  way to a write in the same cycle, so while the writer is busy the pace of
+  ``punt_data`` is not fixed, and under punt backpressure which frames find
+  their queue room freed in time depends on it. Every drop is still counted
+  and flagged.
 
 Counters
 --------

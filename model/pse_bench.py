@@ -25,7 +25,8 @@ E_ITEM, E_SEGMENT, E_REPEAT, E_END = 0, 1, 2, 3
 
 MEASURE_START, MEASURE_FIGURE, MEASURE_COUNT_START, MEASURE_COUNT = 1, 2, 3, 4
 
-TICK_PS = 64 * 3200
+TREF_PS = 3200               # nominal time reference period
+TICK_PS = 64 * TREF_PS
 TREF_PHASE_PS = 317          # odd, so no tref edge meets a core edge of an even period
 LAT_REFRESH_MARGIN = 24
 
@@ -76,18 +77,17 @@ class Result:
     events: list = field(default_factory=list)
 
 
-def tick_cycles(period_ps):
-    return TICK_PS / period_ps
-
-
 class Executor:
     """Runs a program against the model with the testbench's own rules."""
 
-    def __init__(self, program, templates, period_ps=888, timing=None, tick=None, stash_depth=8):
+    def __init__(self, program, templates, period_ps=888, timing=None, tick=None, stash_depth=m.STASH_DEPTH):
         self.program = [list(command) for command in program]
         self.templates = templates
         self.period = period_ps
-        self.timebase = m.TimeBase(period_ps, TREF_PHASE_PS, **(tick or {}))
+        first = self.program[0]
+        self.tref_period = first[3] if first[0] == "power_on" and len(first) > 3 else TREF_PS
+        self.tick_ps = m.TICK_PERIODS * self.tref_period
+        self.timebase = m.TimeBase(period_ps, TREF_PHASE_PS, tref_period_ps=self.tref_period, **(tick or {}))
         self.engine = m.Engine(self.timebase, stash_depth, timing)
         self.result = Result(self.program)
 
@@ -97,8 +97,12 @@ class Executor:
         return (cycle + 1) * self.period
 
     def tref_negedge_after(self, time_ps):
-        number = math.ceil((time_ps - TREF_PHASE_PS - 1600) / 3200)
-        return TREF_PHASE_PS + 1600 + 3200 * max(number, 0)
+        half = self.tref_period // 2
+        number = math.ceil((time_ps - TREF_PHASE_PS - half) / self.tref_period)
+        return TREF_PHASE_PS + half + self.tref_period * max(number, 0)
+
+    def tick_cycles(self):
+        return self.tick_ps / self.period
 
     # RUN
 
@@ -116,8 +120,8 @@ class Executor:
         self.credit_train = 0
         self.junk = True
         self.tref_release = None
-        self.vpattern = (1, 1, 0)
-        self.ppattern = (1, 1, 0)
+        self.vpattern = (1, 1, 0, False)
+        self.ppattern = (1, 1, 0, False)
         self.trackers = [Tracker() for _ in range(4)]
         self.ticks = [TickTracker() for _ in range(4)]
         self.measure = None
@@ -175,11 +179,11 @@ class Executor:
         if self.arm is not None:
             tracker = self.ticks[self.arm["tracker"]]
             if self.arm["target"] is None and tracker.count > self.arm["seen"]:
-                self.arm["target"] = tracker.prev + math.ceil(self.arm["ticks"] * tick_cycles(self.period)) \
+                self.arm["target"] = tracker.prev + math.ceil(self.arm["ticks"] * self.tick_cycles()) \
                     + self.arm["offset"]
             if self.arm["target"] is not None and c >= self.arm["target"]:
                 self.start_tref_reset(c, self.arm["length"])
-                tracker.relax_until = c + 2 * math.ceil(tick_cycles(self.period)) + 4 * self.arm["length"] + 50
+                tracker.relax_until = c + 2 * math.ceil(self.tick_cycles()) + 4 * self.arm["length"] + 50
                 self.arm = None
 
         # program
@@ -189,8 +193,8 @@ class Executor:
             tag = send.number
 
         # handshakes
-        vready = self.ready(self.vpattern, c)
-        pready = self.ready(self.ppattern, c)
+        vready = self.ready(self.vpattern, c) and (not self.vpattern[3] or out["verdict_valid"])
+        pready = self.ready(self.ppattern, c) and (not self.ppattern[3] or out["punt_valid"])
         if self.rst_until is None or c >= self.quiet_from:
             self.observe(c, out, vready, pready)
 
@@ -219,7 +223,7 @@ class Executor:
 
     @staticmethod
     def ready(pattern, c):
-        length, bits, since = pattern
+        length, bits, since, _ = pattern
         return bool(bits >> ((c - since) % length) & 1)
 
     # OUTPUT OBSERVATION
@@ -309,10 +313,10 @@ class Executor:
         issue = sent.cycle + 2
         if tracker.have_prev:
             interval = issue - tracker.prev
-            low = math.floor(tick_cycles(self.period)) - 3
-            high = math.ceil(tick_cycles(self.period)) + 5
+            low = math.floor(self.tick_cycles()) - 3
+            high = math.ceil(self.tick_cycles()) + 5
             if issue <= tracker.relax_until:
-                high += math.ceil(tick_cycles(self.period)) + 40
+                high += math.ceil(self.tick_cycles()) + 40
                 tracker.relaxed = True
             if not low <= interval <= high:
                 raise BenchFailure(f"cycle {c}: tick interval {interval} outside {low}..{high}")
@@ -416,12 +420,12 @@ class Executor:
     def execute(self, op, command, c):
         """Runs a command other than send; returns False while it blocks."""
         if op == "power_on":
-            _, core_cycles, tref_cycles = command
+            core_cycles, tref_cycles = command[1:3]
             if self.rst_until is None and c == 0:
                 self.rst_until = core_cycles
                 self.quiet_from = 5
                 self.engine.reset()
-                self.tref_release = self.tref_negedge_after(tref_cycles * 3200)
+                self.tref_release = self.tref_negedge_after(tref_cycles * self.tref_period)
                 self.timebase.tref_reset(0, self.tref_release)
             if not self.reset_wait(c):
                 return False
@@ -451,9 +455,9 @@ class Executor:
                 return False
             self.anchor = c
         elif op == "vready":
-            self.vpattern = (command[1], command[2], c)
+            self.vpattern = (command[1], command[2], c, len(command) > 3 and command[3])
         elif op == "pready":
-            self.ppattern = (command[1], command[2], c)
+            self.ppattern = (command[1], command[2], c, len(command) > 3 and command[3])
         elif op == "core_reset":
             _, length, junk = command
             if self.rst_until is None:
@@ -484,7 +488,7 @@ class Executor:
                 raise BenchFailure(f"tick tracker {number}: {tracker.count} ticks outside {low}..{high}")
             if span and not tracker.relaxed:
                 intervals = tracker.count - 1
-                error = tracker.prev - tracker.first - intervals * TICK_PS / self.period
+                error = tracker.prev - tracker.first - intervals * self.tick_ps / self.period
                 self.result.lines.append(f"tick tracker {number}: {intervals} intervals, {error:+.1f} cycles off")
                 if abs(error) > 6:
                     raise BenchFailure(f"tick tracker {number}: {intervals} intervals {error:+.1f} cycles off")
@@ -494,10 +498,10 @@ class Executor:
             if not tracker.have_prev:
                 raise BenchFailure("wait_tick with no tick seen")
             if self.tick_target is None:
-                target = tracker.prev + math.ceil(ticks * tick_cycles(self.period)) + offset
+                target = tracker.prev + math.ceil(ticks * self.tick_cycles()) + offset
                 while target < c + 4:
                     ticks += 1
-                    target = tracker.prev + math.ceil(ticks * tick_cycles(self.period)) + offset
+                    target = tracker.prev + math.ceil(ticks * self.tick_cycles()) + offset
                 self.tick_target = target
             if c < self.tick_target:
                 return False
@@ -521,7 +525,7 @@ class Executor:
 
     def start_tref_reset(self, c, length):
         assert_ps = self.negedge_ps(c)
-        self.tref_release = self.tref_negedge_after(assert_ps + length * 3200)
+        self.tref_release = self.tref_negedge_after(assert_ps + length * self.tref_period)
         self.timebase.tref_reset(assert_ps, self.tref_release)
 
     def reset_wait(self, c):
@@ -611,7 +615,7 @@ class Executor:
 
     def do_rate_check(self, number, rate, burst, longest):
         tracker = self.trackers[number]
-        ticks = (tracker.last - tracker.first) * self.period / TICK_PS
+        ticks = (tracker.last - tracker.first) * self.period / self.tick_ps
         low = burst * 16 + rate * (ticks - 2) / 256 - longest
         high = burst * 16 + rate * (ticks + 2) / 256
         self.result.lines.append(f"rate tracker {number}: {tracker.bytes} bytes, allowed {low:.0f}..{high:.0f}")
@@ -627,6 +631,8 @@ def encode_command(command):
     args = command[1:]
     if op == "power_on":
         word |= args[0] << 16 | args[1]
+        if len(args) > 2 and args[2] != TREF_PS:
+            word |= args[2] << 32
     elif op == "send":
         template, gap, count, flags, tracker = args
         assert template < 1 << 22
@@ -639,6 +645,8 @@ def encode_command(command):
         word |= args[0]
     elif op in ("vready", "pready"):
         word |= args[0] << 48 | args[1]
+        if len(args) > 2 and args[2]:
+            word |= 1 << 40
     elif op == "core_reset":
         word |= args[1] << 48 | args[0]
     elif op == "measure":
@@ -658,8 +666,9 @@ def encode_command(command):
     return word
 
 
-def compress(items, longest_block=32):
+def compress(items, longest_block=32, most_repeats=1 << 16):
     """Replaces runs of a repeated block by the block and a repeat entry."""
+    # The bench reads a verdict repeat count from 16 bits.
     out = []
     i = 0
     count = len(items)
@@ -670,7 +679,7 @@ def compress(items, longest_block=32):
                 break
             block = items[i:i + period]
             repeats = 1
-            while items[i + repeats * period:i + (repeats + 1) * period] == block:
+            while repeats < most_repeats and items[i + repeats * period:i + (repeats + 1) * period] == block:
                 repeats += 1
             saving = period * (repeats - 1) - 1
             if repeats > 1 and saving > 0 and (best is None or saving > best[2]):

@@ -26,6 +26,7 @@ class Case:
         self.index = {JUNK: 0}
         self.tag = 0
         self.solver = None
+        self.events = []        # model events that the case must produce
 
     # PROGRAM
 
@@ -48,8 +49,8 @@ class Case:
         yield
         self.program[start][2] = len(self.program) - start - 1
 
-    def power_on(self, core=16, tref=8, watchdog=200_000):
-        self.cmd("power_on", core, tref)
+    def power_on(self, core=16, tref=8, watchdog=200_000, tref_ps=b.TREF_PS):
+        self.cmd("power_on", core, tref, tref_ps)
         self.cmd("watchdog", watchdog)
 
     def idle(self, delay=4):
@@ -61,11 +62,11 @@ class Case:
     def wait(self, cycles):
         self.cmd("wait_cycles", cycles)
 
-    def vready(self, pattern=1, length=1):
-        self.cmd("vready", length, pattern)
+    def vready(self, pattern=1, length=1, reactive=False):
+        self.cmd("vready", length, pattern, reactive)
 
-    def pready(self, pattern=1, length=1):
-        self.cmd("pready", length, pattern)
+    def pready(self, pattern=1, length=1, reactive=False):
+        self.cmd("pready", length, pattern, reactive)
 
     def end(self):
         self.idle()
@@ -109,12 +110,13 @@ class Case:
         vids = tuple(self.rng.randrange(1, 4095) for _ in tpids)
         return f.Session(f.unicast(self.rng), self.rng.randrange(1, 0xFFFF), index, tuple(tpids), vids, **params)
 
-    def colliding(self, index, bucket0, bucket1, tags=0, **params):
+    def colliding(self, index, bucket0, bucket1, tags=0, source=None, **params):
         if self.solver is None:
             self.solver = f.KeySolver()
         session = self.session(index, tags, **params)
         vids = list(session.vids) + [0, 0]
-        session.mac, session.sid = self.solver.solve(self.rng, session.sid, vids[0], vids[1], bucket0, bucket1)
+        session.mac, session.sid = self.solver.solve(self.rng, session.sid, vids[0], vids[1], bucket0, bucket1,
+                                                     source)
         return session
 
     def stranger(self, tags=0):
@@ -312,6 +314,21 @@ def case_punts():
     for i in range(30):
         case.send(f.discovery_frame(f.unicast(case.rng), 0, 0x09, two_tags), 6)
     case.idle(10)
+
+    # punt_ready toggling under all-miss traffic, so that the output falls
+    # behind a busy writer but the queue never fills
+    for pattern, length in ((0b10, 2), (0b110, 3)):
+        case.pready(pattern, length)
+        for i in range(40):
+            case.send(data(case.stranger(i % 3), 64 + i), 2)
+        case.idle(10)
+
+    # a host that raises punt_ready only while a beat is offered
+    case.pready(0b1011, 4, reactive=True)
+    for i in range(30):
+        frame = data(case.stranger(i % 3), 64 + i) if i % 2 else data(known[i % 6], 128)
+        case.send(frame, 3)
+    case.idle(10)
     case.pready(1)
     case.read_stats()
     case.end()
@@ -505,6 +522,31 @@ def case_contention():
     case.idle()
     case.pready(1)
     case.read_stats()
+    case.idle()
+
+    # the stash filled again in the same order, with every index bit flipped
+    for session in quartet[:12]:
+        case.delete(session, 2)
+    for session in quartet:
+        session.index ^= 0x7FF
+        case.insert(session, 2)
+    case.idle()
+    for session in quartet:
+        case.send(f.discovery_frame(session.mac, session.sid, 0x09, zip(session.tpids, session.vids)), 4)
+    case.idle()
+
+    # Short operations behind admitted misses. With six misses back to back
+    # the writer is still busy when the operation ends, so the response waits
+    # in a header buffer entry of its own while the frames behind it are
+    # issued.
+    for opcode, misses in ((m.OP_READ_STATS, 3), (0x42, 6), (m.OP_READ_STATS, 6)):
+        for i in range(misses):
+            case.send(data(case.stranger(i % 3), 64 + i), 2)
+        case.config(opcode, 1)
+        for i in range(3):
+            case.send(data(case.stranger(i % 3), 90 + i, port=1), 1)
+            case.send(data(hits[i], 70 + i), 1)
+        case.idle()
     case.end()
     return case
 
@@ -564,6 +606,14 @@ def case_timing():
     case.send(data(blocked, 64), 2, flags=b.LAT)
     case.idle(20)
 
+    # PPP protocol values that set and clear every bit, on hits and a miss
+    for protocol in (0x7FFF, 0x2A55, 0x55AA, 0x0001):
+        case.send(data(plain[1], 64, protocol=protocol), 4, flags=b.LAT)
+    for protocol in (0xFFFF, 0xAAAB, 0xD554):
+        case.send(data(plain[2], 64, protocol=protocol), 4, flags=b.LAT)
+    case.send(data(stranger, 64, protocol=0x3CC3), 4, flags=b.LAT)
+    case.idle(20)
+
     # verdict_ready held low, then toggling, under full-rate hits
     case.vready(0)
     for i in range(20):
@@ -579,6 +629,12 @@ def case_timing():
             else:
                 case.send(data(plain[i % 6], 64 + i % 7), 2)
         case.idle()
+
+    # a traffic manager that raises verdict_ready only while a verdict is offered
+    case.vready(0b1101, 4, reactive=True)
+    for i in range(40):
+        case.send(data(plain[i % 6], 64 + i % 5), 2)
+    case.idle()
     case.vready(1)
     for session in policed + plain[:2]:
         case.read_counters(session)
@@ -660,6 +716,22 @@ def case_policer():
     case.read_counters(slow[0], clear=True, tracker=1)
     case.read_counters(slow[1], clear=False, tracker=2)
     case.read_counters(slow[0], clear=False, tracker=1)
+    case.idle()
+
+    # Each of these sessions is left one byte short of its next frame and
+    # earns less than a byte before the test ends, so every later frame is
+    # policed and a refill error of a few tokens per frame adds up to a pass.
+    # Two of them alternate, so each reads its stored record, and the third
+    # runs back to back on the forwarding path.
+    short = [case.session(20 + k, 0, police=True, rate=rate, burst=4, mru=1492) for k, rate in enumerate((1, 3, 0))]
+    case.setup(short)
+    for session in short:
+        case.send(data(session, 43), 4)
+    with case.loop(500):
+        case.send(data(short[0], 22), 2)
+        case.send(data(short[1], 22), 2)
+    case.send(data(short[2], 22), 2, count=300)
+    case.idle()
     case.end()
     return case
 
@@ -739,6 +811,32 @@ def case_core_reset():
     case.read_stats()
     case.idle()
 
+    # A record outlives a core reset but the refill time restarts at 0, so a
+    # session inserted again without WRITE_PARAMS has a stored time ahead of
+    # the issue time. Its bucket is drained first, and the wrapped elapsed time
+    # then refills about 32,760 bytes at half a byte a tick, well below the burst.
+    kept = case.session(1500, 1, police=True, rate=128, burst=4095, mru=16383)
+    case.events.append("elapsed wrapped for session 1500")
+    case.setup([kept])
+    case.wait(int(12 * TICK))
+    for _ in range(4):
+        case.send(data(kept, 16380), 2)
+    case.idle(20)
+    case.cmd("core_reset", 8, 0)
+    case.insert(kept)
+    for length in (16383, 16000, 1000, 200, 400, 100):
+        case.send(data(kept, length), 2)
+    case.idle()
+    case.read_counters(kept)
+    case.delete(kept)
+    case.idle()
+
+    # both slots of many way 1 buckets, and of the way 0 buckets that push the
+    # keys there, hold keys whose bits vary widely, and each key is looked up
+    for session in spread_fill(case):
+        case.send(f.discovery_frame(session.mac, session.sid, 0x09, zip(session.tpids, session.vids)), 4)
+    case.idle()
+
     # an empty table again, filled so that in every bank of both ways the rows
     # 0 and 2^k hold live entries, and state records 0 and 2^k hold sessions
     case.cmd("core_reset", 8, 0)
@@ -779,6 +877,44 @@ def case_core_reset():
         case.send(data(session, session.mru + 23 + 4 * session.tags), 2)
     case.end()
     return case
+
+
+def spread_fill(case):
+    """Inserts keys into both slots of 24 way 0 and 64 way 1 buckets; returns them."""
+    way0 = [bank * 256 + row for bank in range(4) for row in (17, 18, 83, 150, 201, 250)]
+    way1 = [bank * 256 + 5 + 16 * k for bank in range(4) for k in range(16)]
+    indexes = iter(case.rng.sample(range(2048), 2 * (len(way0) + len(way1))))
+    pushers = {p: [b for b in way0 if parity(b) == p] for p in (0, 1)}
+    sessions = []
+    for bucket in way0:
+        for _ in range(2):
+            other = case.rng.choice([b for b in range(1024) if parity(b) == parity(bucket)])
+            sessions.append(case.colliding(next(indexes), bucket, other, 2, f.any_mac))
+    for bucket in way1:
+        for _ in range(2):
+            pusher = case.rng.choice(pushers[parity(bucket)])
+            sessions.append(case.colliding(next(indexes), pusher, bucket, 2, f.any_mac))
+    for session in sessions:
+        case.insert(session, 2)
+    case.idle()
+
+    # every key and index bit must take both values in every slot position
+    table = m.Table()
+    places = {}
+    for session in sessions:
+        assert table.insert(session.key, session.index)[0] == m.ST_OK
+    for session in sessions:
+        way, slot, index = table.find(session.key)
+        places.setdefault((way, slot), []).append(session.key << 11 | index)
+    assert sorted(places) == [(0, 0), (0, 1), (1, 0), (1, 1)]
+    assert len(places[(1, 0)]) == len(places[(1, 1)]) == len(way1)
+    for words in places.values():
+        ones = zeros = 0
+        for word in words:
+            ones |= word
+            zeros |= ~word & m.mask(99)
+        assert ones == zeros == m.mask(99), f"bits {ones & ~zeros | zeros & ~ones:#x} constant in a slot position"
+    return sessions
 
 
 # TIME REFERENCE RESET
@@ -880,7 +1016,7 @@ def case_random(seed):
             params.update(police=True, rate=0, burst=rng.randrange(1, 60))
         if rng.random() < 0.05:
             params.update(block=True)
-        if i < 12:
+        if i < 8:
             sessions.append(case.colliding(rng.randrange(2048), rng.choice([5, 6]), rng.choice([9, 10]),
                                            rng.randrange(3), **params))
         else:
@@ -951,6 +1087,70 @@ def case_random(seed):
     return case
 
 
+# REFILL TIME CARRIES AND LONG COUNTERS
+
+# The refill time must count past 4,096 ticks, 945,000 cycles at the nominal
+# time reference. A 1.0 ns tref period still gives each toggle level more than
+# one core period, so every edge is counted and a tick is 72 cycles.
+FAST_TREF_PS = 1000
+FAST_TICK = m.TICK_PERIODS * FAST_TREF_PS / PERIOD_PS
+FLOOD_FRAMES = 131_100       # 16,383 bytes each, so the byte counter passes 2^31
+
+
+def case_timebase():
+    case = Case("timebase")
+    case.power_on(watchdog=320_000, tref_ps=FAST_TREF_PS)
+    flood = case.session(700, 0, mru=16383)
+    slow = case.session(701, 0, police=True, rate=2560, burst=64, mru=1492)
+    still = case.session(702, 0, police=True, rate=0, burst=4, mru=1492)
+    case.setup([flood, slow, still])
+    big = data(flood, 16383)
+    pairs = int(40 * FAST_TICK / 4)
+
+    def cycle_of(tick):
+        # the refill time starts with the bank clear, 256 cycles before the first credit
+        return int(tick * FAST_TICK) - m.CLEAR_CYCLES
+
+    def flood_frames(count):
+        while count > 0:
+            case.send(big, 2, count=min(count, 60_000))
+            count -= min(count, 60_000)
+
+    def window(tracker):
+        # the slow session runs from 20 ticks before a carry to 20 after it
+        case.cmd("track_reset", tracker)
+        with case.loop(pairs):
+            case.send(big, 2)
+            case.send(data(slow, 30), 2, flags=b.EITHER | b.TRACK, tracker=tracker)
+        case.idle(10)
+        case.cmd("rate_check", tracker, slow.rate, slow.burst, 30)
+        case.read_counters(slow, clear=True, tracker=tracker)
+
+    # a session without refill, one byte short of its next frame until the end
+    case.send(data(still, 43), 4)
+    case.idle()
+
+    # flood up to the carry into bit 11, across it with the slow session, then
+    # on until the byte counter has passed bit 31
+    case.until(400)
+    before = (cycle_of(2048 - 20) - 400) // 2
+    flood_frames(before)
+    case.until(cycle_of(2048 - 20))
+    window(1)
+    flood_frames(FLOOD_FRAMES - before - pairs)
+    case.idle()
+    case.read_counters(flood)
+
+    # across the carry into bit 12
+    case.until(cycle_of(4096 - 20))
+    window(2)
+    case.send(data(still, 22), 4)
+    case.read_counters(flood, clear=True)
+    case.read_stats()
+    case.end()
+    return case
+
+
 # IDLE ACROSS A WRAP OF THE REFILL TIME
 
 def case_wrap():
@@ -993,6 +1193,7 @@ CASES = {
     "reset_sweep": case_reset_sweep,
     "random_s1": lambda: case_random(1),
     "random_s2": lambda: case_random(2),
+    "timebase": case_timebase,
     "wrap": case_wrap,
 }
 
@@ -1006,6 +1207,9 @@ def run_case(case, timing=None, tick=None):
 def generate(name, directory, variants=True):
     case = CASES[name]()
     result = run_case(case)
+    for text in case.events:
+        if not any(text in event for _, event in result.events):
+            raise SystemExit(f"{name}: the model never reports '{text}'")
     if variants:
         reference = b.comparable(result)
         for timing, tick in VARIANTS[1:]:

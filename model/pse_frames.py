@@ -114,15 +114,16 @@ class KeySolver:
                 self.basis.append((vector, combination))
                 self.basis.sort(reverse=True)
 
-    def solve(self, rng, sid, ovid, ivid, bucket0, bucket1):
+    def solve(self, rng, sid, ovid, ivid, bucket0, bucket1, source=None):
         """Returns a MAC and session ID; the session ID changes when the MAC alone can't reach."""
+        source = source or unicast
         # Both polynomials are divisible by x + 1, so the two bucket numbers
         # of every key have the parity of the key.
         if bin(bucket0).count("1") % 2 != bin(bucket1).count("1") % 2:
             raise ValueError(f"buckets {bucket0} and {bucket1} differ in parity")
         while True:
             try:
-                return self._solve(unicast(rng), sid, ovid, ivid, bucket0, bucket1), sid
+                return self._solve(source(rng), sid, ovid, ivid, bucket0, bucket1), sid
             except ValueError:
                 sid = rng.randrange(1, 0xFFFF)
 
@@ -143,3 +144,7 @@ class KeySolver:
 
 def unicast(rng):
     return (rng.getrandbits(48) & ~(1 << 40)) | (1 << 41)
+
+
+def any_mac(rng):
+    return rng.getrandbits(48)

@@ -11,6 +11,7 @@ BUCKETS = 1024
 MAX_MOVES = 8
 REFRESH_GAP = 4096
 CLEAR_CYCLES = 256
+IN_FLIGHT = 12              # an access issued this close to a core reset may lose its write
 TICK_PERIODS = 64
 CFG_PORT = 15
 
@@ -22,6 +23,7 @@ ETH_CONFIG = 0x88B5
 PPP_LCP = 0xC021
 
 # FRAME CLASSES
+STASH_DEPTH = 4        # the top's default STASH_DEPTH
 NOT_PPPOE, MALFORMED, DISCOVERY, LCP_ECHO, CONTROL, DATA, CONFIG = range(7)
 PUNT_CLASSES = (DISCOVERY, LCP_ECHO, CONTROL)
 
@@ -192,7 +194,7 @@ def buckets(key):
 
 
 class Table:
-    def __init__(self, stash_depth=8):
+    def __init__(self, stash_depth=STASH_DEPTH):
         self.stash_depth = stash_depth
         self.clear()
 
@@ -279,6 +281,7 @@ class Record:
     police: bool = False
     block: bool = False
     known: bool = False
+    touched: int = -(1 << 30)   # issue cycle of the last access
 
     def refilled(self, now):
         elapsed = (now - self.time) & 0xFFFF
@@ -319,9 +322,10 @@ class TimeBase:
     """
 
     def __init__(self, period_ps, tref_phase_ps, latency=2, prescale_phase=0,
-                 restart_on_tref_reset=True, restart_on_core_reset=False, tref_sync=2):
+                 restart_on_tref_reset=True, restart_on_core_reset=False, tref_sync=2, tref_period_ps=3200):
         self.period = period_ps
         self.tref_phase = tref_phase_ps
+        self.tref_period = tref_period_ps
         self.latency = latency
         self.count = prescale_phase
         self.restart_tref = restart_on_tref_reset
@@ -337,7 +341,7 @@ class TimeBase:
         return self.period // 2 + cycle * self.period
 
     def tref_edge_ps(self, number):
-        return self.tref_phase + 3200 * number
+        return self.tref_phase + self.tref_period * number
 
     def tref_reset(self, assert_ps, release_ps):
         self.resets.append((assert_ps, release_ps))
@@ -423,7 +427,7 @@ class Message:
 
 
 class Engine:
-    def __init__(self, timebase, stash_depth=8, timing=None):
+    def __init__(self, timebase, stash_depth=STASH_DEPTH, timing=None):
         self.timebase = timebase
         self.timing = dict(DEFAULT_TIMING, **(timing or {}))
         self.table = Table(stash_depth)
@@ -471,8 +475,11 @@ class Engine:
         """Core reset asserted at the pin in the current cycle."""
         self._reset_state()
         self.in_reset = True
+        # Records are kept, apart from those whose last write may still have
+        # been in the pipeline when the reset acted.
         for record in self.records:
-            record.known = False
+            if self.cycle - record.touched < IN_FLIGHT:
+                record.known = False
 
     def release(self):
         """First cycle with the core reset released at the pin."""
@@ -663,6 +670,7 @@ class Engine:
         record = self.records[self.refresh_pointer]
         record.tokens = record.refilled(self.now)
         record.time = self.now
+        record.touched = c
         self.refresh_pointer = (self.refresh_pointer + 1) % SESSIONS
 
     def _frame(self, item, c):
@@ -692,6 +700,9 @@ class Engine:
             record = self.records[index]
             if not record.known:
                 raise AssertionError(f"cycle {c}: frame {item.tag} hits session {index} with no parameters")
+            if self.now < record.time:
+                self.events.append((c, f"elapsed wrapped for session {index}"))
+            record.touched = c
             action, reason = session_update(record, self.now, item.length, parsed.info_len)
             verdict.update(action=action, reason=reason)
             return
@@ -722,6 +733,7 @@ class Engine:
             meta.update(status=status, rsp_index=index, location=location)
         elif opcode == OP_WRITE_PARAMS:
             record = self.records[request["index"]]
+            record.touched = c
             record.mru = request["mru"]
             record.rate = request["rate"]
             record.burst = request["burst"]
@@ -737,6 +749,7 @@ class Engine:
             meta.update(rsp_index=request["index"])
         elif opcode == OP_READ_COUNTERS:
             record = self.records[request["index"]]
+            record.touched = c
             if not record.known:
                 raise AssertionError(f"cycle {c}: READ_COUNTERS of session {request['index']} with no parameters")
             meta.update(rsp_index=request["index"], packets=record.packets, bytes=record.bytes)

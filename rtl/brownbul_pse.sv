@@ -2,7 +2,7 @@
 module brownbul_pse
   import pse_pkg::*;
 #(
-  parameter int STASH_DEPTH = 8
+  parameter int STASH_DEPTH = 4
 ) (
   input  logic                 core_clk,
   input  logic                 core_rst_n,

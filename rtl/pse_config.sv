@@ -2,7 +2,7 @@
 module pse_config
   import pse_pkg::*;
 #(
-  parameter int STASH_DEPTH = 8
+  parameter int STASH_DEPTH = 4
 ) (
   input  logic                   clk,
   input  logic                   rst,

@@ -10,7 +10,7 @@ module brownbul_pse_tb;
   localparam int PTMPL_N  = 4096;
   localparam int PEXP_N   = 16384;
   localparam int DEPTH    = 12;     // header buffer entries and credits
-  localparam int TICK_PS  = 204800; // one refill tick, 64 tref periods
+  localparam int TREF_PERIODS = 64; // tref periods per refill tick
   localparam int IDLE_LIMIT = 20000;
 
   // PROGRAM OPCODES
@@ -84,6 +84,8 @@ module brownbul_pse_tb;
   string  test_name;
   real    period_ns;
   int     period_ps;
+  real    tref_period_ns;
+  int     tick_ps;
   int     cycle;
   int     errors;
   bit     finished;
@@ -117,9 +119,11 @@ module brownbul_pse_tb;
   int          vlen;
   logic [31:0] vbits;
   int          vsince;
+  bit          vreact;      // ready only while valid, as a host that waits for valid
   int          plen;
   logic [31:0] pbits;
   int          psince;
+  bit          preact;
 
   longint trk_packets [4];
   longint trk_bytes   [4];
@@ -197,14 +201,15 @@ module brownbul_pse_tb;
   end
 
   // The tref edges sit at an odd picosecond, so none meets an edge of an
-  // even-picosecond core clock.
+  // even-picosecond core clock. The period comes from the program, which is
+  // read at time 0, before the first edge.
   initial begin
     tref_clk = 1'b0;
     #0.317;
     forever begin
       tref_clk = 1'b1;
-      #1.6 tref_clk = 1'b0;
-      #1.6;
+      #(tref_period_ns / 2.0) tref_clk = 1'b0;
+      #(tref_period_ns / 2.0);
     end
   end
 
@@ -331,11 +336,11 @@ module brownbul_pse_tb;
 
   // TIME
   function automatic int tick_floor();
-    return TICK_PS / period_ps;
+    return tick_ps / period_ps;
   endfunction
 
   function automatic int ticks_ceil(int ticks);
-    return (ticks * TICK_PS + period_ps - 1) / period_ps;
+    return (ticks * tick_ps + period_ps - 1) / period_ps;
   endfunction
 
   // CHECKERS
@@ -532,7 +537,7 @@ module brownbul_pse_tb;
   task automatic start_tref_reset(int length);
     tref_rst_n = 1'b0;
     tref_active = 1'b1;
-    tref_release_at = $realtime + real'(length) * 3.2;
+    tref_release_at = $realtime + real'(length) * tref_period_ns;
   endtask
 
   // Runs one command other than a send; returns 0 while it blocks.
@@ -557,7 +562,7 @@ module brownbul_pse_tb;
           rst_until = int'(w[31:16]);
           tref_active = 1'b1;
           count = w[15:0];
-          tref_release_at = real'(count) * 3.2;
+          tref_release_at = real'(count) * tref_period_ns;
         end
         if (cycle < rst_until)
           return;
@@ -601,11 +606,13 @@ module brownbul_pse_tb;
       OP_VREADY: begin
         vlen = int'(w[55:48]);
         vbits = w[31:0];
+        vreact = w[40];
         vsince = cycle;
       end
       OP_PREADY: begin
         plen = int'(w[55:48]);
         pbits = w[31:0];
+        preact = w[40];
         psince = cycle;
       end
       OP_CORE_RESET: begin
@@ -661,7 +668,7 @@ module brownbul_pse_tb;
         rate = w[15:0];
         burst = w[39:28];
         longest = w[53:40];
-        ticks = real'(trk_last[tracker] - trk_first[tracker]) * real'(period_ps) / real'(TICK_PS);
+        ticks = real'(trk_last[tracker] - trk_first[tracker]) * real'(period_ps) / real'(tick_ps);
         low = real'(burst) * 16.0 + real'(rate) * (ticks - 2.0) / 256.0 - real'(longest);
         high = real'(burst) * 16.0 + real'(rate) * (ticks + 2.0) / 256.0;
         $display("rate tracker %0d: %0d bytes forwarded, allowed %0.0f..%0.0f", tracker, trk_bytes[tracker], low,
@@ -678,7 +685,7 @@ module brownbul_pse_tb;
           fail($sformatf("tick tracker %0d: %0d ticks outside %0d..%0d", tracker, count, int'(w[31:16]),
                          int'(w[15:0])));
         if (w[53] && !tk_relaxed[tracker]) begin
-          ticks = real'(tk_prev[tracker] - tk_first[tracker]) - real'(count - 1) * real'(TICK_PS) / real'(period_ps);
+          ticks = real'(tk_prev[tracker] - tk_first[tracker]) - real'(count - 1) * real'(tick_ps) / real'(period_ps);
           $display("tick tracker %0d: %0d intervals, %0.1f cycles off", tracker, count - 1, ticks);
           if (ticks > 6.0 || ticks < -6.0)
             fail($sformatf("tick tracker %0d: %0d intervals %0.1f cycles off", tracker, count - 1, ticks));
@@ -845,8 +852,8 @@ module brownbul_pse_tb;
       hdr_valid = 1'b0;
 
     // handshakes
-    vready = vbits[(cycle - vsince) % vlen];
-    pready = pbits[(cycle - psince) % plen];
+    vready = vbits[(cycle - vsince) % vlen] && (!vreact || s_vvalid);
+    pready = pbits[(cycle - psince) % plen] && (!preact || s_pvalid);
     verdict_ready = vready;
     punt_ready = pready;
     if (!(rst_active && power_on_reset && cycle < quiet_from)) begin
@@ -936,9 +943,11 @@ module brownbul_pse_tb;
     vlen = 1;
     vbits = 32'h1;
     vsince = 0;
+    vreact = 1'b0;
     plen = 1;
     pbits = 32'h1;
     psince = 0;
+    preact = 1'b0;
     for (int i = 0; i < 4; i++) begin
       trk_packets[i] = 0;
       trk_bytes[i] = 0;
@@ -1001,7 +1010,9 @@ module brownbul_pse_tb;
     $readmemh({"tests/cases/", test_name, ".vexp.hex"}, vexp);
     $readmemh({"tests/cases/", test_name, ".ptmpl.hex"}, ptmpl);
     $readmemh({"tests/cases/", test_name, ".pexp.hex"}, pexp);
-    $display("bench: case %s, core period %0.3f ns", test_name, period_ns);
+    tref_period_ns = prog[0][47:32] == '0 ? 3.2 : real'(prog[0][47:32]) / 1000.0;
+    tick_ps = TREF_PERIODS * int'(tref_period_ns * 1000.0 + 0.5);
+    $display("bench: case %s, core period %0.3f ns, tref period %0.3f ns", test_name, period_ns, tref_period_ns);
     if (prog[0][63:56] != OP_POWER_ON || prog[1][63:56] != OP_WATCHDOG) begin
       $display("ERROR: tests/cases/%s.prog.hex is missing or not a program", test_name);
       $display("BENCH FAIL");

@@ -1,7 +1,7 @@
 # Testbench targets; include from the top Makefile or run with make -f tb/tb.mk.
 PYTHON ?= python3
 
-.PHONY: cases bench bench-wrap model-test
+.PHONY: cases bench bench-wrap model-test xprop xprop-fault
 
 cases:
 	$(PYTHON) model/pse_cases.py
@@ -17,3 +17,10 @@ bench-wrap:
 
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/model
+
+xprop:
+	scripts/xprop_check.sh
+
+# The check must fail on the RTL with the deliberate fault of tests/faults/.
+xprop-fault:
+	! scripts/xprop_check.sh --fault --build build/xprop-fault

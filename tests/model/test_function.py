@@ -2,6 +2,7 @@ import random
 
 import pytest
 
+import pse_bench as b
 import pse_frames as f
 import pse_model as m
 
@@ -182,3 +183,14 @@ def test_counters_wrap():
     record = m.Record(mru=100, packets=m.mask(32), bytes=m.mask(40) - 3)
     m.session_update(record, 0, 10, 0)
     assert (record.packets, record.bytes) == (0, 6)
+
+
+# CASE FILES
+
+def test_repeat_counts_fit_the_bench_field():
+    items = [(0, 0, 0, 7)] * 200_001
+    entries = b.compress(items)
+    repeats = [entry for entry in entries if entry[0] == "repeat"]
+    assert all(count < 1 << 16 for _, count, _ in repeats)
+    expanded = sum(entry[1] * entry[2] if entry[0] == "repeat" else 1 for entry in entries)
+    assert expanded == len(items)

@@ -102,3 +102,24 @@ def test_timebase_ticks_every_64_tref_periods_and_stops_in_reset():
     timebase.tref_reset(500_000, 1_500_000)
     seen = sum(timebase.ticks_until(c) for c in range(3000))
     assert seen < len(visible)
+
+
+def test_fast_time_reference_ticks_every_64_of_its_periods():
+    timebase = m.TimeBase(PERIOD, 317, tref_period_ps=1000)
+    timebase.tref_reset(0, 10_000)
+    visible = [c for c in range(3000) if timebase.ticks_until(c)]
+    spacing = [b - a for a, b in zip(visible, visible[1:])]
+    assert len(visible) > 30 and all(72 <= s <= 73 for s in spacing)
+
+
+def test_records_outlive_a_core_reset_unless_a_write_was_in_flight():
+    eng = engine()
+    first_credit(eng)
+    settled, recent = eng.records[7], eng.records[8]
+    for record in (settled, recent):
+        record.known, record.time = True, 40
+    settled.touched = eng.cycle - 100
+    recent.touched = eng.cycle - 3
+    eng.reset()
+    assert settled.known and settled.time == 40 and eng.now == 0
+    assert not recent.known
