@@ -677,7 +677,9 @@ Clock tree and Vt
 Size
 ----
 
-The figures are the plan's estimates.
+The unit estimates below were made before the RTL. The header buffer of 12
+entries of 530 flops with two read ports puts the ingress well above the other
+units.
 
 =================================== ============= =============
 unit                                flops         cells
@@ -693,10 +695,24 @@ time base, resets, clock gates      100           200
 synthesized total                   about 12,100  about 34,500
 =================================== ============= =============
 
-The header buffer of 12 entries of 530 flops with two read ports puts the
-ingress well above the other units. Hold repair at the macro inputs, the clock
-tree and timing repair add about a third after placement, which brings the
-count near the specification's 47,000. ``STASH_DEPTH`` (4 to 16, planned 8) is the sizing
-lever, set after the first placement to bring the placed count nearest 47,000,
-with the synthesized count reported beside it. If the design is still off that
-figure, the planned size is corrected instead of padding or cutting function.
+The first synthesis gave far more, because the ORFS mapping for ASAP7 at this
+clock (no ABC, flat adders) and the two read ports of the header buffer cost
+more cells than estimated. ``STASH_DEPTH`` (4 to 16) is the sizing lever, and
+each stash entry costs about 500 cells. We measured:
+
+============= ============= ============== ============== ======== ==============
+STASH_DEPTH   synthesized   placed, base   placed, narrow flops    run
+============= ============= ============== ============== ======== ==============
+8             50,478        53,527         53,202         11,802   placement 1
+4             48,313        51,394         see the record 11,394   placement 2
+============= ============= ============== ============== ======== ==============
+
+Synthesized counts leave out the 14 macros, and placed counts leave out the
+macros, taps and end caps. Both runs are recorded in the placement record in
+``runs/``. Every depth in the accepted range leaves the placed count above the
+specification's 47,000, so ``STASH_DEPTH`` is set to 4, the nearest, and the
+planned size of the block is corrected to about 51,000 placed cells before the
+clock tree. We pad and cut no function to reach a figure. The clock tree and
+hold repair add more: the first clock tree run on the depth-8 placement added
+about 8,800 hold buffers, so that figure, and not the placed one, will decide
+the final count.

@@ -78,17 +78,62 @@ proc register_latencies {} {
   return $found
 }
 
+# The macros' clock latencies at the slow corner, by instance name.
+proc macro_latencies {} {
+  sta::worst_slack_cmd max
+  set found {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram7_*"] -filter "name == clk"] {
+    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    dict set found [[sta::sta_to_db_inst [$pin instance]] getName] \
+      [sta::time_sta_ui [dict get [lindex [dict values $arrival] 0] slow]]
+  }
+  return $found
+}
+
+# The ungated net whose latency, plus the buffer and about 0.4 ps/um of wire,
+# comes nearest the goal. A small charge per um keeps the wires short where
+# latencies tie.
+proc choose_net {candidates x y goal} {
+  set best ""
+  set best_cost -1
+  foreach candidate $candidates {
+    lassign $candidate net net_x net_y latency
+    set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+    set cost [expr {abs($latency + 45.0 + 0.0004 * $distance - $goal) + 0.00005 * $distance}]
+    if {$best_cost < 0 || $cost < $best_cost} {
+      set best $candidate
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+# A clock cell put in front of one load pin, on a net of its own.
+proc insert_clock_cell {block load master name x y} {
+  set net [$load getNet]
+  set cell [odb::dbInst_create $block $master $name]
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  if {$net ne "NULL"} {
+    $load disconnect
+    [$cell findITerm A] connect $net
+  }
+  [$cell findITerm Y] connect $output
+  $load connect $output
+  return $cell
+}
+
 # Each macro gets a buffer of its own at its clock pin, so that its wire loads
-# no leaf of the tree. The buffer takes the ungated net whose latency, plus
-# the buffer and about 0.4 ps/um of buffered wire, comes nearest the median
-# latency of the 200 registers closest to the pin. A small charge per um keeps
-# the wires short where latencies tie.
-set buffer_ps 45.0
-set wire_ps_per_dbu 0.0004
-set length_ps_per_dbu 0.00005
+# no leaf of the tree. Its target is the median latency of the 200 registers
+# closest to the pin. The wire delay is only estimated here, so the buffer is
+# joined to a net that should reach the pin about 40 ps early, and BUFx2
+# cells in front of it then make up what the estimate shows is missing.
 set macro_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set pad_cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set registers [register_latencies]
-set hung {}
+set macros {}
 foreach root [lsort -unique [dict values $macro_clocks]] {
   set candidates [ungated_nets $block $root]
   dict for {name net} $macro_clocks {
@@ -101,45 +146,40 @@ foreach root [lsort -unique [dict values $macro_clocks]] {
     }]] 0 199]
     set latencies [lsort -real [lmap register $nearest {lindex $register 1}]]
     set target [lindex $latencies [expr {[llength $latencies] / 2}]]
-    set best ""
-    set best_cost -1
-    foreach candidate $candidates {
-      lassign $candidate candidate_net net_x net_y latency
-      set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
-      set cost [expr {abs($latency + $buffer_ps + $wire_ps_per_dbu * $distance - $target) + $length_ps_per_dbu * $distance}]
-      if {$best_cost < 0 || $cost < $best_cost} {
-        set best $candidate
-        set best_cost $cost
-      }
-    }
-    lassign $best candidate_net net_x net_y latency
-
-    set index [dict size $hung]
-    set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set leaf [odb::dbNet_create $block clknet_macro_$index]
-    $leaf setSigType CLOCK
-    [$buffer findITerm A] connect $candidate_net
-    [$buffer findITerm Y] connect $leaf
-    $iterm connect $leaf
-    dict set hung $name [format "%s distance_um %.1f net_ps %.1f target_ps %.1f" [$candidate_net getName] \
-      [expr {(abs($net_x - $x) + abs($net_y - $y)) / 1000.0}] $latency $target]
+    set choice [choose_net $candidates $x $y [expr {$target - 40.0}]]
+    set index [dict size $macros]
+    set buffer [insert_clock_cell $block $iterm $macro_buffer clkbuf_macro_$index $x $y]
+    [$buffer findITerm A] connect [lindex $choice 0]
+    dict set macros $name [list $buffer $x $y $target $choice 0]
   }
 }
 estimate_parasitics -placement
 repair_clock_nets
 estimate_parasitics -placement
 
-sta::worst_slack_cmd max
-set achieved {}
-foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram7_*"] -filter "name == clk"] {
-  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-  dict set achieved [[sta::sta_to_db_inst [$pin instance]] getName] [sta::time_sta_ui [dict get [lindex [dict values $arrival] 0] slow]]
+set first [macro_latencies]
+set achieved $first
+for {set round 0} {$round < 12} {incr round} {
+  set padded 0
+  dict for {name macro} $macros {
+    lassign $macro buffer x y target choice pads
+    if {[dict get $achieved $name] >= $target - 10.0} continue
+    insert_clock_cell $block [$buffer findITerm A] $pad_cell clkpad_macro_[$buffer getName]_$pads $x $y
+    dict set macros $name [list $buffer $x $y $target $choice [incr pads]]
+    incr padded
+  }
+  if {!$padded} break
+  estimate_parasitics -placement
+  set achieved [macro_latencies]
 }
+
 set hung_report [open $output_dir/cts_macro_clocks.rpt w]
-dict for {name line} $hung {
-  puts $hung_report [format "%s %s latency_ps %.1f" $name $line [dict get $achieved $name]]
+dict for {name macro} $macros {
+  lassign $macro buffer x y target choice pads
+  lassign $choice net net_x net_y latency
+  puts $hung_report [format "%s %s distance_um %.1f net_ps %.1f target_ps %.1f first_ps %.1f pads %d latency_ps %.1f" \
+    $name [$net getName] [expr {(abs($net_x - $x) + abs($net_y - $y)) / 1000.0}] $latency $target \
+    [dict get $first $name] $pads [dict get $achieved $name]]
 }
 close $hung_report
 
@@ -151,10 +191,74 @@ report_clock_skew -setup > $output_dir/cts_skew.rpt
 report_clock_skew -hold >> $output_dir/cts_skew.rpt
 write_stage_report $output_dir/cts_unrepaired.rpt cts
 
+# ELECTRICAL REPAIR
+repair_design
+estimate_parasitics -placement
+
+# CLOCK GATE SKEW
+# A clock gate sits a few levels above its registers, so its enable has less
+# time than a register's input. Where a gate's enable still misses after the
+# electrical repair, and every register behind the gate has the setup slack to
+# spare with 100 ps left over, delay cells on the gate's clock pin move the
+# gate and its registers later. Hold repair then pads the registers' inputs.
+proc gated_registers {gate} {
+  set found {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        lappend found $inst
+      }
+    }
+  }
+  return $found
+}
+
+set delay_cell [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
+set gates 0
+set skew_report [open $output_dir/cts_gate_skew.rpt w]
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set name [$gate getName]
+  set enable [get_pins $name/ENA]
+  set deficit [expr {20.0 - [get_property $enable slack_max]}]
+  if {$deficit <= 20.0} continue
+  set spare 1e9
+  foreach register [gated_registers $gate] {
+    foreach output [get_pins -of_objects [get_cells [$register getName]] -filter "direction == output"] {
+      set slack [get_property $output slack_max]
+      if {$slack ne "INF"} {
+        set spare [expr {min($spare, $slack)}]
+      }
+    }
+  }
+  if {$spare < $deficit + 100.0} {
+    puts $skew_report [format "%s enable_deficit_ps %.1f spare_ps %.1f left" $name $deficit $spare]
+    continue
+  }
+  set clock_pin [get_pins $name/CLK]
+  set start [get_property $clock_pin arrival_max_rise]
+  lassign [$gate getLocation] gate_x gate_y
+  set cells 0
+  while {[get_property $clock_pin arrival_max_rise] - $start < $deficit && $cells < 8} {
+    insert_clock_cell $block [$gate findITerm CLK] $delay_cell clkdelay_gate_${gates}_$cells $gate_x $gate_y
+    estimate_parasitics -placement
+    incr cells
+  }
+  incr gates
+  puts $skew_report [format "%s enable_deficit_ps %.1f spare_ps %.1f delay_cells %d added_ps %.1f" $name $deficit \
+    $spare $cells [expr {[get_property $clock_pin arrival_max_rise] - $start}]]
+}
+close $skew_report
+
 # TIMING REPAIR
 # Setup first at both corners, then hold with a margin against the change
 # from placement to routed parasitics. Hold repair never takes setup slack.
-repair_design
 repair_timing -setup -repair_tns 100
 allow_delay_cells 1
 repair_timing -hold -hold_margin 10 -verbose

@@ -1,6 +1,10 @@
 Placement of the base and narrowed outlines
 ===========================================
 
+Two placements were made. Placement 1 had ``STASH_DEPTH`` 8 and is
+described first. Placement 2 has ``STASH_DEPTH`` 4 and is the current one
+(last section).
+
 This run took the RTL through ORFS synthesis and our own stages to detailed
 placement in both outlines: ``make flow`` (``flow/flow.mk``), with the
 synthesis stamp ``b1651009`` (a SHA-256 over ``rtl/*.sv``, ``flow/config.mk``
@@ -135,3 +139,30 @@ Open points
 * ``make ci-flow`` takes about 30 minutes with both outlines, above the
   20 minutes aimed at. The power grid (3 to 4 min) and timing-driven global
   placement (9 to 10 min) of each outline take most of it.
+
+Placement 2, stash of 4
+-----------------------
+
+Placement 1 left the placed count at 53,527, above the planned 47,000, so
+``STASH_DEPTH`` went to 4, the end of the accepted range nearest that figure.
+The same ``make flow`` was run again on commit a516347 (``STASH_DEPTH`` 4),
+with 6 threads.
+
+========= ============ ============ ============ ============ ============ ========== =========
+outline   core (um)    utilization  WNS before   func WNS     shift WNS    hold WNS   placed
+                                    repair                                            cells
+========= ============ ============ ============ ============ ============ ========== =========
+base      745.146 x    42.00%       -77.0 ps     -3.6 ps      +774.2 ps    -9.4 ps    51,394
+          149.040
+narrow    745.146 x    47.99%       -101.2 ps    +0.7 ps      +775.4 ps    -8.5 ps    51,327
+          130.410
+========= ============ ============ ============ ============ ============ ========== =========
+
+The synthesized netlist has 48,313 cells and 11,394 flops, against 50,478
+and 11,802 with a stash of 8. SLVT is 11.6% of the base outline's cells. The
+base outline's one miss (-3.6 ps, within the 44 ps goal) runs from
+``u_lookup/lk_index[10]`` to the address of S0, the path that placement 1
+showed. The narrowed outline's worst path before repair is the punt copy into
+``u_punt/g_queue[0].u_punt/u_ram/wd_in``. ``make check-floorplan`` and
+``make check-floorplan-negative`` passed again: nine chains, 1,423 or 1,424
+flops in chains 0 to 7 and the 3 ``tref_clk`` flops in chain 8.
