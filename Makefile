@@ -7,7 +7,7 @@ include flow/flow.mk
 SIGNOFF        := signoff run signoff/brownbul_pse.toml -j 4
 SIGNOFF_OUT    := build/signoff
 
-.PHONY: all test signoff-function signoff-mutants signoff-early ci
+.PHONY: all test signoff-function signoff-mutants signoff-early signoff-early-global
 
 # Both outlines through detailed placement, with their floorplan and scan checks.
 all: flow
@@ -21,7 +21,7 @@ signoff-function:
 	$(SIGNOFF) --only lock,design,bench --out $(SIGNOFF_OUT)/function
 
 signoff-mutants:
-	$(SIGNOFF) --only mutants --out $(SIGNOFF_OUT)/mutants
+	$(SIGNOFF) --only mutants,coverage --out $(SIGNOFF_OUT)/mutants
 
 # Constraints and taps of the placed base outline.
 signoff-early: place

@@ -23,7 +23,7 @@ The block is **not signed off**, because no `signoff run` has given SIGNOFF PASS
 | signal layers | M1 to M7, M8 and M9 power | flow settings and grid pass the checker; routing not yet run | placement 2 |
 | static IR drop | at most 3% per rail | not yet run | -- |
 | size | about 47,000 cells | 48,313 synthesized, 51,394 placed at `STASH_DEPTH` 4 (53,527 at 8) | placement 1 and 2 |
-| mutants | 85% of 30, 70% of 20 control | 100%, 100% | `signoff --only mutants`, commit a516347 |
+| mutants | 85% of 30, 70% of 20 control | 100%, 100% | `signoff --only mutants,coverage`, commit a516347 |
 | coverage | 90% of lines and branches | 100% lines, 98.3% branches | same run |
 
 ## Documents
@@ -59,7 +59,7 @@ The project needs the tools of this machine image: the `signoff` command (the pr
 | `make bench-wrap` | the long run of an idle session across a wrap of the refill time (15 M cycles) |
 | `make` | synthesis and both outlines through detailed placement, with the floorplan checks |
 | `make signoff-function` | `signoff run --only lock,design,bench` |
-| `make signoff-mutants` | the mutant check |
+| `make signoff-mutants` | the mutant and coverage checks |
 | `make signoff-early` | the early sign-off run on the placed base outline |
 | `bash .ci/run` | what CI runs on every landing |
 
