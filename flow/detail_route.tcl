@@ -12,8 +12,6 @@ source [file join [file dirname [info script]] routing.tcl]
 
 # DETAILED ROUTE
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
   -output_drc $output_dir/route_drc.rpt \
   -drc_report_iter_step 5 \
   -verbose 1
