@@ -7,7 +7,7 @@ against the floorplan, timing budgets across boundaries and corners, the
 clock and power plans, and the design's own hazards. Each finding below was
 shown by a failing case, and the plan was corrected for each one. DR-19 to
 DR-23 come from a second reading of the corrected plan, and each was accepted
-with the fix shown. The fixes are written into *brownbul_pse implementation
+with the fix shown. DR-24 and DR-25 were found while the design was built. The fixes are written into *brownbul_pse implementation
 plan*, and what they change at the ports into *brownbul_pse interface*.
 
 .. list-table::
@@ -247,3 +247,24 @@ plan*, and what they change at the ports into *brownbul_pse interface*.
        core reset.
      - testbench run ``+test=punts`` (every punt beat checked with
        ``punt_last``)
+   * - DR-24
+     - low
+     - Both bucket hash polynomials (0x233 and 0x3D9) are divisible by
+       x + 1, so the two bucket numbers of a key always have equal parity.
+       The table then works as two independent halves, and the hashes are
+       less independent than two unrelated polynomials would be.
+     - No change. At 2,048 sessions in 4,096 slots each half holds the same
+       load, so no capacity is lost. Recorded in the interface's hash
+       definition as it stands.
+     - testbench run ``+test=config`` (relocation to its bound, stash use
+       and table full under these hashes)
+   * - DR-25
+     - high
+     - The 2048x39 state macros are 166.6 um long and the core is 149.0 um
+       high (130.4 um narrowed), so they stand rotated. Their 24 nm M4 pins
+       then lie on an edge parallel to M4, and the router finds no legal
+       access point (DRT-0073 on ``rd_out[0]`` of S0 and S1).
+     - Open. Lengthening the pins in the database passes the router but
+       changes the macro's view, which sign-off holds to its LEF. A fix that
+       keeps the LEF is needed.
+     - first clock tree and global route run (``runs/clock_tree.rst``)
