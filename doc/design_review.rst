@@ -254,8 +254,8 @@ plan*, and what they change at the ports into *brownbul_pse interface*.
        The table then works as two independent halves, and the hashes are
        less independent than two unrelated polynomials would be.
      - No change. At 2,048 sessions in 4,096 slots each half holds the same
-       load, so no capacity is lost. Recorded in the interface's hash
-       definition as it stands.
+       load, so no capacity is lost. The README lists it as a known
+       weakness.
      - testbench run ``+test=config`` (relocation to its bound, stash use
        and table full under these hashes)
    * - DR-25
