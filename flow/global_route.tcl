@@ -39,17 +39,25 @@ estimate_parasitics -global_routing
 write_stage_report $output_dir/grt_unrepaired.rpt grt
 
 # TIMING REPAIR
-# Routed wire loads replace the placement estimate. Cells that move are
-# routed again incrementally.
-global_route -start_incremental
+# Routed wire loads replace the placement estimate. The repairs run outside
+# the incremental routing, which during repair_timing stopped on a corrupt
+# edge usage (GRT-0228, usage 65535), and the cells they move are routed again
+# incrementally afterwards. Repair at this stage is slow, so setup repair
+# works on the worst half of the failing endpoints.
 repair_design
-repair_timing -setup -repair_tns 100
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $output_dir/grt_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 50
 allow_delay_cells 1
 repair_timing -hold -hold_margin 5
 allow_delay_cells 0
+global_route -start_incremental
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $output_dir/grt_congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $output_dir/grt_congestion_timing.rpt
 
 # ANTENNAS
 # The kit's LEF holds no antenna rules, so the check finds nothing unless

@@ -3,8 +3,9 @@ Clock tree and global route, first attempt
 
 The base outline of placement 2 (commit a516347, ``STASH_DEPTH`` 4) went
 through the project's clock tree stage (``flow/cts.tcl``) and into global
-routing (``flow/global_route.tcl``). The run stopped in the timing repair
-after global routing, so no routed database exists yet. Timing is from
+routing (``flow/global_route.tcl``). The first global route run stopped in
+its timing repair. A second one, with the repair taken out of the
+incremental routing, finished, and detailed routing was started from it. Timing is from
 OpenROAD with both corners loaded and estimated parasitics, not from
 sign-off.
 
@@ -49,9 +50,32 @@ What stopped
   they are 166.6 um long and the core is 149.0 um high (130.4 um narrowed).
 * The timing repair after global routing then stopped the tool:
   ``[ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed.
-  (1215, 178) usage=65535 limit=3300`` during the incremental route.
+  (1215, 178) usage=65535 limit=3300`` during the incremental route. The
+  second run repairs outside the incremental route and routes the moved
+  cells incrementally afterwards, which finished.
 * Hold at FF is still -113 ps after the tree on a few paths. These were
   not read yet.
+
+Second global route
+-------------------
+
+============================= ============
+figure                        after repair
+============================= ============
+setup WNS at SS               -53.0 ps
+setup TNS at SS               -3,284 ps
+hold WNS at FF                -11.9 ps
+setup WNS at macro inputs     -19.9 ps
+hold WNS at macro inputs      -11.9 ps (14 endpoints)
+hold buffers                  9,109, none at macro inputs
+overflow                      0
+antenna violations            0
+cells                         62,728
+============================= ============
+
+The 53 ps miss is just outside the 44 ps goal for placed timing and is the
+first figure with global-route wires. The hold misses are all at macro
+inputs.
 
 Next
 ----
@@ -60,4 +84,5 @@ Pin access to the rotated state macros needs a fix that keeps their LEF,
 for example placing them so that each pin's track lines up with an M5 track
 and reaching the pins from M5, or routing the pins first with the tree's
 wires held. The incremental route failure needs its own reproduction.
-Detailed routing, fill, GDS and the sign-off run have not run.
+Detailed routing was started from this database. Fill, GDS and the sign-off
+run have not run.

@@ -11,4 +11,5 @@ run         commit    stash   stage reached  WNS (ps)  TNS (ps)  hold (ps) overf
 placement 1 c771dd7   8       detailed place +1.4      0         -9.6      not run  --    8,367
 placement 2 a516347   4       detailed place -3.6      -3.6      -9.4      not run  --    8,204
 cts 1       a516347   4       global route   -117.5    -27,522   -115.4    0        --    9,763
+grt 2       a516347   4       global route   -53.0     -3,284    -11.9     0        --    9,822
 =========== ========= ======= ============== ========= ========= ========= ======== ===== ==========

@@ -12,9 +12,9 @@ The block is **not signed off**, because no `signoff run` has given SIGNOFF PASS
 |---|---|---|---|
 | throughput | at least 562 Mpps (`bench_mpps`) | 562.8 Mpps at 0.888 ns | `signoff --only bench`, commit 1b67253 |
 | latency, no contention | at most 13 cycles | 12 cycles | same run |
-| setup, func, SS with 5% OCV and 27 ps | no negative slack | placed -3.6 ps base, +0.7 ps narrowed (ideal clocks); -117.5 ps at global route (base) | placement 2 and cts 1, commit a516347 |
+| setup, func, SS with 5% OCV and 27 ps | no negative slack | placed -3.6 ps base, +0.7 ps narrowed (ideal clocks); -53.0 ps at global route (base) | placement 2 and grt 2, commit a516347 |
 | setup, shift (10 ns) | no negative slack | placed +774 ps | placement 2 |
-| hold at FF, 8 ps | no negative slack | -115.4 ps at global route (base), not a sign-off figure | cts 1, commit a516347 |
+| hold at FF, 8 ps | no negative slack | -11.9 ps at global route (base), not a sign-off figure | grt 2, commit a516347 |
 | port budgets, drivers, loads | as locked | `sdc`, `constrained`, `exceptions` pass in `signoff --early` | early run on placement 1, commit dbe6693; CI repeats it |
 | time-reference crossing | synchronized only | one toggle bit through a two-flop synchronizer; `crossings` not yet run | -- |
 | SLVT share | at most 25% of cells | 11.6% (placed, base) | placement 2 |
@@ -67,7 +67,7 @@ Each flow stage is re-run only when the content of its inputs changes. `build/` 
 
 ## Open items and known weaknesses
 
-- Clock tree, routing, fill, GDS and the full `signoff run` are not finished. The clock tree stage on placement 2 gave -9.6 ps of setup at SS and -113 ps of hold at FF with 8,996 hold buffers, and global routing had no overflow but -117.5 ps of setup (`runs/clock_tree.rst`). The rotated state macros' pins have no legal access point (DRT-0073), and the repair after global routing stopped the tool (GRT-0228). Both are open.
+- Clock tree, routing, fill, GDS and the full `signoff run` are not finished. The clock tree stage on placement 2 gave -9.6 ps of setup at SS and -113 ps of hold at FF with 8,996 hold buffers, and a second global route reached no overflow with -53.0 ps of setup at SS and -11.9 ps of hold at FF (`runs/clock_tree.rst`). The rotated state macros' pins have no legal access point (DRT-0073) without a database change to their pins that sign-off will not accept, which is open.
 - `constraints/flow.sdc` gives `scan_en` a nine-cycle setup multicycle to `core_clk` and a false path to the three `tref_clk` flops, so that the free enable does not size its tree for the functional clock. These two exceptions are in the flow constraints only. The sign-off modes do not carry them: `func` holds `scan_en` at 0 and `shift` times it at 10 ns. No proof or testbench assertion backs them beyond that.
 - Both bucket hash polynomials (0x233 and 0x3D9) are divisible by x+1, so a key's two bucket numbers always have equal parity and the table works as two independent halves. Capacity is not lost, but the hashes are less independent than two unrelated polynomials would be.
 - The idle-across-a-wrap run (`make bench-wrap`, 15 M cycles, 85 s) is outside the sign-off run list because of the 40 s budget. Mutants that only a wrap or a longer count reaches are listed in `tb/README.rst`.
