@@ -10,9 +10,10 @@ read_sdc $::env(FLOW_SDC)
 set_kit_rc
 
 # FILL
-# Plain fillers only. Decap cells carry metal that can break spacing to the
+# Plain fillers only, of both Vt flavours so that each gap takes its
+# neighbours' implant. Decap cells carry metal that can break spacing to the
 # routed wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 
 # Every cell is one row high, so the rows are full when the standard cells

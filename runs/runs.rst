@@ -2,14 +2,26 @@ Runs
 ====
 
 One row per run that decided something. WNS and TNS are func at SS. Hold is
-at SS with ideal clocks for the placement rows and at FF after the clock
-tree. Area is the placed cell area that the stage report gives. Records: ``placement.rst``, ``clock_tree.rst``.
+at SS with ideal clocks for the placement rows and at FF from the clock tree
+on. Area is the cell area without taps and fill that the stage report gives.
+The commit is that of the RTL and netlist. Records: ``placement.rst``,
+``clock_tree.rst``, ``routing_base.rst``.
 
-=========== ========= ======= ============== ========= ========= ========= ======== ===== ==========
-run         commit    stash   stage reached  WNS (ps)  TNS (ps)  hold (ps) overflow DRC   area (um2)
-=========== ========= ======= ============== ========= ========= ========= ======== ===== ==========
-placement 1 c771dd7   8       detailed place +1.4      0         -9.6      not run  --    8,367
-placement 2 a516347   4       detailed place -3.6      -3.6      -9.4      not run  --    8,204
-cts 1       a516347   4       global route   -117.5    -27,522   -115.4    0        --    9,763
-grt 2       a516347   4       global route   -53.0     -3,284    -11.9     0        --    9,822
-=========== ========= ======= ============== ========= ========= ========= ======== ===== ==========
+=========== ========= ======= ================= ========= ========= ========= ======== ===== ==========
+run         commit    stash   stage reached     WNS (ps)  TNS (ps)  hold (ps) overflow DRC   area (um2)
+=========== ========= ======= ================= ========= ========= ========= ======== ===== ==========
+placement 1 c771dd7   8       detailed place    +1.4      0         -9.6      not run  --    8,367
+placement 2 a516347   4       detailed place    -3.6      -3.6      -9.4      not run  --    8,204
+cts 1       c771dd7   8       clock tree        -195.3    -236      -32.1     not run  --    10,154
+cts 2       a516347   4       clock tree        -9.6      -90       -113.0    not run  --    9,763
+grt 1       a516347   4       pin access, stops --        --        --        not run  --    --
+grt 2       a516347   4       global route,     -117.5    -27,522   -115.4    0        --    --
+                              repair stops
+grt 3       a516347   4       global route      -53.0     -3,284    -11.9     0        --    9,822
+route 1     a516347   4       detailed route    -61.8     -2,978    -26.8     0        88    9,822
+route 2     a516347   4       fill and GDS      -61.8     -2,978    -26.8     0        0     9,822
+=========== ========= ======= ================= ========= ========= ========= ======== ===== ==========
+
+The routed rows use OpenRCX parasitics in the flow, without 178 nets whose
+names read_spef did not find. The DRC column is the detailed router's own
+count. Sign-off figures for route 2 are in ``routing_base.rst``.
