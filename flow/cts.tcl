@@ -29,9 +29,13 @@ foreach inst [$block getInsts] {
 # registers are clocked together. The tree gets no non-default rule, since
 # with one the repair after the tree can stop on ODB-0445. Dummy loads are
 # left out because with two corners loaded the tree builder finds no master
-# for them (CTS-0118).
+# for them (CTS-0118). Leaf clusters are kept to 12 sinks within 30 um: with
+# the default 20 sinks in 50 um, leaf nets in the bank rows reached 143 ps of
+# slew at SS, where clock pins may see 60 ps at the typical corner.
 clock_tree_synthesis \
   -sink_clustering_enable \
+  -sink_clustering_size 12 \
+  -sink_clustering_max_diameter 30 \
   -balance_levels \
   -apply_ndr none \
   -dont_use_dummy_load \

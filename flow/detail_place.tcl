@@ -8,6 +8,16 @@ read_sdc $::env(FLOW_SDC)
 set_kit_rc
 source [file join [file dirname [info script]] routing.tcl]
 
+# PORT BUFFERS AND TIE CELLS
+# A buffer stands at every switching port, and each constant load gets a tie
+# cell of its own, since one TIELO cannot drive the spare write-data pins of
+# a row of macros.
+buffer_ports -inputs -outputs
+foreach tie_cell {TIELOx1_ASAP7_75t_L TIEHIx1_ASAP7_75t_L} tie_port {L H} {
+  set tie_lib [get_name [get_property [lindex [get_lib_cells $tie_cell] 0] library]]
+  repair_tie_fanout -separation 0 $tie_lib/$tie_cell/$tie_port
+}
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design

@@ -10,42 +10,6 @@ read_sdc $::env(FLOW_SDC)
 set_kit_rc
 source [file join [file dirname [info script]] routing.tcl]
 
-# STATE MACRO SUPPLY VIAS
-# In S0 and S2 the macro grid's outer M6 strap lies along the pin row, and its
-# via stacks down to the M4 bars stand 24 nm from the vias on the pins. The
-# router left 88 M5 spacing and end-of-line markers there after 64 passes, so
-# supply vias within 0.2 um of a state macro's pin row are removed. The strap
-# keeps its M7 vias, and the other straps, 2.7 um apart, feed the bars.
-set block [ord::get_db_block]
-set removed_vias 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeram7_2048x39"} continue
-  set pins {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND}} continue
-    set box [$iterm getBBox]
-    if {![llength $pins]} {
-      set pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-    lassign $pins x0 y0 x1 y1
-    set pins [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
-      [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
-  }
-  lassign $pins x0 y0 x1 y1
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} continue
-    foreach swire [$net getSWires] {
-      foreach box [$swire getWires] {
-        if {![$box isVia]} continue
-        if {[$box xMax] < $x0 - 200 || [$box xMin] > $x1 + 200 || [$box yMax] < $y0 - 200 || [$box yMin] > $y1 + 200} continue
-        odb::dbSBox_destroy $box
-        incr removed_vias
-      }
-    }
-  }
-}
-puts "removed $removed_vias supply vias beside the state macros' pins"
-
 # DETAILED ROUTE
 detailed_route \
   -output_drc $output_dir/route_drc.rpt \
@@ -64,6 +28,7 @@ if {[file exists $output_dir/route_drc.rpt]} {
   }
   close $drc_file
 }
+set block [ord::get_db_block]
 set unrouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getITermCount] + [$net getBTermCount] < 2} continue
@@ -93,5 +58,4 @@ set report [open $output_dir/route.rpt a]
 puts $report "drc_markers $drc_markers"
 puts $report "antenna_violations $antenna_violations"
 puts $report "unrouted_nets $unrouted"
-puts $report "removed_supply_vias $removed_vias"
 close $report

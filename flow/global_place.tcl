@@ -53,6 +53,22 @@ proc clock_port {net} {
   }
 }
 
+# True if a clock gate stands between the clock pin's net and the clock port.
+proc is_gated {net} {
+  while {![llength [$net getBTerms]]} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return 1
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 0
+}
+
 # The flop or port that drives a data net, through buffers and inverters.
 proc data_source {net} {
   while {1} {
@@ -178,15 +194,38 @@ if {$variant eq "base"} {
   lappend groups $tref_units
 
   # Within a chain, take the nearest unit next, starting at its scan input.
+  # The first and the last flop meet the scan ports, so both are taken from
+  # ungated units near the ports where the chain has any. A flop behind a
+  # clock gate is clocked away from the tree's mean, which the port registers
+  # must not be.
   set chains {}
   for {set chain 0} {$chain < 9} {incr chain} {
     lassign [pin_centre $block "scan_in\[$chain\]"] x y
     set left [lindex $groups $chain]
+    set ungated {}
+    foreach unit $left {
+      if {![is_gated [[[lindex $unit 0] findITerm CLK] getNet]] && ![is_gated [[[lindex $unit end] findITerm CLK] getNet]]} {
+        lassign [centre [lindex $unit 0]] ux uy
+        lappend ungated [list [expr {abs($ux - $x) + abs($uy - $y)}] $unit]
+      }
+    }
+    set ungated [lsort -integer -index 0 $ungated]
+    set head {}
+    set tail {}
+    if {[llength $ungated] >= 2 && [llength $left] >= 3} {
+      set head [lindex $ungated 0 1]
+      set tail [lindex $ungated 1 1]
+      set left [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $left $head] $tail]
+    }
     set starts {}
     foreach unit $left {
       lappend starts [centre [lindex $unit 0]]
     }
     set order {}
+    if {[llength $head]} {
+      lappend order {*}$head
+      lassign [centre [lindex $head end]] x y
+    }
     while {[llength $left]} {
       set best 0
       set best_distance -1
@@ -206,6 +245,7 @@ if {$variant eq "base"} {
       lappend order {*}$unit
       lassign [centre [lindex $unit end]] x y
     }
+    lappend order {*}$tail
     lappend chains [lmap inst $order {$inst getName}]
   }
 

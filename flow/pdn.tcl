@@ -38,12 +38,22 @@ add_pdn_connect -grid upright -layers {M5 M6}
 
 # ROTATED MACROS
 # The supply bars on M4 run north-south, parallel to M5, so M6 straps cross
-# them and reach down through a via stack.
-define_pdn_grid -name rotated -voltage_domains CORE -macro -orient {R90 R270 MXR90 MYR90} \
+# them and reach down through a via stack. The straps are offset from the
+# macro's south edge, and the offset differs with the side that carries the
+# pins: a strap pair of the 2.7 um pattern must end at least 0.4 um short of
+# the pin row, or its via stacks block the vias that the router drops on the
+# pins. R90 puts the pins on the south edge, R270 on the north edge.
+define_pdn_grid -name rotated_pins_south -voltage_domains CORE -macro -orient {R90 MXR90} \
   -halo {2.0 2.0 2.0 2.0} -grid_over_boundary -default
-add_pdn_stripe -grid rotated -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 1.0
-add_pdn_connect -grid rotated -layers {M4 M6}
-add_pdn_connect -grid rotated -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_stripe -grid rotated_pins_south -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 1.0
+add_pdn_connect -grid rotated_pins_south -layers {M4 M6}
+add_pdn_connect -grid rotated_pins_south -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+define_pdn_grid -name rotated_pins_north -voltage_domains CORE -macro -orient {R270 MYR90} \
+  -halo {2.0 2.0 2.0 2.0} -grid_over_boundary -default
+add_pdn_stripe -grid rotated_pins_north -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.2
+add_pdn_connect -grid rotated_pins_north -layers {M4 M6}
+add_pdn_connect -grid rotated_pins_north -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
 

@@ -188,9 +188,16 @@ module pse_ingress
   assign queue_fill = queue_pop ? queue_count - 1'b1 : queue_count;
   assign head_valid = queue_count != '0;
 
+  // Each slot keeps its own registers, so that synthesis and sign-off give
+  // them the same names.
   for (genvar i = 0; i < HDR_DEPTH; i++) begin : g_queue
     logic [ENTRY_W-1:0] shift_entry;
     logic               shift_cfg;
+    logic [ENTRY_W-1:0] entry_q;
+    logic               cfg_q;
+
+    assign queue_entry[i] = entry_q;
+    assign queue_cfg[i]   = cfg_q;
 
     if (i < HDR_DEPTH - 1) begin : g_shift
       assign shift_entry = queue_entry[i + 1];
@@ -202,11 +209,11 @@ module pse_ingress
 
     always_ff @(posedge clk) begin
       if (in_valid && queue_fill == COUNT_W'(i)) begin
-        queue_entry[i] <= alloc_entry;
-        queue_cfg[i]   <= in_cfg;
+        entry_q <= alloc_entry;
+        cfg_q   <= in_cfg;
       end else if (queue_pop) begin
-        queue_entry[i] <= shift_entry;
-        queue_cfg[i]   <= shift_cfg;
+        entry_q <= shift_entry;
+        cfg_q   <= shift_cfg;
       end
     end
   end

@@ -29,12 +29,27 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["verdict_data[0]", "verdict_data[1]", "verdict_data[2]", "verdict_data[3]", "verdict_data[4]",
+         "verdict_data[5]", "verdict_data[6]", "verdict_data[7]", "verdict_data[8]", "verdict_data[9]",
+         "verdict_data[10]", "verdict_data[11]", "verdict_data[12]", "verdict_data[13]", "verdict_data[14]",
+         "verdict_data[111]"]
+reason = "bits 14:0 of the verdict are defined as zero, and bit 111 is the top bit of the action field, whose codes end at 5"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "tref_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each entering a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "tref_rst_n"]
+modes = ["shift"]
+reason = "the same two-flop reset synchronizers, which scan shifts through but does not bypass"
 
 [[crossing]]
 scheme = "synchroniser"
