@@ -82,6 +82,17 @@ proc register_latencies {} {
   return $found
 }
 
+# Register clock latencies at the slow corner, by instance name.
+proc register_latency_by_name {} {
+  set found {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      dict set found [get_full_name [$pin instance]] [sta::time_sta_ui [dict get $corners slow]]
+    }
+  }
+  return $found
+}
+
 # The macros' clock latencies at the slow corner, by instance name.
 proc macro_latencies {} {
   sta::worst_slack_cmd max
@@ -130,13 +141,19 @@ proc insert_clock_cell {block load master name x y} {
 }
 
 # Each macro gets a buffer of its own at its clock pin, so that its wire loads
-# no leaf of the tree. Its target is the median latency of the 200 registers
-# closest to the pin. The wire delay is only estimated here, so the buffer is
-# joined to a net that should reach the pin about 40 ps early, and BUFx2
-# cells in front of it then make up what the estimate shows is missing.
+# no leaf of the tree. Its target is the median latency of the registers that
+# launch into it and capture from it, so that a macro is clocked together
+# with its own registers. The 200 registers closest to the pin only serve a
+# macro without such registers. With the 200 closest alone, the state macros
+# were clocked 150 ps before the session flops that write them. The wire
+# delay is only estimated here, so the buffer is joined to a net that should
+# reach the pin about 40 ps early, and BUFx2 cells in front of it then make
+# up what the estimate shows is missing.
 set macro_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set pad_cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set registers [register_latencies]
+set latency_of [register_latency_by_name]
+set own_count {}
 set macros {}
 foreach root [lsort -unique [dict values $macro_clocks]] {
   set candidates [ungated_nets $block $root]
@@ -149,7 +166,22 @@ foreach root [lsort -unique [dict values $macro_clocks]] {
       list [expr {abs($register_x - $x) + abs($register_y - $y)}] $latency
     }]] 0 199]
     set latencies [lsort -real [lmap register $nearest {lindex $register 1}]]
+    set own {}
+    foreach pin [concat \
+        [get_fanin -to [get_pins $name/* -filter "direction == input"] -startpoints_only -flat] \
+        [get_fanout -from [get_pins $name/* -filter "direction == output"] -endpoints_only -flat]] {
+      if {![$pin is_top_level_port]} {
+        set register [get_full_name [$pin instance]]
+        if {[dict exists $latency_of $register]} {
+          dict set own $register [dict get $latency_of $register]
+        }
+      }
+    }
+    if {[dict size $own]} {
+      set latencies [lsort -real [dict values $own]]
+    }
     set target [lindex $latencies [expr {[llength $latencies] / 2}]]
+    dict set own_count $name [dict size $own]
     set choice [choose_net $candidates $x $y [expr {$target - 40.0}]]
     set index [dict size $macros]
     set buffer [insert_clock_cell $block $iterm $macro_buffer clkbuf_macro_$index $x $y]
@@ -181,8 +213,8 @@ set hung_report [open $output_dir/cts_macro_clocks.rpt w]
 dict for {name macro} $macros {
   lassign $macro buffer x y target choice pads
   lassign $choice net net_x net_y latency
-  puts $hung_report [format "%s %s distance_um %.1f net_ps %.1f target_ps %.1f first_ps %.1f pads %d latency_ps %.1f" \
-    $name [$net getName] [expr {(abs($net_x - $x) + abs($net_y - $y)) / 1000.0}] $latency $target \
+  puts $hung_report [format "%s %s registers %d distance_um %.1f net_ps %.1f target_ps %.1f first_ps %.1f pads %d latency_ps %.1f" \
+    $name [$net getName] [dict get $own_count $name] [expr {(abs($net_x - $x) + abs($net_y - $y)) / 1000.0}] $latency $target \
     [dict get $first $name] $pads [dict get $achieved $name]]
 }
 close $hung_report

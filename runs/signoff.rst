@@ -1,0 +1,89 @@
+Full sign-off runs
+==================
+
+Each run is ``signoff run signoff/brownbul_pse.toml -j 8`` on the base
+outline's results (``build/flow/base``), from a clean build folder of the
+commit named. Times are the check's end from the start of the run.
+
+Run 1
+-----
+
+Layout of commit 577b122 (RTL and netlist of commit a516347), signoff 1.6d,
+65 minutes. SIGNOFF FAIL: 20 checks passed, nine failed.
+
+============ ====== ==================================================================
+check        result figure or first miss
+============ ====== ==================================================================
+lock         pass
+size         pass   45,174 logic cells of the 94,000 allowed
+structure    fail   16 constant outputs not listed (``verdict_data[14:0]``, ``[111]``)
+design       pass
+bench        pass   562.8 Mpps, 12 cycles, configuration hold 31 cycles
+coverage     pass
+equiv        pass   with ``scan_en`` at 0
+mutants      pass
+rtl          fail   12 of 11,448 registers differ (``u_ingress.queue_entry``), 72
+                    macro inputs undecided
+gatesim      pass   24 of 24
+crossings    fail   shift mode: both reset synchronizers had no entry
+grid         pass
+lvs          pass   metal and vias traced to the cells' pins
+drc          pass   240 of 1,200 windows
+placement    pass
+macros       fail   ``fakeram7_2048x39``: 92 pin differences from the kit's LEF
+power        pass   91.8 mW
+parasitics   pass
+electrical   fail   19.2 ns slew at a tie cell's load, 95 pins over at SS, 8 ports
+                    without a buffer
+slack        fail   setup -80.2 ps (func, SS), hold -16.3 ps (func, FF)
+corners      pass
+ir           fail   VDD 3.61%, VSS 7.62% (at most 3%)
+exceptions   pass
+constrained  pass
+clocks       fail   clock pin slew 142.7 ps at TT (at most 60), port register skew
+                    84 ps (at most 44.4)
+sdc          pass
+routing      pass
+record       fail   no row in ``runs/signoff.csv``
+============ ====== ==================================================================
+
+Causes, and what commit 6579902 changed:
+
+* ``rtl``: the header queue's slots were one unpacked array written inside a
+  generate loop. Synthesis named the 48 registers ``queue_entry[0..2][0..15]``
+  and the RTL reader ``queue_entry[0..11][0..3]``, so the comparison paired
+  the wrong registers. Each slot now has its own registers in its generate
+  block (``g_queue[i].entry_q``). The 72 undecided macro inputs are read
+  again after that change.
+* ``structure``: the verdict's bits 14:0 are zero by definition, and bit 111
+  is the top bit of a 4-bit action code that ends at 5. They are listed under
+  ``[[allow]]`` with that reason.
+* ``crossings``: the reset entry named ``func`` only. The shift mode now has
+  its own reset entry.
+* ``electrical``: one ``TIELOx1`` drove the spare write-data pins of the bank
+  macros and two buffers, 19.2 ns of slew::
+
+     u_lookup/_14661_/A       0.320000   19.229910  -18.909910 (VIOLATED)
+
+  ``repair_tie_fanout`` now gives each constant load its own tie cell, and
+  ``buffer_ports`` puts a buffer at every switching port, at detailed
+  placement.
+* ``ir``: the worst rails were the rows along the pin edges of S0 and S2
+  (y of 20 and 102 um, x from 550 to 700 um), where the route stage had
+  removed 876 supply vias. The macro grid of those two macros (R270, pins on
+  the north edge) put its outer M6 strap over the pin row. The grid now has
+  one definition for each pin side, offset so that the last strap pair ends
+  0.68 um short of the pins, and the via removal is gone.
+* ``clocks``: the leaf nets of ``u_lookup/g_way[1].bucket_clk`` and
+  ``u_punt/answer_clk`` had 111 to 144 ps of slew at SS (8 to 20 sinks over
+  long wires). The tree's leaf clusters are now limited to 12 sinks within
+  30 um. The five port registers over the skew limit were chain heads behind
+  delayed clock gates. Each chain now starts and ends on an ungated flop near
+  its scan ports.
+* ``slack``: the worst setup path ran from ``scan_in[5]`` through two hold
+  buffers without a port buffer (0.43 ns slew). The port buffers and the new
+  chain heads answer it. The remaining setup misses (-62 ps on the punt copy
+  into ``u_punt/g_queue[0]``) and hold at the punt macros' address pins
+  (-16 ps at FF) are not changed by this commit.
+* ``macros``: the route stage lengthens the state macro's pins in the
+  database (review item DR-25), which the check finds. Not changed.
