@@ -264,7 +264,13 @@ plan*, and what they change at the ports into *brownbul_pse interface*.
        high (130.4 um narrowed), so they stand rotated. Their 24 nm M4 pins
        then lie on an edge parallel to M4, and the router finds no legal
        access point (DRT-0073 on ``rd_out[0]`` of S0 and S1).
-     - Open. Lengthening the pins in the database passes the router but
-       changes the macro's view, which sign-off holds to its LEF. A fix that
-       keeps the LEF is needed.
+     - Open. The macro's M4 obstruction covers its whole outline, pins
+       included, and each pin (24 x 24 nm) is below M4's minimum area of
+       0.002 um2, so every access adds M4 beyond the pin. Upright, that M4
+       runs out of the macro along the track. Rotated, it lies either inside
+       the obstruction or as a wrong-way M4 stub outside. Widening one pin
+       and all four rotated orientations were tried. Lengthening the pins in
+       the database passes the router but changes the macro's view, which
+       sign-off holds to its LEF (check ``macros``, full sign-off runs 1
+       and 2). A fix that keeps the LEF is needed.
      - first clock tree and global route run (``runs/clock_tree.rst``)

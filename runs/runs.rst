@@ -5,7 +5,8 @@ One row per run that decided something. WNS and TNS are func at SS. Hold is
 at SS with ideal clocks for the placement rows and at FF from the clock tree
 on. Area is the cell area without taps and fill that the stage report gives.
 The commit is that of the RTL and netlist. Records: ``placement.rst``,
-``clock_tree.rst``, ``routing_base.rst``.
+``clock_tree.rst``, ``routing_base.rst``, and ``signoff.rst`` for the full
+sign-off runs and what placement 3 onwards changed.
 
 =========== ========= ======= ================= ========= ========= ========= ======== ===== ==========
 run         commit    stash   stage reached     WNS (ps)  TNS (ps)  hold (ps) overflow DRC   area (um2)
@@ -20,8 +21,12 @@ grt 2       a516347   4       global route,     -117.5    -27,522   -115.4    0 
 grt 3       a516347   4       global route      -53.0     -3,284    -11.9     0        --    9,822
 route 1     a516347   4       detailed route    -61.8     -2,978    -26.8     0        88    9,822
 route 2     a516347   4       fill and GDS      -61.8     -2,978    -26.8     0        0     9,822
+placement 3 6579902   4       detailed place    -28.2     -97.3     +8.4      not run  --    8,293
+cts 3       6579902   4       clock tree        -103.3    -2,084    -3.1      not run  --    9,740
+grt 4       6579902   4       global route      -110.2    -3,042    +1.3      0        --    9,851
+route 3     6579902   4       fill and GDS      -94.4     -7,333    -34.2     0        0     9,851
 =========== ========= ======= ================= ========= ========= ========= ======== ===== ==========
 
 The routed rows use OpenRCX parasitics in the flow, without 178 nets whose
 names read_spef did not find. The DRC column is the detailed router's own
-count. Sign-off figures for route 2 are in ``routing_base.rst``.
+count. Sign-off figures for route 2 and route 3 are in ``signoff.rst``.

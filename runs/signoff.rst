@@ -87,3 +87,56 @@ Causes, and what commit 6579902 changed:
   (-16 ps at FF) are not changed by this commit.
 * ``macros``: the route stage lengthens the state macro's pins in the
   database (review item DR-25), which the check finds. Not changed.
+
+Run 2
+-----
+
+Layout of commit f8790d3 (RTL and netlist of commit 6579902) from
+``make gds``. ``make signoff`` then ran signoff 1.6d with ``--record``
+(``runs/signoff.csv``), about 80 minutes, and the own checks. SIGNOFF FAIL: 23 checks passed,
+five failed. The rows of ``signoff/pending`` were written from this run's
+failures after it had started, so the run printed FAIL and not OPEN.
+
+The layout stages: detailed routing converged from 19,168 markers to 0 in
+32 minutes with the pin-side macro grids and no supply via removed. The flow's
+last report gives -94.4 ps of setup at SS and -34.2 ps of hold at FF, with
+8,645 hold buffers (none at the 2,864 macro inputs), 63,684 cells and 10.5%
+SLVT.
+
+============ ====== ======================================================== ===========
+check        result figure or first miss                                      run 1
+============ ====== ======================================================== ===========
+structure    pass   16 constant verdict bits listed                          fail
+rtl          pass   every register and macro input decided                   fail
+crossings    pass   both modes                                               fail
+drc, lvs     pass                                                            pass
+electrical   fail   140 pins over 320 ps at SS, worst 432 ps; ports buffered 95 pins, 19 ns
+slack        fail   setup -94.4 ps (func, SS), hold -34.2 ps (func, FF)      -80.2, -16.3
+clocks       fail   clock pin slew 195 ps at TT, port skew 103 ps at SS      143, 84 ps
+ir           fail   VDD 4.15%, VSS 7.28%                                     3.61, 7.62%
+macros       fail   92 pin differences in ``fakeram7_2048x39``               same
+routing      pass   signal wires on M2 to M7                                 pass
+record       --     16 figures written                                       fail
+============ ====== ======================================================== ===========
+
+The worst setup path is the session update loop into the write data of S0
+(DR-13)::
+
+   Startpoint: u_session/s10_block$_DFF_P_
+   Endpoint:   u_session/g_state[0].u_state/u_ram/wd_in[32]
+   -0.094425 ns, 411 of 25258 endpoints miss, by 7.333 ns in all
+
+Its launching flops are clocked at about 550 ps and the macro at 440 ps.
+The macro follows the median of its 189 own registers, so the macro clock
+rule of commit f8790d3 moved it only from 454 to 463 ps. The worst IR drop
+moved with the via fix but not away: the rails between the rotated state
+macros (x from 560 to 730 um) are fed only at their ends, since the core
+straps stop at the macros' halo. The slew misses are high-fanout nets after
+routing (``u_config/net13231``, one BUFx10 with about 75 loads). Neither a
+repair on the routed parasitics nor an ECO stage has been run.
+
+The own checks (``make own-checks``) on the same layout all passed: scan
+shift through the nine chains (3 to 1,424 flops, 11,394 in all), no unknown
+control output in 1,194 cycles of the final netlist, SLVT 10.53% of 63,684
+cells, utilization 41.98% (base) and 47.97% (narrowed). Each failed its bad
+input in ``make own-checks-negative``.
