@@ -169,7 +169,8 @@ proc insert_clock_cell {block load master name x y} {
 # launch into it and capture from it, so that a macro is clocked together
 # with its own registers. A state macro takes its launching registers alone,
 # because the session update loop into its write pins is the block's slowest
-# path, and with all its registers it was clocked 110 ps before the loop. The 200 registers closest to the pin only serve a
+# path, and with all its registers it was clocked 110 ps before the loop.
+# The 200 registers closest to the pin only serve a
 # macro without such registers. With the 200 closest alone, the state macros
 # were clocked 150 ps before the session flops that write them. The wire
 # delay is only estimated here, so the buffer is joined to a net that should

@@ -33,8 +33,9 @@ report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 \
 report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 \
   -fields {fanout} -digits 1 > $output_dir/unrepaired_paths.rpt
 report_worst_slack -max -digits 1
-# Clock gates are kept whole. A clone made here lands away from its enable
-# logic, and the enable then misses by a quarter of the period after the tree.
+# Clock gates are kept whole: timing repair here neither resizes nor moves
+# them. (The cloned parser gate is made later, by the tree builder's gate
+# cloning, not by this repair.)
 set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 set_dont_touch $clock_gates
 repair_timing -setup -repair_tns 100 -verbose
