@@ -222,6 +222,7 @@ foreach root [lsort -unique [dict values $macro_clocks]] {
     dict set own_count $name [dict size $own]
     set choice [choose_net $candidates $x $y [expr {$target - 40.0}]]
     set index [dict size $macros]
+    set candidates_of($name) $candidates
     set buffer [insert_clock_cell $block $iterm $macro_buffer clkbuf_macro_$index $x $y]
     [$buffer findITerm A] connect [lindex $choice 0]
     dict set macros $name [list $buffer $x $y $target $choice 0]
@@ -395,9 +396,130 @@ foreach gate [$block getInsts] {
 close $skew_report
 
 # TIMING REPAIR
-# Setup first at both corners, then hold with a margin against the change
-# from placement to routed parasitics. Hold repair never takes setup slack.
+# Setup first at both corners, then the macros' clocks are balanced against
+# what sizing left, then hold with a margin against the change from placement
+# to routed parasitics. Hold repair never takes setup slack.
 repair_timing -setup -repair_tns 100
+
+# MACRO CLOCK BALANCE
+# A macro's target from its registers' latencies can leave its read side
+# without setup slack that sizing can win back: in sign-off run 3, state macro
+# 3 was clocked 164 ps after the registers that capture its read data (read
+# -50 ps, write +233 ps at SS). After the setup repair, a macro with less than
+# 20 ps out of its read pins and more into its write pins is clocked earlier
+# by half the difference, at most so far that the read side reaches 20 ps:
+# it is joined to an earlier net of the tree, and pads make up only what no
+# near net gives. Macros are only moved earlier. A trial that also moved
+# macros later for their write pins did not settle: the state macros' update
+# loop runs from one macro's read pins to another's write pins, so moving one
+# macro later took the slack of its neighbour, and the trial left one macro
+# 220 ps late behind four pads, which hold repair would have paid for at every
+# input. Paths from or to ports are left out, since their budgets follow the
+# tree.
+proc macro_side_slack {paths} {
+  foreach path $paths {
+    if {[[$path pin] is_top_level_port] || [[get_property $path startpoint] is_top_level_port]} continue
+    return [sta::time_sta_ui [$path slack]]
+  }
+  return ""
+}
+
+proc macro_slacks {name} {
+  set write [macro_side_slack [find_timing_paths -path_delay max -group_path_count 40 -endpoint_path_count 1 \
+    -to [get_pins $name/* -filter "direction == input"]]]
+  set read [macro_side_slack [find_timing_paths -path_delay max -group_path_count 40 -endpoint_path_count 1 \
+    -from [get_pins $name/clk]]]
+  return [list $write $read]
+}
+
+# The pads in front of a macro's buffer are taken out again.
+proc remove_macro_pads {block buffer} {
+  set input [$buffer findITerm A]
+  while {1} {
+    set driver ""
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match clkpad_macro_* [$driver getName]]} break
+    set pad_net [$input getNet]
+    set feed [[$driver findITerm A] getNet]
+    $input disconnect
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $pad_net
+    $input connect $feed
+  }
+}
+
+proc format_ps {value} {
+  if {$value eq ""} {
+    return none
+  }
+  return [format %.1f $value]
+}
+
+proc macro_shift {write read} {
+  set margin 20.0
+  if {$read < $margin && $write > $read} {
+    return [expr {-min(($write - $read) / 2.0, $margin - $read)}]
+  }
+  return 0.0
+}
+
+set balance_report [open $output_dir/cts_macro_balance.rpt w]
+set offsets {}
+set achieved [macro_latencies]
+dict for {name macro} $macros {
+  lassign $macro buffer x y target choice pads
+  dict set offsets $name [expr {[dict get $first $name] - [lindex $choice 3]}]
+}
+set moved_macros {}
+for {set round 0} {$round < 3} {incr round} {
+  set moved 0
+  dict for {name macro} $macros {
+    lassign $macro buffer x y target choice pads
+    lassign [macro_slacks $name] write read
+    if {$write eq "" || $read eq ""} continue
+    set latency [dict get $achieved $name]
+    set shift [macro_shift $write $read]
+    puts $balance_report [format "round %d %s write_ps %.1f read_ps %.1f latency_ps %.1f shift_ps %.1f" \
+      $round $name $write $read $latency $shift]
+    if {abs($shift) < 10.0} continue
+    set goal [expr {$latency + $shift}]
+    remove_macro_pads $block $buffer
+    set choice [choose_net $candidates_of($name) $x $y [expr {$goal - [dict get $offsets $name]}]]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [lindex $choice 0]
+    dict set macros $name [list $buffer $x $y $goal $choice 0]
+    dict set moved_macros $name 1
+    incr moved
+  }
+  if {!$moved} break
+  estimate_parasitics -placement
+  set achieved [macro_latencies]
+  for {set pad_round 0} {$pad_round < 12} {incr pad_round} {
+    set padded 0
+    dict for {name macro} $macros {
+      lassign $macro buffer x y goal choice pads
+      if {![dict exists $moved_macros $name] || [dict get $achieved $name] >= $goal - 10.0} continue
+      insert_clock_cell $block [$buffer findITerm A] $pad_cell clkpad_macro_[$buffer getName]_$pads $x $y
+      dict set macros $name [list $buffer $x $y $goal $choice [incr pads]]
+      incr padded
+    }
+    if {!$padded} break
+    estimate_parasitics -placement
+    set achieved [macro_latencies]
+  }
+}
+dict for {name macro} $macros {
+  lassign $macro buffer x y goal choice pads
+  lassign [macro_slacks $name] write read
+  puts $balance_report [format "final %s net %s pads %d write_ps %s read_ps %s latency_ps %.1f" $name \
+    [[[$buffer findITerm A] getNet] getName] $pads [format_ps $write] [format_ps $read] [dict get $achieved $name]]
+}
+close $balance_report
+
 allow_delay_cells 1
 repair_timing -hold -hold_margin 10 -verbose
 allow_delay_cells 0
