@@ -139,15 +139,103 @@ foreach net [signal_nets $block] {
   dict set nets_before [$net getName] [net_pins $net]
 }
 
+# HOLD BUFFERS ON FAILING SETUP PATHS
+# Hold repair ahead of routing works from estimated parasitics and pads some
+# paths that the routed block does not need padded. In sign-off run 3 the
+# worst setup path, from u_lookup/key[54] to lk_hit (-52.2 ps at SS), held four
+# HB4 hold buffers, 326 ps at SS, whose hold slack at FF was 28 to 64 ps. A
+# buffer that hold repair added (named hold*) on the worst path of a failing
+# setup endpoint is taken out where its hold slack at FF exceeds its own fast
+# delay by 10 ps. Hold repair below puts back whatever is then missing.
+# This runs before the router's incremental mode, which stops on a net that a
+# removal merges (GRT-0703, no segment at the new pin): the merged net loses
+# its wires and guides here, and is routed anew as a changed net.
+proc hold_buffers_on_failing_paths {} {
+  set found {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    foreach pin [[$path_end path] pins] {
+      if {[$pin is_top_level_port]} continue
+      set name [get_full_name [$pin instance]]
+      if {[regexp {(^|/)hold\d+$} $name] && [regexp {^(HB|BUF)} [get_property [$pin instance] ref_name]]} {
+        dict set found $name 1
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+set hold_report [open $output_dir/eco_hold_buffers.rpt w]
+set hold_removed 0
+set merged_nets {}
+for {set round 0} {$round < 4} {incr round} {
+  set removed_now 0
+  foreach name [hold_buffers_on_failing_paths] {
+    # The buffer's hold slack is its output pin's slack_min. A path search
+    # through the pin gave 11 to 36 ps less in a trial on route 5, but it
+    # leaves the pin constrained for good, and remove_buffers then refuses
+    # the buffer (RSZ-0097). The removals can therefore leave hold misses,
+    # which the hold repair below mends where setup allows.
+    set input [get_pins $name/A]
+    set output [get_pins $name/Y]
+    set slack [get_property $output slack_min]
+    if {$slack eq "INF"} continue
+    set delay [expr {min([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise], \
+      [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
+    if {$slack - $delay < 10.0} continue
+    set count [llength [$block getInsts]]
+    set buffer [$block findInst $name]
+    set net_names [list [[[$buffer findITerm A] getNet] getName] [[[$buffer findITerm Y] getNet] getName]]
+    remove_buffers $name
+    if {[$block findInst $name] ne "NULL" || [llength [$block getInsts]] != $count - 1} {
+      error "remove_buffers $name changed [expr {$count - [llength [$block getInsts]]}] cells"
+    }
+    set kept_net NULL
+    foreach net_name $net_names {
+      if {[$block findNet $net_name] ne "NULL"} {
+        set kept_net [$block findNet $net_name]
+      }
+    }
+    if {$kept_net eq "NULL"} {
+      error "neither net of $name is left after its removal"
+    }
+    if {[$kept_net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$kept_net getWire]
+    }
+    $kept_net clearGuides
+    dict set merged_nets [$kept_net getName] 1
+    puts $hold_report [format "round %d removed %s hold_slack_ps %.1f fast_delay_ps %.1f" $round $name $slack $delay]
+    incr removed_now
+  }
+  incr hold_removed $removed_now
+  if {!$removed_now} break
+}
+puts $hold_report "hold_buffers_removed $hold_removed"
+close $hold_report
+
 # REPAIR
 # The router tracks every net that the repairs and the legalization change.
+# The nets that a hold buffer's removal merged are marked changed for it by
+# taking one load off and putting it back. A net that a later removal merged
+# into another is gone, and the other net is in the list.
 global_route -start_incremental
+foreach name [dict keys $merged_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $net
+      break
+    }
+  }
+}
 
 repair_design -verbose
 
 # Buffer removal is left out. In a trial on this block it took out 70
 # buffers, among them slew buffers, and left 11 pins over the slew limit.
-repair_timing -setup -skip_buffer_removal -verbose
+# Every failing endpoint is worked on, not only the worst fifth.
+repair_timing -setup -skip_buffer_removal -repair_tns 100 -verbose
 
 allow_delay_cells 1
 repair_timing -hold -hold_margin 5 -verbose
