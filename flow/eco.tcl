@@ -214,21 +214,7 @@ close $hold_report
 
 # REPAIR
 # The router tracks every net that the repairs and the legalization change.
-# The nets that a hold buffer's removal merged are marked changed for it by
-# taking one load off and putting it back. A net that a later removal merged
-# into another is gone, and the other net is in the list.
 global_route -start_incremental
-foreach name [dict keys $merged_nets] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $net
-      break
-    }
-  }
-}
 
 repair_design -verbose
 
@@ -299,6 +285,31 @@ foreach net [signal_nets $block] {
     odb::dbWire_destroy [$net getWire]
   }
 }
+
+# MERGED NETS
+# The router routes only nets that are created or changed while it tracks
+# them, and a merged net that is merely reconnected was left without guides.
+# Each merged net's pins therefore move to a new net of the same name, once
+# the repairs (which estimate the merged nets from their placement) are done.
+# A net that a later removal merged into another is gone, and the other net
+# is in the list.
+foreach name [dict keys $merged_nets] {
+  set old_net [$block findNet $name]
+  if {$old_net eq "NULL"} continue
+  $old_net rename ${name}_merged
+  set net [odb::dbNet_create $block $name]
+  $net setSigType [$old_net getSigType]
+  foreach iterm [$old_net getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  foreach bterm [$old_net getBTerms] {
+    $bterm disconnect
+    $bterm connect $net
+  }
+  odb::dbNet_destroy $old_net
+}
+
 global_route -end_incremental
 
 set report [open $output_dir/eco_changes.rpt w]
