@@ -216,6 +216,80 @@ close $hold_report
 # The router tracks every net that the repairs and the legalization change.
 global_route -start_incremental
 
+# SLOW CLOCK PINS
+# A leaf that routing made slower than the tree's estimate is split here, as
+# in the tree stage: where a register or clock gate sees more than 65 ps of
+# slew at SS (about 50 ps at TT, where clock pins may see 60), the sinks of
+# its net are grouped by place, six to a group, and each group gets a buffer
+# of its own. A sink alone on a trunk net, such as the core reset
+# synchronizer's first stage (146 ps at TT in sign-off run 3), gets a buffer
+# beside it. The changed clock nets are estimated from their placement.
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDFH|DFF|ICG)} [$master getName]]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+set leaf_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set slow_nets {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin slew_max] > 65.0} {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL"} {
+      dict set slow_nets [$net getName] $net
+    }
+  }
+}
+set split_report [open $output_dir/eco_leaf_split.rpt w]
+set split 0
+set split_nets {}
+dict for {net_name net} $slow_nets {
+  set sinks [clock_sinks $net]
+  if {![llength $sinks]} continue
+  set sinks [lsort -integer -index 0 [lmap iterm $sinks {list [lindex [$iterm getAvgXY] 1] $iterm}]]
+  set groups [expr {int(ceil([llength $sinks] / 6.0))}]
+  set per_group [expr {int(ceil([llength $sinks] / double($groups)))}]
+  lappend split_nets $net_name
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $sinks [expr {$group * $per_group}] [expr {($group + 1) * $per_group - 1}]]
+    if {![llength $members]} continue
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign [lrange [[lindex $member 1] getAvgXY] 1 2] member_x member_y
+      incr sum_x $member_x
+      incr sum_y $member_y
+    }
+    set count [llength $members]
+    set name clkleaf_eco_${split}_$group
+    set cell [odb::dbInst_create $block $leaf_buffer $name]
+    $cell setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $cell setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$cell findITerm A] connect $net
+    [$cell findITerm Y] connect $output
+    foreach member $members {
+      set iterm [lindex $member 1]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    lappend split_nets ${name}_net
+  }
+  puts $split_report "$net_name sinks [llength $sinks] buffers $groups"
+  incr split
+}
+puts $split_report "nets_split $split"
+close $split_report
+foreach net_name $split_nets {
+  est::estimate_parasitic_net [get_nets $net_name]
+}
+
 repair_design -verbose
 
 # Buffer removal is left out. In a trial on this block it took out 70
