@@ -306,14 +306,24 @@ write_stage_report $output_dir/eco_repaired.rpt eco_repaired
 write_electrical_figures $output_dir/eco_repaired.rpt
 
 # LEGALIZATION
-# Only new cells and cells of another footprint may move.
+# Only new cells and cells of another footprint may move. They keep one site
+# clear on either side: in run 6, new cells that abutted header buffer flops
+# left an SE or SI pin without an access point (DRT-1231), and the full
+# reroute that followed did not settle (1,592 markers after 64 iterations).
 set locked {}
+set moving {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
-  if {[lindex [cell_state $inst] 3] ne [lindex [dict get $cells_before $name] 3]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {![dict exists $cells_before $name] || [lindex [cell_state $inst] 3] ne [lindex [dict get $cells_before $name] 3]} {
+    lappend moving $name
+    continue
+  }
   $inst setPlacementStatus LOCKED
   lappend locked $inst
+}
+if {[llength $moving]} {
+  set_placement_padding -instances [get_cells -quiet $moving] -left 1 -right 1
 }
 detailed_placement
 foreach inst $locked {

@@ -115,3 +115,43 @@ path across two units, and any subtree below the gate takes its depth off
 that path. The fixes that remain are an enable registered a cycle earlier
 (an RTL change) or a placement region that keeps the gate, its registers and
 the issue logic together.
+
+Run 6: macro clocks balanced against their read side
+----------------------------------------------------
+
+In full sign-off run 3 the worst setup class after the key compare was the
+read of state macro 3 into ``u_session/s9_rows`` (-50.3 ps at SS). The
+macro was clocked at 530 ps and its read capture registers at 366 ps, since
+its target came from the registers that launch into its write pins. The
+same run gave it +232.8 ps into its write pins. The lookup and punt macros
+showed the opposite, 0 to 40 ps into their write pins against 200 to 490 ps
+out of their read pins.
+
+The clock stage now measures both sides of each macro after its first setup
+repair. A macro with less than 20 ps out of its read pins and more into its
+write pins is clocked earlier by half the difference, at most until the read
+side reaches 20 ps, by joining its buffer to an earlier net of the tree
+(``cts_macro_balance.rpt``). A trial that also moved macros later for their
+write pins did not settle. The update loop runs from one state macro's read
+pins to another's write pins, so moving one later took its neighbour's
+slack, and after three rounds state macro 1 stood 220 ps late behind four
+BUFx2 pads, which hold repair would have paid for at each of its inputs.
+Macros are therefore moved earlier only.
+
+==================================== ============== ==============
+figure (base outline, tree stage)    cts 5          cts 6
+==================================== ============== ==============
+state macro 3 clock at SS            519.6 ps       432.2 ps
+its read side after setup repair     -68.7 ps       +68.3 ps
+its write side after setup repair    +217.4 ps      +91.0 ps
+setup WNS at SS after repair         -35.6 ps       -37.2 ps
+setup TNS at SS after repair         -627 ps        -203 ps
+failing setup endpoints              75             19
+hold WNS at FF after repair          -31.0 ps       -31.0 ps
+hold buffers                         2,437          2,437
+==================================== ============== ==============
+
+Only state macro 3 moved. The earlier net that the stage chose gave it
+more than the goal, so four BUFx2 pads make up the rest. In the narrowed
+outline state macro 3 had 0.1 ps out of its read pins at this stage, and
+the nearest earlier net gave it the same latency, so nothing moved there.
