@@ -28,61 +28,7 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # The unused SRAM outputs drive nets without loads.
 suppress_message RSZ 104
 
-# Loaded nets that report_parasitic_annotation lists. Nets with a driver and
-# no load have no wire, and are listed too.
-proc unannotated_loaded_nets {report_path} {
-  sta::redirect_string_begin
-  report_parasitic_annotation -report_unannotated
-  set text [sta::redirect_string_end]
-  set report [open $report_path w]
-  puts -nonewline $report $text
-  close $report
-  if {[regexp -all {Found \d+} $text] != 2} {
-    error "report_parasitic_annotation gave no counts"
-  }
-  set missing {}
-  foreach line [split $text \n] {
-    set name [string trim $line]
-    if {$name eq "" || [string match Found* $name]} continue
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-      set pin [get_ports -quiet $name]
-    }
-    if {$pin eq ""} {
-      error "report_parasitic_annotation names $name, which is not in the design"
-    }
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} continue
-    set db_net [sta::sta_to_db_net $net]
-    if {[$db_net getITermCount] + [$db_net getBTermCount] > 1} {
-      lappend missing [$db_net getName]
-    }
-  }
-  return [lsort -unique $missing]
-}
-
-# Flat names hold slashes, so a SPEF whose divider is / names nets that the
-# reader looks for in a hierarchy. Sign-off writes | instead, and the reader
-# takes the file's divider.
-proc read_corner_spefs {slow_spef fast_spef} {
-  set spef [open $slow_spef]
-  set divider /
-  while {[gets $spef line] >= 0} {
-    if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider] || [string match *NAME_MAP* $line]} break
-  }
-  close $spef
-  sta::set_path_divider $divider
-  read_spef -corner slow $slow_spef
-  read_spef -corner fast $fast_spef
-  sta::set_path_divider /
-}
-
-proc write_electrical_figures {path} {
-  set report [open $path a]
-  puts $report "slew_violations [sta::max_slew_violation_count]"
-  puts $report "capacitance_violations [sta::max_capacitance_violation_count]"
-  close $report
-}
+source [file join [file dirname [info script]] eco_procs.tcl]
 
 # SIGN-OFF PARASITICS
 # The nets that the repairs change are estimated from their placement. Every
@@ -411,96 +357,23 @@ foreach name [lsort $rerouted] {
 close $report
 
 # DETAILED ROUTE
-# An ECO route can stop on a pin without an access point (DRT-1231), on a net
-# that the ECO did not touch. Removing that net's wires and routing again cost
-# about 30 minutes a time here, and the second route stopped on the scan input
-# of another header buffer flop. After a stop, every signal wire is removed
-# instead and the block is routed again from its guides, as in the route stage.
-set routed_from_guides 0
-if {[catch {
-  detailed_route \
-    -output_drc $output_dir/eco_drc.rpt \
-    -drc_report_iter_step 5 \
-    -verbose 1
-} message]} {
-  if {![string match *DRT-1231* $message]} {
-    error $message
-  }
-  set routed_from_guides 1
-  foreach net [signal_nets $block] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  detailed_route \
-    -output_drc $output_dir/eco_drc.rpt \
-    -drc_report_iter_step 5 \
-    -verbose 1
-}
-
-# CHECKS
-set antenna_violations [check_antennas -report_file $output_dir/eco_antennas.rpt]
-set drc_markers 0
-if {[file exists $output_dir/eco_drc.rpt]} {
-  set drc_file [open $output_dir/eco_drc.rpt]
-  while {[gets $drc_file line] >= 0} {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr drc_markers
-    }
-  }
-  close $drc_file
-}
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getITermCount] + [$net getBTermCount] < 2} continue
-  if {[$net getWire] eq "NULL"} {
-    incr unrouted
+# Every signal wire is removed and the block is routed from its guides in a
+# session of its own (eco_route.tcl), as in the route stage. An incremental
+# route of the changed nets stopped on a pin without an access point
+# (DRT-1231) in every ECO run of the base outline, on header buffer scan pins
+# of nets that the ECO had not touched, and a full reroute in the same
+# session did not settle (1,592 markers after 64 iterations in run 6).
+foreach net [signal_nets $block] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
 global_connect
-write_db $output_dir/9_eco.odb
-
-# EXTRACTED TIMING
-# OpenRCX writes / as the divider. Its file is copied with | in its place.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $output_dir/9_eco_extracted.spef
-set extracted [open $output_dir/9_eco_extracted.spef]
-set spef [open $output_dir/9_eco.spef w]
-while {[gets $extracted line] >= 0} {
-  if {[string match {\*DIVIDER*} $line]} {
-    puts $spef "*DIVIDER |"
-    break
-  }
-  puts $spef $line
-}
-fcopy $extracted $spef
-close $extracted
-close $spef
-file delete $output_dir/9_eco_extracted.spef
-read_corner_spefs $output_dir/9_eco.spef $output_dir/9_eco.spef
-set missing [unannotated_loaded_nets $output_dir/eco_annotation_final.rpt]
-if {[llength $missing]} {
-  error "loaded nets without parasitics in 9_eco.spef: [llength $missing], such as [lindex $missing 0]"
-}
-
-report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 \
-  -fields {slew cap fanout} -digits 1 > $output_dir/eco_paths.rpt
-report_checks -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 \
-  -format end > $output_dir/eco_endpoints.rpt
-report_checks -path_delay min -scenes fast -group_path_count 100 -endpoint_path_count 1 \
-  -format end > $output_dir/eco_hold.rpt
-report_check_types -max_slew -max_capacitance -violators > $output_dir/eco_electrical.rpt
-write_stage_report $output_dir/eco.rpt eco
-write_electrical_figures $output_dir/eco.rpt
-set report [open $output_dir/eco.rpt a]
-puts $report "cells_added $added"
-puts $report "cells_removed $removed"
-puts $report "cells_resized $resized"
-puts $report "cells_vt_swapped $swapped"
-puts $report "nets_rerouted [llength $rerouted]"
-puts $report "routed_from_guides $routed_from_guides"
-puts $report "drc_markers $drc_markers"
-puts $report "antenna_violations $antenna_violations"
-puts $report "unrouted_nets $unrouted"
-close $report
+write_db $output_dir/9_eco_unrouted.odb
+set counts [open $output_dir/eco_counts.tcl w]
+puts $counts "set added $added"
+puts $counts "set removed $removed"
+puts $counts "set resized $resized"
+puts $counts "set swapped $swapped"
+puts $counts "set rerouted_count [llength $rerouted]"
+close $counts

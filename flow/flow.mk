@@ -142,8 +142,8 @@ ci-flow:
 # and hangs them on the register tree, so that each macro is clocked together
 # with its flops and the hold repair at the 2,864 macro inputs stays small.
 
-.PHONY: cts global-route detail-route eco-parasitics eco finish gds cts-narrow global-route-narrow \
-        detail-route-narrow eco-parasitics-narrow eco-narrow finish-narrow gds-narrow
+.PHONY: cts global-route detail-route eco-parasitics eco eco-route finish gds cts-narrow global-route-narrow \
+        detail-route-narrow eco-parasitics-narrow eco-narrow eco-route-narrow finish-narrow gds-narrow
 
 ROUTE_TCL := flow/corners.tcl flow/stage_report.tcl flow/routing.tcl $(SDC_FILES)
 SIGNOFF_CONFIG_base   := signoff/brownbul_pse.toml
@@ -170,9 +170,13 @@ eco-parasitics$(2): detail-route$(2)
 
 eco$(2): eco-parasitics$(2)
 	$$(call stage-rule,$(1),eco,eco.tcl,$$(FLOW_BUILD)/$(1)/8_route.odb $$(FLOW_BUILD)/$(1)/eco_parasitics/parasitics/SS.spef \
-	  $$(FLOW_BUILD)/$(1)/eco_parasitics/parasitics/FF.spef $$(ROUTE_TCL),9_eco.odb)
+	  $$(FLOW_BUILD)/$(1)/eco_parasitics/parasitics/FF.spef flow/eco_procs.tcl $$(ROUTE_TCL),9_eco_unrouted.odb)
 
-finish$(2): eco$(2)
+eco-route$(2): eco$(2)
+	$$(call stage-rule,$(1),eco_route,eco_route.tcl,$$(FLOW_BUILD)/$(1)/9_eco_unrouted.odb $$(FLOW_BUILD)/$(1)/eco_counts.tcl \
+	  flow/eco_procs.tcl $$(ROUTE_TCL),9_eco.odb)
+
+finish$(2): eco-route$(2)
 	$$(call stage-rule,$(1),finish,finish.tcl,$$(FLOW_BUILD)/$(1)/9_eco.odb $$(ROUTE_TCL),6_final.odb)
 
 gds$(2): finish$(2)
