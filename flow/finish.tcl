@@ -34,6 +34,22 @@ set site [[lindex [$block getRows] 0] getSite]
 set empty_sites [expr {($row_area - $cell_area) / ([$site getWidth] * [$site getHeight])}]
 
 global_connect
+# NET NAMES
+# A net may carry a port's name without being the port's net: in the narrowed
+# outline the flop behind scan_out[0] drives a net of that name, and the port
+# hangs on its output buffer's net. The netlist then joins the two, which
+# shorts the buffer's output to its input. Such a net is renamed.
+foreach net [$block getNets] {
+  set bterm [$block findBTerm [$net getName]]
+  if {$bterm eq "NULL" || [$bterm getNet] eq $net} continue
+  set name [$net getName]_internal
+  while {[$block findNet $name] ne "NULL"} {
+    append name _
+  }
+  puts "finish: net [$net getName] renamed $name, since it is not the port's net"
+  $net rename $name
+}
+
 write_db $output_dir/6_final.odb
 write_def $output_dir/6_final.def
 write_verilog $output_dir/6_final.v

@@ -208,3 +208,84 @@ The hold misses left after the stage start at ``punt_ready`` and end on the
 punt macros' address pins. The narrowed outline's ECO run hit DRT-1231 on
 ``u_config/hand[6]`` and was then killed by the machine's memory limit while
 the base outline's sign-off run and a development ECO ran beside it.
+
+Run 6 of both outlines
+----------------------
+
+Three changes entered the stage for run 6, each from a cause found in full
+sign-off run 3:
+
+* Hold buffers on failing setup paths are taken out where their hold slack
+  at FF allows. The worst setup path of run 3, from ``u_lookup/key[54]`` to
+  ``lk_hit``, held four HB4 cells (326 ps at SS) whose hold slack at FF was
+  28 to 64 ps. A search through a buffer's pin leaves the pin constrained, and
+  ``remove_buffers`` then refuses it (RSZ-0097), so the stage reads the output
+  pin's ``slack_min``, which a path search showed to be 11 to 36 ps kinder.
+  The hold repair that follows mends what the removals leave.
+* Clock leaves that routing made slower are split on sign-off's parasitics,
+  as the tree stage does on its estimate.
+* Setup repair works on every failing endpoint.
+
+The incremental route of the changed nets stopped on DRT-1231 in both
+outlines (``u_ingress/g_entry[6].port[0]/SE`` in the base outline, the SI
+pins of two header buffer flops in the narrowed one), on nets that the ECO
+had not changed. The fallback then removed every signal wire and routed
+again in the same session, which did not settle:
+
+==================================== ============ ============
+full reroute in the ECO session      base         narrowed
+==================================== ============ ============
+markers after 64 iterations          1,592        335
+of them shorts (base)                957          --
+where                                header buffer, x < 100 um
+==================================== ============ ============
+
+Keeping new cells one site apart from their neighbours did not avoid the
+stop (the base outline stopped on the same pin), so the stage now ends by
+removing every signal wire and saving ``9_eco_unrouted.odb``, and
+``eco_route.tcl`` routes it from its guides in a session of its own, as the
+route stage does.
+
+==================================== ============ ============
+figure, sign-off parasitics          base         narrowed
+==================================== ============ ============
+setup WNS at SS before (ps)          -161.2       -48.2
+failing setup endpoints before       262          131
+hold WNS at FF before (ps)           -30.0        -60.3
+failing hold endpoints before        13           546
+pins over the slew limit before      265          37
+hold buffers removed                 66           2
+clock nets split                     2            6
+setup WNS after repair (estimate)    -72.3        -125.9
+failing setup endpoints after        40           65
+hold WNS after repair (estimate)     -7.0         -50.8
+failing hold endpoints after         2            513
+cells added, removed, resized        149, 66, 35  1,825, 2, 32
+==================================== ============ ============
+
+In the narrowed outline the setup repair made the worst slack worse (-74.4
+to -125.9 ps on ``u_session/g_state[0]`` write data) while it reduced the
+failing endpoints, and the hold misses at the punt macros' write data stayed,
+since padding them would break their setup.
+
+Both routes from guides settled in a session of their own (``eco_route.tcl``,
+8 threads): base 34.5 minutes, narrowed 35.1 minutes, 0 markers, 0 antenna
+violations and no unrouted net in either. The new wiring differs from the
+wiring that the repairs were judged on, so the stage's own extraction of
+``9_eco.odb`` (all nets annotated) reads worse than the repair estimate:
+
+==================================== ============ ============
+figure, flow extraction of 9_eco     base         narrowed
+==================================== ============ ============
+setup WNS at SS (ps)                 -116.0       -117.3
+failing setup endpoints              93           113
+hold WNS at FF (ps)                  -11.1        -48.3
+failing hold endpoints               9            523
+pins over the slew limit             85           99
+cells                                67,436       63,947
+hold buffers                         2,513        9,788
+==================================== ============ ============
+
+A second round of the stage on sign-off's extraction of ``9_eco.odb`` would
+repair against the wiring that stays, but it was not run, since a round and
+its full route take about 45 minutes and the sign-off run another 80.

@@ -37,8 +37,18 @@ route 5     6579902   4       detailed route    -96.8     -4,126    -32.3     0 
 narrow p4   6579902   4       detailed place    -8.1      -8.1      +8.8      not run  --    8,267
 narrow cts5 6579902   4       clock tree        -27.5     -119      -61.4     not run  --    9,428
 narrow grt5 6579902   4       global route      -38.0     -419      -92.6     0        --    9,848
+cts 6       6579902   4       clock tree        -37.2     -203      -31.0     not run  --    10,111
+grt 6       6579902   4       global route      -170.6    -12,479   -4.1      0        --    10,236
+route 6     6579902   4       detailed route    -161.2    -8,796    -30.0     0        0     10,236
+narrow cts6 6579902   4       clock tree        -27.5     -119      -61.4     not run  --    9,428
+narrow grt6 6579902   4       global route      -106.3    -5,290    -69.1     0        --    9,709
+narrow rt6  6579902   4       detailed route    -48.2     -1,371    -60.3     0        0     9,709
 =========== ========= ======= ================= ========= ========= ========= ======== ===== ==========
 
 The routed rows use OpenRCX parasitics in the flow, without 178 nets whose
-names read_spef did not find. The DRC column is the detailed router's own
+names read_spef did not find, except narrow rt6, whose figures come from
+sign-off's extraction of its routed database (the flow's own report read
++46.0 ps there, with about 1,200 nets unannotated). Run 6 carries the power
+grid without a halo on the state macros, the macro clock balance of the
+tree stage, and from the ECO stage on the hold buffer removal and leaf split. The DRC column is the detailed router's own
 count. Sign-off figures for route 2 and route 3 are in ``signoff.rst``.
