@@ -11,11 +11,12 @@ narrowed one that gives up a strip along the north edge. What is seen at the
 ports is specified in *brownbul_pse interface*. These notes give what the
 chip needs around the block.
 
-The block is not signed off. Full sign-off run 2 (layout of commit f8790d3)
-gave SIGNOFF FAIL, and the misses that concern the chip are listed under
-Known weaknesses. Figures named "run 2" below come from that run's report.
-Figures named "views" come from ``make views`` on the same layout, which
-read that run's parasitics.
+The block is not signed off. Full sign-off run 4 (layout of run 6, commit
+53f447d) gave SIGNOFF FAIL, and the misses that concern the chip are listed
+under Known weaknesses. Figures named "run 2" or "run 4" below come from
+those runs' reports. Figures named "views" come from ``make views`` on the
+run 6 layouts of both outlines, which read run 4's parasitics (base) and
+the narrowed outline's own sign-off parasitics.
 
 Hand-off views
 --------------
@@ -78,9 +79,10 @@ clock        period  pin          SS        TT        FF        relation
 ============ ======= ============ ========= ========= ========= =============
 
 With an ideal edge at the pin, as in the timing models, the mean arrival of
-``core_clk`` is 407.3 ps at SS and 278.0 ps at FF, and that of ``tref_clk``
-45.3 ps and 28.4 ps (views). The difference comes from the driver at the
-pin. Clock skew among the block's registers is 382 ps (run 2).
+``core_clk`` is 401.0 ps at SS and 281.7 ps at FF in the base outline and
+448.0 ps and 305.7 ps in the narrowed one, and that of ``tref_clk`` 45.3 ps
+and 28.4 ps in both (views). The table above and the skew of 382 ps among the
+block's registers are from run 2, with the driver on the pin.
 
 Every port budget below counts from the mean arrival. The chip's tree must
 therefore bring the ``core_clk`` edge to the port registers of the port
@@ -241,8 +243,8 @@ on M1 and M2.
 figure                                       value                    run
 ============================================ ======================== ===========
 power at TT on the sustained workload        92.1 mW, estimate        run 2
-static drop, ``VDD``                         4.15% (29 mV)            run 2
-static drop, ``VSS``                         7.28% (51 mV)            run 2
+static drop, ``VDD``                         0.89%                    run 4
+static drop, ``VSS``                         0.86%                    run 4
 ============================================ ======================== ===========
 
 The SRAM power in that analysis is 3 mW per 256x256, 2 mW per 2048x39 and
@@ -300,17 +302,16 @@ of every other input do not pass through an SRAM.
 Known weaknesses
 ----------------
 
-- Run 2 fails setup by 94.4 ps at SS (session update into state SRAM S0)
-  and hold by 34.2 ps at FF (scan hops and punt SRAM inputs). The worst paths
-  lie inside the block.
-- 17 of the 946 ``core_clk`` port registers are clocked more than 44.4 ps
-  (5% of the period) from the mean at SS, the worst 103 ps after it
-  (``u_config/table_address[7]``, the first flop of chain 5, which takes
-  ``scan_in[5]``). A budget counted from the mean is off by that much at
-  these registers.
-- The static drop is over 3% on both rails, worst in the rows between the
-  state SRAMs.
-- The narrowed outline has no routed layout, so its views and the final pin
-  comparison do not exist yet.
+- Run 4 fails setup by 116.0 ps at SS (lookup key into ``u_lookup``) and
+  hold by 29.3 ps at FF, the worst from the input ``punt_ready`` into the
+  punt SRAMs' address. The hold miss concerns the host-path block, whose
+  ``punt_ready`` the block samples through logic. 85 pins exceed the slew
+  limit inside the block.
+- 95 of the 946 ``core_clk`` port registers are clocked more than 44.4 ps
+  (5% of the period) from the mean at SS, the worst 127 ps after it
+  (``u_config/table_address[0]``, run 4). A budget counted from the mean is
+  off by that much at these registers.
+- The power figure above is run 2's. Run 4 measured the drop with its own
+  power analysis.
 - The timing models cover ``func`` only. Scan shift at the chip is timed
   from ``brownbul_pse_shift.sdc`` and the netlist.

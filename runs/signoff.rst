@@ -194,3 +194,60 @@ routed. The clock pin slew fell from 148 to 22 pins with the leaf split, but
 the port skew rose to 150 registers: with the chains ordered by gate and the
 leaves split, the tree's mean arrival fell to 438 ps at SS while the gated
 port registers of ``u_config`` stay about 110 ps later.
+
+Run 4
+-----
+
+Layout of run 6 (``make gds`` at commit 58f56f7, finish stage of commit
+53f447d, RTL and netlist of commit 6579902): the grid without a halo on the
+state macros, the macro clock balance of the tree stage, and the ECO stage
+that removes hold buffers from failing setup paths, splits slow clock leaves
+and routes the block again from its guides. ``signoff run --record``
+(signoff 1.6d, ``-j 8``) ran beside the narrowed outline's sign-off run,
+70 minutes. SIGNOFF FAIL: 23 checks passed, ``ir`` failed only on its
+pending row, which nothing failed under any more (the row is removed), and
+``electrical`` failed on slew. Macros, slack and clocks are open items.
+
+============ ====== ======================================================== ===========
+check        result figure or first miss                                      run 3
+============ ====== ======================================================== ===========
+function     pass   bench, coverage, mutants, gatesim                        pass
+logic        pass   size, design, structure, equiv, rtl, crossings           pass
+layout       pass   placement, grid, routing                                 pass
+drc, lvs     pass                                                            pass
+parasitics   pass   every loaded net extracted                               pass
+ir           pass*  VDD 0.89%, VSS 0.86%                                     8.39, 10.16%
+electrical   fail   85 pins over the slew limit at SS (74 at TT, 82 at FF),   pass
+                    worst ``u_punt/_4581_/B`` 459 ps
+slack        open   setup -116.0 ps (func, SS, 93 endpoints), hold -29.3 ps  -52.2, -15.3
+                    (func, FF, 17 endpoints; -5.6 ps at SS)
+macros       open   92 pin differences in ``fakeram7_2048x39``               same
+clocks       open   clock pin slew 64.5 ps at TT (20 pins), port skew        145.7 (22),
+                    127.4 ps at SS (95 of 946 port registers)                111.5 (150)
+power        pass   92.5 mW                                                  92.7 mW
+goals        pass   562.8 Mpps, 12 cycles, die 112,936 um2                   pass
+============ ====== ======================================================== ===========
+
+\* ``ir`` printed FAIL only because its pending row had nothing left under
+it; the row is removed.
+
+The grid change routed as estimated::
+
+   Percentage drop  : 0.89 %   (VDD)
+   Percentage drop  : 0.86 %   (VSS)
+
+The worst setup path is again the lookup key compare, now into the index::
+
+   setup/func/SS: -0.11596 ns, u_lookup/key[78]$_DFFE_PP_/QN to u_lookup/lk_index[9]$_DFF_P_/D; 93 of 25258 endpoints miss, by 1.96 ns in all
+
+The hold misses start at ``punt_ready``::
+
+   hold/func/FF: -0.029296 ns, punt_ready to u_punt/g_queue[1].u_punt/u_ram/addr_in[2]; 17 of 25255 endpoints miss, by 0.2842 ns in all
+
+The slew and setup figures are worse than run 3's because the ECO stage now
+routes every net again after its repairs (``eco.rst``): the repairs were
+judged on the route stage's wiring, and the new wiring was not repaired
+again. The state macro read class of run 3 (``s9_rows``, -50.3 ps) is gone
+from the misses after the tree stage clocked state macro 3 87 ps earlier.
+The clock pin slew fell from 145.7 to 64.5 ps, with the core reset
+synchronizer's trunk split in the ECO stage.

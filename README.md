@@ -6,31 +6,33 @@ brownbul_pse is one slice of the PPPoE session termination engine of a BNG line 
 
 ## Targets and results
 
-The block is **not signed off**: full sign-off run 3 gives 23 passing checks, with setup, hold, clock slew and skew, IR drop and the state macro's view open in `signoff/pending`. Every check that fails stands in `signoff/pending` with its figure and cause. Both outlines are built from one scan-inserted netlist: the base outline is routed, repaired by the post-route ECO stage and streamed to GDS (run 5), and the narrowed outline is routed without its ECO stage. Each figure below names its run (records in `runs/`) and commit. Figures that depend on the SRAMs rest on the typical-only fakeram views and are estimates.
+The block is **not signed off**: full sign-off run 4 gives 23 passing checks. Setup, hold, clock slew and skew and the state macro's view stand open in `signoff/pending`, and the slew limit, met in run 3, is missed again (open as well). Both outlines are built from one scan-inserted netlist, routed, repaired by the post-route ECO stage and streamed to GDS (run 6). Each figure below names its run (records in `runs/`) and commit. Figures that depend on the SRAMs rest on the typical-only fakeram views and are estimates.
 
-Full sign-off run 3 ran on the run 5 layout (commit 9de85c2). Throughput, latency, mutants and coverage passed there with the same figures as in run 2.
+Full sign-off run 4 ran on the base outline's run 6 layout (flow of commit 58f56f7, finish stage of 53f447d, RTL of 6579902). Throughput, latency, mutants and coverage passed there with the same figures as in runs 2 and 3.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | at least 562 Mpps (`bench_mpps`) | 562.8 Mpps at 0.888 ns | full sign-off run 3, commit 9de85c2 |
+| throughput | at least 562 Mpps (`bench_mpps`) | 562.8 Mpps at 0.888 ns | full sign-off run 4 |
 | latency, no contention | at most 13 cycles | 12 cycles | same run |
-| setup, func, SS with 5% OCV | no negative slack | -52.2 ps, 121 endpoints (key compare into `u_lookup/lk_hit`); -94.4 ps and 411 endpoints in run 2 | full sign-off run 3, run 5 layout |
-| hold, func and shift, SS to FF | no negative slack | -15.3 ps at FF, 12 endpoints, worst from `punt_ready` into the punt macros' address; -34.2 ps and 67 in run 2 | same run |
-| hold buffers | none at macro inputs | 2,486 hold buffers (8,645 in route 3), 0 at the 2,864 macro inputs | route 5 |
-| slew, capacitance | Liberty's limits | met at SS, TT and FF (191 pins over 320 ps before the ECO stage; 140 in run 2) | same run |
-| clock slew and port register skew | 60 ps at TT; 5% of the period | clock pins 145.7 ps at TT (22 of 11,394 over; 148 in run 2), port registers 111.5 ps from the mean at SS (150 of 946 over; 17 in run 2) | full sign-off run 3 |
-| static IR drop | at most 3% per rail | VDD 8.39%, VSS 10.16% (4.15% and 7.28% in run 2), on the two rails beside the state macros' grid halo. The grid change of commit 8cd3d85 estimates 1.05% and 1.01% on run 2's layout; no layout has been routed with it yet | full sign-off run 3; `runs/ir_drop.rst` |
-| DRC, LVS, grid | no class of error beyond a stock block's | `drc`, `lvs`, `grid` and `placement` pass; 0 detailed-route markers after the ECO stage | full sign-off run 3 |
-| SRAM views | the kit's LEF | `fakeram7_2048x39` differs in 92 pins, lengthened in the database for pin access (DR-25; three attempts that keep the LEF failed, `runs/pin_access.rst`) | full sign-off run 3 |
-| SLVT share | at most 25% of cells | 12.75% of 67,440 cells | `make own-checks`, run 5 base |
-| scan chains | nine chains, full scan | nine chains of 3 to 1,424 flops (11,394 scan flops), each pattern back after its length, with the scan_en protocol asserted | `make own-checks`, run 5 base |
-| no unknown control output after reset | four-state simulation | no unknown control output in 1,194 cycles of the final netlist | `make own-checks`, run 5 base |
-| utilization | 42% base, 48% narrowed | 41.98% base, 47.97% narrowed | `make own-checks`, run 5 |
-| die area | at most 113,000 um2 (base) | 112,935 um2 base, 99,020 um2 narrowed | floorplan of run 5 |
-| kept pins in the narrowed outline | west, east, south equal; north order and pitch | 532 west, 130 east and 23 south pins equal, 259 north pins 18.630 um lower in order and pitch | `make compare-pins`, placed databases of run 5 |
-| size | about 47,000 cells | 48,011 synthesized, 67,440 after the ECO stage | run 5 |
-| mutants | 85% of 30, 70% of 20 control | 100%, 100% | full sign-off run 3 |
-| coverage | 90% of lines and branches | 100% lines, 98.3% branches | same run; CI repeats it |
+| setup, func, SS with 5% OCV | no negative slack | -116.0 ps, 93 endpoints (lookup key compare into `u_lookup/lk_index`); -52.2 ps and 121 endpoints in run 3 | full sign-off run 4, run 6 layout |
+| hold, func and shift, SS to FF | no negative slack | -29.3 ps at FF, 17 endpoints, and -5.6 ps at SS, all from `punt_ready` into the punt macros' address; -15.3 ps and 12 in run 3 | same run |
+| hold buffers | none at macro inputs | 2,513 hold buffers, 0 at the 2,864 macro inputs | run 6 ECO stage |
+| slew, capacitance | Liberty's limits | 85 pins over at SS, worst 459 ps (met in run 3); capacitance met | full sign-off run 4 |
+| clock slew and port register skew | 60 ps at TT; 5% of the period | clock pins 64.5 ps at TT (20 of 11,394 over; 145.7 ps and 22 in run 3), port registers 127.4 ps from the mean at SS (95 of 946 over; 150 in run 3) | same run |
+| static IR drop | at most 3% per rail | VDD 0.89%, VSS 0.86% (8.39% and 10.16% in run 3, before the grid change) | same run; `runs/ir_drop.rst` |
+| DRC, LVS, grid | no class of error beyond a stock block's | `drc`, `lvs`, `grid`, `placement` and `routing` pass; 0 detailed-route markers after the ECO stage | same run |
+| SRAM views | the kit's LEF | `fakeram7_2048x39` differs in 92 pins, lengthened in the database for pin access (DR-25; three attempts that keep the LEF failed, `runs/pin_access.rst`) | same run |
+| SLVT share | at most 25% of cells | 12.12% of 67,436 cells | `make own-checks`, run 6 base |
+| scan chains | nine chains, full scan | nine chains of 3 to 1,424 flops (11,394 scan flops), each pattern back after its length, with the scan_en protocol asserted, in both outlines | `make own-checks`, run 6 |
+| no unknown control output after reset | four-state simulation | no unknown control output in 1,194 cycles of the final netlist | `make own-checks`, run 6 base |
+| utilization | 42% base, 48% narrowed | 41.98% base, 47.97% narrowed | `make own-checks`, run 6 |
+| die area | at most 113,000 um2 (base) | 112,936 um2 base, 99,020 um2 narrowed | full sign-off run 4 |
+| kept pins in the narrowed outline | west, east, south equal; north order and pitch | 532 west, 130 east and 23 south pins equal, 259 north pins 18.630 um lower in order and pitch | `make compare-pins`, final databases of run 6 |
+| size | about 47,000 cells | 48,011 synthesized, 67,436 after the ECO stage | run 6 |
+| mutants | 85% of 30, 70% of 20 control | pass (100% and 100% in run 3) | full sign-off runs 4 and 3 |
+| coverage | 90% of lines and branches | pass (100% lines, 98.3% branches in run 3) | full sign-off runs 4 and 3; CI repeats it |
+
+The narrowed outline's sign-off run (`signoff run signoff/brownbul_pse_narrow.toml`, on its run 6 layout with the finish stage of commit 53f447d) passes function, logic, frozen netlist, DRC, LVS, grid and IR (run 4 narrowed; `runs/signoff.rst`). It misses setup by 101.9 ps (from `punt_ready` into the punt macro address), hold by 48.3 ps at FF (532 endpoints at the punt macros' write data) and the slew limit on 95 pins, and carries the state macro's view like the base outline.
 
 ## RTL freeze
 
@@ -98,14 +100,17 @@ No constraint file sets a clock-path slew limit, so no own clock-slew check is n
 
 ## Open items and known weaknesses
 
-- Full sign-off run 3 printed SIGNOFF FAIL only because the slew row of `signoff/pending` had nothing left under it; that row is removed, and the other misses are open items.
-- Setup at SS: the session update loop into the state macros' write pins and the parser's clock gate enable (`parse_load`, a combinational path from the ingress issue logic) remain the slowest paths. Removing every delay cell from the clock network (run 4) moved the parser's gate 580 ps ahead of its enable's launch, so the clock stage still uses five HB4 cells in front of the cloned parser gate and BUFx2 pads in front of three macro clock buffers (`runs/clock_tree_closure.rst`). An enable registered a cycle earlier (an RTL change) or a placement region for the gate, its registers and the issue logic is the open fix.
-- The punt copy from the header buffer and `punt_ready` into the punt macros' address are not changed; the ECO stage repairs them as far as it can.
+- Full sign-off run 4 printed FAIL for `ir` only because its pending row had nothing left under it; that row is removed. `electrical` fails on slew (85 pins), which run 3 met, and stands in `signoff/pending` with its cause.
+- The ECO stage routes every net again from its guides after its repairs, in a session of its own (`flow/eco_route.tcl`), because incremental routes of the changed nets stopped on DRT-1231 in every base ECO run and a full reroute in the same session did not settle (`runs/eco.rst`). The new wiring is not repaired again, which cost the slew limit and about 60 ps of setup against run 3. A second ECO round on sign-off's extraction of the final wiring is the next step; it was not run.
+- Setup at SS: the lookup key compare into `u_lookup/lk_index` and `lk_hit` carries hold cells that the route stage's hold repair put in (an HB4 of 241 ps at the estimate on one path). The ECO stage takes out the ones that routed hold slack allows (66 in run 6). The parser gate enable and the session update loop into the state macros' write pins follow. The state macro read class of run 3 is gone since the tree stage clocks state macro 3 earlier (`runs/clock_tree_closure.rst`).
+- Hold: `punt_ready` reaches the punt macros' address and the output gate's enable through logic, and the path cannot be padded for hold without breaking setup. The fix at the cause (DR-26: `punt_ready` steers flops only) is on branch `rtl-punt-ready` with its testbench runs, a structural check with its negative runs, and its review findings. It is not laid out and not on `main`.
+- The clock network still holds delay cells: five HB4 cells in front of the cloned parser gate and BUFx2 pads in front of some macro clock buffers, four of them in front of state macro 3 after the balance. Port registers behind clock gates (`u_config/table_address`) are clocked about 125 ps after the mean.
 - The rotated state macros' pins have no legal access with the kit's abstract (DR-25). Three attempts that keep the LEF are recorded in `runs/pin_access.rst`; the best one routes cleanly but breaks deck rule M4.W.5, so the route stage still lengthens the pins in the database, which sign-off's `macros` check finds.
-- The power grid change of commit 8cd3d85 (no grid halo on the rotated state macros) is estimated at 1.05% and 1.01% drop, but no layout has been routed with it. The routed layouts of run 5 carry the previous grid, on which run 3 measured 8.39% and 10.16%.
-- The narrowed outline is routed (0 detailed-route markers), but its ECO stage was stopped by the machine's memory limit while three large jobs ran at once, so it has no final database, GDS or sign-off run yet. It carries the base outline's chains, which its placement spreads out, so it needs 5,666 hold buffers after the tree against 2,437 in the base outline.
+- The narrowed outline carries the base outline's chains, which its placement spreads out, so it needs about 9,800 hold buffers against 2,500 in the base outline, and 532 hold misses at FF remain at the punt macros' write data, whose setup leaves no room for padding.
+- Its first final netlist named the net of the flop behind `scan_out[0]` like the port, which shorted the output buffer in the netlist (sign-off's structure, equivalence and gate simulation failed). The finish stage now renames such nets; the base outline has none, so its run 6 database came from the finish stage before that change and is unchanged by it.
 - `constraints/flow.sdc` gives `scan_en` a nine-cycle setup multicycle to `core_clk` and a false path to the three `tref_clk` flops. The scan shift testbench asserts the protocol that the multicycle relies on; the false path to `tref_clk` rests on its written reason (no common period, timed in shift mode).
 - Both bucket hash polynomials (0x233 and 0x3D9) are divisible by x+1, so a key's two bucket numbers always have equal parity and the table works as two independent halves. Capacity is not lost, but the hashes are less independent than two unrelated polynomials would be.
 - The idle-across-a-wrap run (`make bench-wrap`, 15 M cycles, 85 s) is outside the sign-off run list because of the 40 s budget. Mutants that only a wrap or a longer count reaches are listed in `tb/README.rst`.
-- CI took 24.5 minutes on a clean clone with an empty HOME at commit 8cd3d85, run at low priority beside a sign-off run, above the 20 minutes aimed at. It now takes the narrowed outline only through its scan stage.
-- The flow's own extraction (OpenRCX) writes the plain slashes of flat names as dividers, so its reports after the ECO stage miss about 1,200 nets. The ECO stage repairs on sign-off's extraction, which has every net.
+- CI took 19.8 minutes on a clean clone with an empty HOME at commit 58f56f7, run at the lowest priority beside two ECO routes.
+- The flow's own extraction (OpenRCX) writes the plain slashes of flat names as dividers, so the route stage's report misses about 1,200 nets. The ECO stage repairs on sign-off's extraction and reads its own with `|` as the divider, which has every net.
+- Release 1.0 is not declared, since neither outline is signed off.
