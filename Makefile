@@ -34,13 +34,13 @@ signoff-early-global: global-place
 
 # FULL SIGN-OFF
 # Both outlines from synthesis to GDS, the sign-off command on each with the
-# base outline's figures written to runs/signoff.csv, and the project's own
+# figures of both outlines written to runs/signoff.csv, and the project's own
 # checks on both with their negative runs. Every part runs, and the target
 # fails if any part failed.
 signoff: gds gds-narrow
 	@status=0; \
 	signoff run signoff/brownbul_pse.toml -j 8 --record --out $(SIGNOFF_OUT)/full || status=1; \
-	signoff run signoff/brownbul_pse_narrow.toml -j 8 --out $(SIGNOFF_OUT)/narrow || status=1; \
+	signoff run signoff/brownbul_pse_narrow.toml -j 8 --record --out $(SIGNOFF_OUT)/narrow || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-negative || status=1; \
 	$(MAKE) --no-print-directory compare-pins || status=1; \

@@ -251,3 +251,38 @@ again. The state macro read class of run 3 (``s9_rows``, -50.3 ps) is gone
 from the misses after the tree stage clocked state macro 3 87 ps earlier.
 The clock pin slew fell from 145.7 to 64.5 ps, with the core reset
 synchronizer's trunk split in the ECO stage.
+
+Run 4 of the narrowed outline
+-----------------------------
+
+``signoff run signoff/brownbul_pse_narrow.toml -j 7`` on the narrowed
+outline's run 6 layout (finish stage of commit 53f447d), beside the base
+outline's run 4, 54 minutes. SIGNOFF FAIL: 25 checks passed.
+
+============ ====== ========================================================
+check        result figure or first miss
+============ ====== ========================================================
+function     pass   bench, coverage, mutants, gatesim
+logic        pass   size, design, structure, equiv, rtl, crossings, frozen
+layout       pass   placement, grid, routing
+drc, lvs     pass
+ir           pass   VDD 1.21%, VSS 0.93%
+goals        pass   die 99,020 um2 among them
+electrical   fail   95 pins over the slew limit at SS, worst 416 ps on the
+                    scan enable of ``u_lookup/g_stash[1].entry_key[41]``
+slack        fail   setup -101.9 ps (``punt_ready`` into the punt macro
+                    address, 109 endpoints), hold -48.3 ps at FF (532
+                    endpoints at the punt macros' write data)
+clocks       fail   port skew 73.0 ps at SS (265 of 946), clock pin slew
+                    89.5 ps at TT on ``u_parser/item_info_len[5]``
+macros       fail   92 pin differences in ``fakeram7_2048x39``
+record       error  no row in ``runs/signoff.csv``, the run had no
+                    ``--record``
+============ ====== ========================================================
+
+A first run on this layout stopped being of use after 20 minutes: the final
+netlist named the net of the flop behind ``scan_out[0]`` like the port, so
+structure, frozen, equiv, rtl and gatesim failed on a short through the
+output buffer. The finish stage now renames such a net, and the run above
+is on the renamed netlist. The misses now stand in ``signoff/pending`` under
+``brownbul_pse_narrow``.

@@ -32,7 +32,7 @@ Full sign-off run 4 ran on the base outline's run 6 layout (flow of commit 58f56
 | mutants | 85% of 30, 70% of 20 control | pass (100% and 100% in run 3) | full sign-off runs 4 and 3 |
 | coverage | 90% of lines and branches | pass (100% lines, 98.3% branches in run 3) | full sign-off runs 4 and 3; CI repeats it |
 
-The narrowed outline's sign-off run (`signoff run signoff/brownbul_pse_narrow.toml`, on its run 6 layout with the finish stage of commit 53f447d) passes function, logic, frozen netlist, DRC, LVS, grid and IR (run 4 narrowed; `runs/signoff.rst`). It misses setup by 101.9 ps (from `punt_ready` into the punt macro address), hold by 48.3 ps at FF (532 endpoints at the punt macros' write data) and the slew limit on 95 pins, and carries the state macro's view like the base outline.
+The narrowed outline's sign-off run (`signoff run signoff/brownbul_pse_narrow.toml`, on its run 6 layout with the finish stage of commit 53f447d) passes 25 checks, among them function, logic, frozen netlist, DRC, LVS, grid, routing and IR (VDD 1.21%, VSS 0.93%) (run 4 narrowed; `runs/signoff.rst`). It misses setup by 101.9 ps (from `punt_ready` into the punt macro address), hold by 48.3 ps at FF (532 endpoints at the punt macros' write data), the slew limit on 95 pins, port skew (73.0 ps at SS, 265 of 946) and clock slew on one pin (89.5 ps at TT), carries the state macro's view like the base outline, and its `record` check has no row yet, since the run was made without `--record` (`make signoff` now passes it for both outlines).
 
 ## RTL freeze
 
@@ -75,7 +75,7 @@ The project needs the tools of this machine image: the `signoff` command (the pr
 | `make signoff-mutants` | the mutant and coverage checks |
 | `make signoff-early` | the early sign-off run on the placed base outline |
 | `make gds`, `make gds-narrow` | an outline through clock tree, routing, the post-route ECO stage, fill and GDS (`build/flow/VARIANT/6_final.gds`) |
-| `make signoff` | both outlines from synthesis to GDS, `signoff run` on each (`--record` for the base outline), the own checks on both with their negative runs, and the pin comparison with its negative run |
+| `make signoff` | both outlines from synthesis to GDS, `signoff run --record` on each, the own checks on both with their negative runs, and the pin comparison with its negative run |
 | `make own-checks` | the own checks on the final results of both outlines: scan shift through every chain, four-state simulation, SLVT share, utilization |
 | `make views` | hand-off views of both outlines in `build/views/` (GDS, abstract LEF, SS and FF timing models, netlist, SPEF, SDC by mode, pin table) |
 | `make compare-pins` | the two outlines' pin placements, coordinate by coordinate |
