@@ -253,9 +253,9 @@ write_electrical_figures $output_dir/eco_repaired.rpt
 
 # LEGALIZATION
 # Only new cells and cells of another footprint may move. They keep one site
-# clear on either side: in run 6, new cells that abutted header buffer flops
-# left an SE or SI pin without an access point (DRT-1231), and the full
-# reroute that followed did not settle (1,592 markers after 64 iterations).
+# clear on either side, which was tried against the DRT-1231 stops of run 6.
+# It did not avoid them: the pin that stopped the base outline's route had no
+# new neighbour in its row.
 set locked {}
 set moving {}
 foreach inst [$block getInsts] {
