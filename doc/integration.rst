@@ -11,8 +11,8 @@ narrowed one that gives up a strip along the north edge. What is seen at the
 ports is specified in *brownbul_pse interface*. These notes give what the
 chip needs around the block.
 
-The block is not signed off. Full sign-off run 4 (layout of run 6, commit
-53f447d) gave SIGNOFF FAIL, and the misses that concern the chip are listed
+The block is not signed off. Full sign-off run 4 (layout of run 6, flow of
+commit 58f56f7) gave SIGNOFF FAIL, and the misses that concern the chip are listed
 under Known weaknesses. Figures named "run 2" or "run 4" below come from
 those runs' reports. Figures named "views" come from ``make views`` on the
 run 6 layouts of both outlines, which read run 4's parasitics (base) and

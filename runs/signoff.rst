@@ -198,8 +198,8 @@ port registers of ``u_config`` stay about 110 ps later.
 Run 4
 -----
 
-Layout of run 6 (``make gds`` at commit 58f56f7, finish stage of commit
-53f447d, RTL and netlist of commit 6579902): the grid without a halo on the
+Layout of run 6 (``make gds`` at commit 58f56f7, RTL and netlist of commit
+6579902): the grid without a halo on the
 state macros, the macro clock balance of the tree stage, and the ECO stage
 that removes hold buffers from failing setup paths, splits slow clock leaves
 and routes the block again from its guides. ``signoff run --record``

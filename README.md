@@ -8,7 +8,7 @@ brownbul_pse is one slice of the PPPoE session termination engine of a BNG line 
 
 The block is **not signed off**: full sign-off run 4 gives 23 passing checks. Setup, hold, clock slew and skew and the state macro's view stand open in `signoff/pending`, and the slew limit, met in run 3, is missed again (open as well). Both outlines are built from one scan-inserted netlist, routed, repaired by the post-route ECO stage and streamed to GDS (run 6). Each figure below names its run (records in `runs/`) and commit. Figures that depend on the SRAMs rest on the typical-only fakeram views and are estimates.
 
-Full sign-off run 4 ran on the base outline's run 6 layout (flow of commit 58f56f7, finish stage of 53f447d, RTL of 6579902). Throughput, latency, mutants and coverage passed there with the same figures as in runs 2 and 3.
+Full sign-off run 4 ran on the base outline's run 6 layout (flow of commit 58f56f7, RTL of 6579902). Throughput and latency gave the same figures as in runs 2 and 3, and mutants and coverage passed.
 
 | target | specification | measured | run |
 |---|---|---|---|
