@@ -111,6 +111,6 @@ No constraint file sets a clock-path slew limit, so no own clock-slew check is n
 - `constraints/flow.sdc` gives `scan_en` a nine-cycle setup multicycle to `core_clk` and a false path to the three `tref_clk` flops. The scan shift testbench asserts the protocol that the multicycle relies on; the false path to `tref_clk` rests on its written reason (no common period, timed in shift mode).
 - Both bucket hash polynomials (0x233 and 0x3D9) are divisible by x+1, so a key's two bucket numbers always have equal parity and the table works as two independent halves. Capacity is not lost, but the hashes are less independent than two unrelated polynomials would be.
 - The idle-across-a-wrap run (`make bench-wrap`, 15 M cycles, 85 s) is outside the sign-off run list because of the 40 s budget. Mutants that only a wrap or a longer count reaches are listed in `tb/README.rst`.
-- CI took 19.8 minutes on a clean clone with an empty HOME at commit 58f56f7, run at the lowest priority beside two ECO routes.
+- CI passed on a clean clone with an empty HOME in 18.2 minutes at commit 7c5a5fa (19.8 minutes at 58f56f7, at the lowest priority beside two ECO routes); the later commits change records only.
 - The flow's own extraction (OpenRCX) writes the plain slashes of flat names as dividers, so the route stage's report misses about 1,200 nets. The ECO stage repairs on sign-off's extraction and reads its own with `|` as the divider, which has every net.
 - Release 1.0 is not declared, since neither outline is signed off.
