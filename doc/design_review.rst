@@ -7,8 +7,10 @@ against the floorplan, timing budgets across boundaries and corners, the
 clock and power plans, and the design's own hazards. Each finding below was
 shown by a failing case, and the plan was corrected for each one. DR-19 to
 DR-23 come from a second reading of the corrected plan, and each was accepted
-with the fix shown. DR-24 and DR-25 were found while the design was built. The fixes are written into *brownbul_pse implementation
-plan*, and what they change at the ports into *brownbul_pse interface*.
+with the fix shown. DR-24 and DR-25 were found while the design was built,
+and DR-26 in full sign-off run 3. The fix of DR-26 awaits review. The fixes
+are written into *brownbul_pse implementation plan*, and what they change at
+the ports into *brownbul_pse interface*.
 
 .. list-table::
    :header-rows: 1
@@ -274,3 +276,25 @@ plan*, and what they change at the ports into *brownbul_pse interface*.
        sign-off holds to its LEF (check ``macros``, full sign-off runs 1
        and 2). A fix that keeps the LEF is needed.
      - first clock tree and global route run (``runs/clock_tree.rst``)
+   * - DR-26
+     - high
+     - In full sign-off run 3, ``punt_ready`` reached the punt macros' address
+       and enable pins and the enable of the output register's clock gate
+       through the read side's logic. Hold at FF missed by 15.3 ps from
+       ``punt_ready`` to ``addr_in[2]`` of the odd punt macro, which needs
+       50 ps of hold, and setup at SS missed by 35.7 ps into the ``ENA`` pin
+       of ``u_gate_output`` and by 17.4 ps into the macro address. The path
+       could not be padded for hold without breaking setup.
+     - ``punt_ready`` reaches flops only. Each cycle reads the output
+       register's next beat from one punt macro and the beat after it from
+       the other, so the macro reads and the output register's clock gate
+       enable are decided from registers, and ``punt_ready`` steers only the
+       register's load and the read-side counters. The port rules are
+       unchanged.
+     - testbench runs ``+test=punts`` (punt backpressure, ``punt_ready``
+       toggling behind a busy writer, a host that raises ``punt_ready`` only
+       while a beat is offered), ``+test=contention`` and ``+test=core_reset``
+       (``punt_ready`` low), and ``make ready-cone``, which traces the cone of
+       ``punt_ready`` in the synthesized RTL and fails on the previous read
+       side and on the faults of ``make ready-cone-fault``. Timing at SS and
+       FF awaits the next layout run.

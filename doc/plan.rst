@@ -280,11 +280,23 @@ cycles, the writer takes one message in three cycles and the rest are
 dropped and counted, while issue stays at one frame per two cycles.
 
 ``punt_data`` leaves from a 256-bit output register that holds its beat while
-``punt_ready`` is low. The read side checks both possible next fetches from
-registers, so ``punt_ready`` only steers the final choice of the macro read.
-``punt_last`` comes from the read side's beat count. After a core reset the
-queue and the count start empty, and the host path discards a message of
-which it holds fewer than three beats.
+``punt_ready`` is low. Consecutive beats lie in different macros, so in each
+cycle the read side reads the beat that the register takes next from one
+macro and the beat after it from the other. Whether ``punt_data`` moves or
+not, the beat that the register needs in the next cycle is then on a macro
+output, and the reads are decided from registers only. ``punt_ready`` steers
+only the register's load, its valid and last bits, the read pointer, the beat
+count and the room count, so it reaches no macro pin and no clock gate
+enable.
+
+The head is not read again when the register is empty and takes it for
+certain, and the beat after it is read only when the head can be taken.
+While two or more beats are queued, both macros are read in every cycle that
+the writer leaves them, where a single fetch would read one. A beat written in
+cycle c is on ``punt_data`` in cycle c + 3 at the earliest. ``punt_last``
+comes from the read side's beat count. After a core reset the queue and the
+count start empty, and the host path discards a message of which it holds
+fewer than three beats.
 
 Configuration
 -------------
@@ -714,8 +726,7 @@ external   ports                                     left inside the block
 400 ps in  ``verdict_ready``                         461 ps to the registers
 445 ps out ``punt_valid``, ``punt_data``,            416 ps from the register
            ``punt_last``
-445 ps in  ``punt_ready``                            416 ps, about 260 ps after
-                                                     SRAM setup and hold cells
+445 ps in  ``punt_ready``                            416 ps to the registers
 2 ns       all ports in ``shift``                    against 10 ns
 ========== ========================================= ==========================
 
@@ -736,7 +747,9 @@ Hard paths
   and the 40-bit byte add into the state macros and the result register. The
   two candidates exist because an add, clamp, compare and subtract in series
   did not fit the period.
-- ``punt_ready``, arriving 445 ps late, steers the punt macro address.
+- ``punt_ready``, arriving 445 ps late, fans out to 274 flop inputs
+  (``make ready-cone``), of which 256 are the data bits of the punt output
+  register.
 
 Long paths are fixed in the RTL until placed timing at SS, with scan flops,
 clock gates, OCV and uncertainty, is within about 5% of the period.

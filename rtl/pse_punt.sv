@@ -357,7 +357,10 @@ module pse_punt
   assign write_data = write_beat == 2'd2 ? metadata : copy_data;
 
   // LIST AND ROOM COUNTS
-  logic room_free;
+  logic                  room_free;
+  logic [ROOM_W-1:0]     room_taken;
+
+  assign room_taken = room_used + ROOM_W'(admit) + ROOM_W'(cfg_reserve);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -373,7 +376,7 @@ module pse_punt
       list_count    <= list_count + PLACE_W'(list_push) - PLACE_W'(list_pop);
       reserved      <= (reserved | cfg_reserve) & ~cfg_done;
       response_busy <= (response_busy | cfg_done) & ~(list_pop & message.response);
-      room_used     <= room_used + ROOM_W'(admit) + ROOM_W'(cfg_reserve) - ROOM_W'(room_free);
+      room_used     <= room_free ? room_taken - 1'b1 : room_taken;
       if (list_push) begin
         list_tail <= list_tail + 1'b1;
       end
@@ -388,46 +391,45 @@ module pse_punt
   end
 
   // PUNT QUEUE
-  // A write takes its macro whenever a read wants the same one. The read that
-  // lost is simply issued again in a later cycle.
+  // Consecutive beats lie in different macros, so each cycle reads the beat that
+  // the output register takes next from one macro and the beat after it from
+  // the other. The needed beat is then on a macro output whether punt_data
+  // moved or not, and the reads are decided from registers only. A write takes
+  // its macro whenever a read wants the same one.
   logic [PTR_W-1:0]      read_ptr;           // next beat for the output register
   logic [PTR_W-1:0]      read_next;
-  logic                  read_pending;       // a read of read_ptr was issued last cycle
-  logic                  output_free;
-  logic                  capture;
-  logic [PTR_W-2:0]      fetch_beat;
-  logic                  fetch_ready;
-  logic                  fetch;
+  logic [1:0]            read_pending;       // each macro was read last cycle
+  logic                  read_valid;         // the beat of read_ptr is on its macro output
+  logic                  head_written;
+  logic                  next_written;
+  logic [1:0]            read_here;
   logic [BEAT_W-1:0]     queue_data [2];
   logic [1:0]            read_beat;
 
-  assign read_next   = read_ptr + 1'b1;
-  assign output_free = ~punt_valid | punt_ready;
-  assign capture     = read_pending & output_free;
-  assign fetch_beat  = capture ? read_next[PTR_W-2:0] : read_ptr[PTR_W-2:0];
-
-  // Both possible fetch pointers are checked from registers, so the ready
-  // input only steers the final choice.
-  logic stay_ready;
-  logic move_ready;
-
-  assign stay_ready  = read_ptr != write_ptr & ~(writing & write_ptr[0] == read_ptr[0]);
-  assign move_ready  = read_next != write_ptr & ~(writing & write_ptr[0] == read_next[0]);
-  assign fetch_ready = capture ? move_ready : stay_ready;
-  assign fetch       = fetch_ready;
+  assign read_next    = read_ptr + 1'b1;
+  assign read_valid   = read_pending[read_ptr[0]];
+  assign head_written = read_ptr != write_ptr;
+  assign next_written = head_written & read_next != write_ptr;
 
   for (genvar m = 0; m < 2; m++) begin : g_queue
-    logic write_here;
-    logic read_here;
+    logic             write_here;
+    logic             head_here;
+    logic             wanted;
+    logic [PTR_W-1:0] beat;
 
-    assign write_here = writing & write_ptr[0] == 1'(m);
-    assign read_here  = fetch & fetch_beat[0] == 1'(m);
+    // The head is not read again when it is taken for certain, and the next
+    // beat only when the head can be taken.
+    assign head_here    = read_ptr[0] == 1'(m);
+    assign beat         = head_here ? read_ptr : read_next;
+    assign wanted       = head_here ? head_written & ~(read_valid & ~punt_valid) : next_written & read_valid;
+    assign write_here   = writing & write_ptr[0] == 1'(m);
+    assign read_here[m] = wanted & ~write_here;
 
     pse_punt_ram u_punt (
       .clk   (clk),
-      .ce    (write_here | read_here),
+      .ce    (write_here | read_here[m]),
       .we    (write_here),
-      .addr  (write_here ? write_ptr[PTR_W-2:1] : fetch_beat[PTR_W-2:1]),
+      .addr  (write_here ? write_ptr[PTR_W-2:1] : beat[PTR_W-2:1]),
       .wdata (write_data),
       .rdata (queue_data[m])
     );
@@ -435,29 +437,35 @@ module pse_punt
 
   // OUTPUT REGISTER
   logic output_clk;
+  logic output_free;
+  logic capture;
 
-  assign room_free = punt_valid & punt_ready & punt_last;
+  assign output_free = ~punt_valid | punt_ready;
+  assign capture     = read_valid & output_free;
+  assign room_free   = punt_valid & punt_ready & punt_last;
 
   pse_clock_gate u_gate_output (
     .clk     (clk),
-    .enable  (capture),
+    .enable  (read_valid),
     .scan_en (scan_en),
     .gclk    (output_clk)
   );
 
   always_ff @(posedge output_clk) begin
-    punt_data <= queue_data[read_ptr[0]];
+    if (output_free) begin
+      punt_data <= queue_data[read_ptr[0]];
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       read_ptr     <= '0;
-      read_pending <= 1'b0;
+      read_pending <= '0;
       read_beat    <= '0;
       punt_valid   <= 1'b0;
       punt_last    <= 1'b0;
     end else begin
-      read_pending <= fetch;
+      read_pending <= read_here;
       punt_valid   <= capture | (punt_valid & ~punt_ready);
       if (capture) begin
         read_ptr  <= read_next;

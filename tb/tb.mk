@@ -1,7 +1,7 @@
 # Testbench targets; include from the top Makefile or run with make -f tb/tb.mk.
 PYTHON ?= python3
 
-.PHONY: cases bench bench-wrap model-test xprop xprop-fault
+.PHONY: cases bench bench-wrap model-test xprop xprop-fault ready-cone ready-cone-fault
 
 cases:
 	$(PYTHON) model/pse_cases.py
@@ -24,3 +24,17 @@ xprop:
 # The check must fail on the RTL with the deliberate fault of tests/faults/.
 xprop-fault:
 	! scripts/xprop_check.sh --fault --build build/xprop-fault
+
+# punt_ready may reach flops only, never a macro pin, a clock gate pin or an output port.
+ready-cone:
+	scripts/ready_cone.sh
+
+# The check must fail on each fault of tests/faults/ready_cone_*.patch, and on the pin named here.
+ready-cone-fault:
+	@for fault in macro:ce_in gate:ENA; do \
+	  name=$${fault%%:*}; pin=$${fault#*:}; log=build/ready_cone-$$name.log; \
+	  scripts/ready_cone.sh --fault tests/faults/ready_cone_$$name.patch --build build/ready_cone-$$name > $$log 2>&1; \
+	  status=$$?; cat $$log; \
+	  if [ $$status -eq 0 ] || ! grep -q "^reached .* pin $$pin$$" $$log; then \
+	    echo "ready_cone did not fail on pin $$pin with the $$name fault"; exit 1; fi; \
+	done
