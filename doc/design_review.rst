@@ -8,7 +8,14 @@ clock and power plans, and the design's own hazards. Each finding below was
 shown by a failing case, and the plan was corrected for each one. DR-19 to
 DR-23 come from a second reading of the corrected plan, and each was accepted
 with the fix shown. DR-24 and DR-25 were found while the design was built,
-and DR-26 in full sign-off run 3. The fix of DR-26 awaits review. The fixes
+and DR-26 in full sign-off run 3. The fix of DR-26 was read against the
+interface by a fresh reviewer, who worked write clashes, stalls, an empty
+queue, back-to-back messages and a core reset through it and found no fault
+at the ports. Its low findings are still open: the sustained pace of one beat
+a cycle is neither stated nor tested, the punt macros are read up to twice as
+often (every cycle of a stall), the read pointer's adder and compare still
+drive the macro pins, and the mutant survivor table names code that the
+change removed. The fix is not yet laid out. The fixes
 are written into *brownbul_pse implementation plan*, and what they change at
 the ports into *brownbul_pse interface*.
 
