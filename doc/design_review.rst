@@ -9,7 +9,7 @@ shown by a failing case, and the plan was corrected for each one. DR-19 to
 DR-23 come from a second reading of the corrected plan, and each was accepted
 with the fix shown. DR-24 and DR-25 were found while the design was built,
 and DR-26 in full sign-off run 3. The fix of DR-26 was read against the
-interface by a fresh reviewer, who worked write clashes, stalls, an empty
+interface in a fresh review, which worked write clashes, stalls, an empty
 queue, back-to-back messages and a core reset through it and found no fault
 at the ports. Its low findings are still open: the sustained pace of one beat
 a cycle is neither stated nor tested, the punt macros are read up to twice as
