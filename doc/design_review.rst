@@ -11,11 +11,13 @@ with the fix shown. DR-24 and DR-25 were found while the design was built,
 and DR-26 in full sign-off run 3. The fix of DR-26 was read against the
 interface in a fresh review, which worked write clashes, stalls, an empty
 queue, back-to-back messages and a core reset through it and found no fault
-at the ports. Its low findings are still open: the sustained pace of one beat
-a cycle is neither stated nor tested, the punt macros are read up to twice as
-often (every cycle of a stall), the read pointer's adder and compare still
-drive the macro pins, and the mutant survivor table names code that the
-change removed. The fix is not yet laid out. The fixes
+at the ports. Two of its low findings are closed: the pace of one beat a cycle
+for queued messages is now stated in *brownbul_pse interface*, section Cycle
+timing, and checked by pace windows in the punts run (which fail on the slow
+read side of ``make pace-fault``), and the mutant survivor table was redrawn
+on the changed RTL. Two stay open: the punt macros are read up to twice as
+often (every cycle of a stall), and the read pointer's adder and compare
+still drive the macro pins. The fixes
 are written into *brownbul_pse implementation plan*, and what they change at
 the ports into *brownbul_pse interface*.
 
@@ -300,7 +302,8 @@ the ports into *brownbul_pse interface*.
        unchanged.
      - testbench runs ``+test=punts`` (punt backpressure, ``punt_ready``
        toggling behind a busy writer, a host that raises ``punt_ready`` only
-       while a beat is offered), ``+test=contention`` and ``+test=core_reset``
+       while a beat is offered, and pace windows of one to four queued
+       messages, which ``make pace-fault`` must fail), ``+test=contention`` and ``+test=core_reset``
        (``punt_ready`` low), and ``make ready-cone``, which traces the cone of
        ``punt_ready`` in the synthesized RTL and fails on the previous read
        side and on the faults of ``make ready-cone-fault``. Timing at SS and

@@ -42,11 +42,12 @@ time base           ``pse_timebase`` time-reference toggle and crossing, refill 
 
 The top is ``brownbul_pse``. Macros, clock gates and synchronizers sit behind
 wrappers: ``pse_bank_ram`` (instances ``u_bank_w<way>_b<bank>``, way 0 and 1,
-bank 0 to 3), ``pse_state_ram`` (``u_state_0`` to ``u_state_3``, called S0 to
-S3 below), ``pse_punt_ram`` (``u_punt_even``, ``u_punt_odd``),
-``pse_clock_gate`` (one ``ICGx1_ASAP7_75t_L``) and ``pse_sync`` (two flops
-without reset). The macro inside each SRAM wrapper is ``u_ram``, and the
-floorplan script finds the macros by these names.
+bank 0 to 3), ``pse_state_ram`` (``g_state[0].u_state`` to ``g_state[3].u_state``
+in ``u_session``, called S0 to S3 below), ``pse_punt_ram`` (``g_queue[0].u_punt`` for the even beats and
+``g_queue[1].u_punt`` for the odd ones, in ``u_punt``), ``pse_clock_gate``
+(one ``ICGx1_ASAP7_75t_L``) and ``pse_sync`` (two flops without reset). The
+macro inside each SRAM wrapper is ``u_ram``, and the floorplan script finds
+the macros by these names.
 
 Pipeline
 --------
@@ -159,12 +160,14 @@ S2     116:78      packets, time 6:0
 S3     155:117     time 15:7, rate, burst, police, block
 ====== =========== ============================================
 
-The punt queue is a ring of 128 beats. Bit 0 of the 7-bit write and read
-pointers selects the macro and bits 6:1 are the address, so consecutive beats
-alternate between the macros. A message is three beats (header bytes 0 to 31,
-32 to 63, metadata), and the room is counted in messages, 42 of them. When a
-write and a read want one macro, the write wins and the read waits a cycle,
-after which the writer has moved to the other macro.
+The punt queue is a ring of 128 beats. Bit 0 of the write and read pointers
+(``write_ptr`` and ``read_ptr``, ``PTR_W`` = 8 bits) selects the macro and
+bits 6:1 are the address, so consecutive beats alternate between the macros.
+Bit 7 takes part only in the compare of the two pointers. A message is three
+beats (header bytes 0 to 31, 32 to 63, metadata), and the room is counted in
+messages, 42 of them. When a write and a read want one macro, the write wins
+and the read waits a cycle, after which the writer has moved to the other
+macro.
 
 The kit's models of the two larger macros OR each write into the stored word,
 and the 64x256 has none, so the testbench and gate-level runs use the

@@ -10,7 +10,7 @@ OPCODES = {
     "wait_cycles": 0x06, "vready": 0x07, "pready": 0x08, "core_reset": 0x09, "tref_reset": 0x0A,
     "wait_tref": 0x0B, "measure": 0x0C, "hold_check": 0x0D, "rate_check": 0x0E,
     "tick_setup": 0x0F, "tick_end": 0x10, "wait_tick": 0x11, "track_reset": 0x12,
-    "watchdog": 0x13, "arm_tref": 0x14, "refresh_phase": 0x15, "end": 0x1F,
+    "watchdog": 0x13, "arm_tref": 0x14, "refresh_phase": 0x15, "pace": 0x16, "end": 0x1F,
 }
 
 # SEND FLAGS
@@ -128,6 +128,7 @@ class Executor:
         self.hold_frame = None
         self.tick_target = None
         self.arm = None
+        self.pace = None
         self.refresh_steps = {"latency": None, "first": None, "count": 0, "phase": None}
         self.watchdog = limit
         self.done = False
@@ -244,6 +245,28 @@ class Executor:
             if self.beat == 2:
                 self.punt_moved(c, beat)
             self.beat = (self.beat + 1) % 3
+        if self.pace is not None:
+            self.pace_step(c, out["punt_valid"] and pready, pready)
+
+    def pace_step(self, c, moved, ready):
+        # The bench expects one beat a cycle only from beats that were queued
+        # while the writer was idle, so the case must keep the writer idle.
+        pace = self.pace
+        if pace["first"] is None and not moved:
+            return
+        if pace["first"] is None:
+            pace["first"] = c
+        engine = self.engine
+        if engine.writer is not None or engine.plist:
+            raise BenchFailure(f"cycle {c}: beat writer busy in a pace window")
+        if not ready:
+            raise BenchFailure(f"cycle {c}: punt_ready low in a pace window")
+        if not moved:
+            raise BenchFailure(f"cycle {c}: no punt beat in a pace window")
+        pace["left"] -= 1
+        if pace["left"] == 0:
+            self.result.lines.append(f"punt pace: {pace['beats']} queued beats in {c - pace['first'] + 1} cycles")
+            self.pace = None
 
     def verdict_moved(self, c, verdict):
         item = verdict["item"]
@@ -377,6 +400,8 @@ class Executor:
             command = self.program[self.pc]
             op = command[0]
             if op == "end":
+                if self.pace is not None:
+                    raise BenchFailure(f"cycle {c}: pace window still open")
                 self.check_idle_now(c)
                 self.close_segment([], [])
                 self.done = True
@@ -509,6 +534,13 @@ class Executor:
             self.anchor = c
         elif op == "track_reset":
             self.trackers[command[1]] = Tracker()
+        elif op == "pace":
+            engine = self.engine
+            queued = len(engine.queue) + (engine.pout is not None)
+            if self.pace is not None or engine.writer is not None or engine.plist or queued < command[1]:
+                raise BenchFailure(f"cycle {c}: pace window of {command[1]} beats with {queued} queued "
+                                   f"and the writer {'busy' if engine.writer or engine.plist else 'idle'}")
+            self.pace = {"beats": command[1], "left": command[1], "first": None}
         elif op == "watchdog":
             self.watchdog = command[1]
         elif op == "refresh_phase":
@@ -641,7 +673,7 @@ def encode_command(command):
         word |= args[0] << 32 | args[1]
     elif op == "wait_idle":
         word |= args[0] << 48 | args[1]
-    elif op in ("wait_until", "wait_cycles", "tref_reset", "hold_check", "watchdog", "refresh_phase"):
+    elif op in ("wait_until", "wait_cycles", "tref_reset", "hold_check", "watchdog", "refresh_phase", "pace"):
         word |= args[0]
     elif op in ("vready", "pready"):
         word |= args[0] << 48 | args[1]

@@ -323,6 +323,26 @@ def case_punts():
             case.send(data(case.stranger(i % 3), 64 + i), 2)
         case.idle(10)
 
+    # queued messages leave one beat a cycle once punt_ready rises, with the
+    # head in either macro and the stall ended in either phase
+    def pace_window(count, extra):
+        case.pready(0)
+        for i in range(count):
+            case.send(data(case.stranger(i % 3), 64 + i), 4)
+        case.wait(40 + extra)
+        case.cmd("pace", 3 * count)
+        case.pready(1)
+        case.idle(10)
+
+    for count in (1, 2, 3, 4):
+        for extra in (0, 1):
+            for start in (0, 1):
+                # An even count of messages leaves the head in the macro where
+                # it started, so one message moves it to the other.
+                if start and count % 2 == 0:
+                    pace_window(1, 0)
+                pace_window(count, extra)
+
     # a host that raises punt_ready only while a beat is offered
     case.pready(0b1011, 4, reactive=True)
     for i in range(30):

@@ -20,7 +20,7 @@ module brownbul_pse_tb;
                          OP_WAIT_TREF = 8'h0B, OP_MEASURE = 8'h0C, OP_HOLD_CHECK = 8'h0D,
                          OP_RATE_CHECK = 8'h0E, OP_TICK_END = 8'h10, OP_WAIT_TICK = 8'h11,
                          OP_TRACK_RESET = 8'h12, OP_WATCHDOG = 8'h13, OP_ARM_TREF = 8'h14,
-                         OP_REFRESH_PHASE = 8'h15, OP_END = 8'h1F;
+                         OP_REFRESH_PHASE = 8'h15, OP_PACE = 8'h16, OP_END = 8'h1F;
 
   // SEND AND EXPECTATION FLAGS
   localparam int S_HOLD = 32;
@@ -158,6 +158,10 @@ module brownbul_pse_tb;
   bit     meas_short;
   int     hold_frame;
   int     lat_max;
+
+  int     pace_beats;
+  int     pace_left;
+  int     pace_first;
 
   // segment: everything since the last core reset
   int     sent;
@@ -505,6 +509,30 @@ module brownbul_pse_tb;
     beat = (beat + 1) % 3;
   endtask
 
+  // A pace window opens with the next beat that moves. From then on one beat
+  // must move in every cycle until its beats have all moved.
+  task automatic pace_step(bit moved, bit ready);
+    int span;
+    if (pace_first < 0 && !moved)
+      return;
+    if (pace_first < 0)
+      pace_first = cycle;
+    if (!ready) begin
+      fail($sformatf("punt_ready low in a pace window, %0d of %0d beats moved", pace_beats - pace_left,
+                     pace_beats));
+      pace_left = 0;
+      return;
+    end
+    if (moved)
+      pace_left--;
+    if (pace_left == 0) begin
+      span = cycle - pace_first + 1;
+      $display("punt pace: %0d queued beats in %0d cycles", pace_beats, span);
+      if (span != pace_beats)
+        fail($sformatf("punt pace: %0d queued beats took %0d cycles with punt_ready high", pace_beats, span));
+    end
+  endtask
+
   // PROGRAM
   task automatic advance();
     pc++;
@@ -718,6 +746,13 @@ module brownbul_pse_tb;
       end
       OP_WATCHDOG:
         watchdog = int'(w[31:0]);
+      OP_PACE: begin
+        if (pace_left > 0)
+          fatal("pace window opened inside another");
+        pace_beats = int'(w[31:0]);
+        pace_left = pace_beats;
+        pace_first = -1;
+      end
       OP_REFRESH_PHASE: begin
         // The slots are counted from the end of the bank clear, which the
         // first credit follows, so their phase is fixed to a cycle or two.
@@ -751,6 +786,8 @@ module brownbul_pse_tb;
     for (int guard = 0; guard < 256; guard++) begin
       w = prog[pc];
       if (w[63:56] == OP_END) begin
+        if (pace_left > 0)
+          fail($sformatf("pace window still open, %0d of %0d beats moved", pace_beats - pace_left, pace_beats));
         if (!idle_now(precv) || !streams_at_segment_end())
           fail($sformatf("end of program with work outstanding: sent=%0d verdicts=%0d punts=%0d credits=%0d",
                          sent, vrecv, precv, credits));
@@ -873,6 +910,8 @@ module brownbul_pse_tb;
         vhead_since = -1;
       if (s_pvalid && pready)
         punt_moved(s_pdata, s_plast);
+      if (pace_left > 0)
+        pace_step(s_pvalid && pready, pready);
       vstall = s_vvalid && !vready;
       vstall_data = s_vdata;
       pstall = s_pvalid && !pready;
@@ -980,6 +1019,9 @@ module brownbul_pse_tb;
     meas_short = 1'b0;
     hold_frame = 0;
     lat_max = -1;
+    pace_beats = 0;
+    pace_left = 0;
+    pace_first = -1;
     vptr = 0;
     vrep_left = 0;
     vrep_start = 0;

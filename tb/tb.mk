@@ -1,7 +1,7 @@
 # Testbench targets; include from the top Makefile or run with make -f tb/tb.mk.
 PYTHON ?= python3
 
-.PHONY: cases bench bench-wrap model-test xprop xprop-fault ready-cone ready-cone-fault
+.PHONY: cases bench bench-wrap pace-fault model-test xprop xprop-fault ready-cone ready-cone-fault
 
 cases:
 	$(PYTHON) model/pse_cases.py
@@ -14,6 +14,21 @@ bench:
 # so this run stays out of the sign-off list.
 bench-wrap:
 	tb/run.sh +test=wrap
+
+# The punts run must fail its pace check on a copy of the RTL with the slow read
+# side of tests/faults/. The copy holds rtl/ and tb/, so tb/run.sh builds it in place.
+PACE_FAULT_BUILD ?= build/pace-fault
+
+pace-fault:
+	@rm -rf $(PACE_FAULT_BUILD); mkdir -p $(PACE_FAULT_BUILD)
+	@cp -r rtl tb $(PACE_FAULT_BUILD)/
+	@ln -s $(CURDIR)/tests $(PACE_FAULT_BUILD)/tests
+	@patch -s -p1 -d $(PACE_FAULT_BUILD) < tests/faults/punt_pace_idle.patch
+	@log=$(PACE_FAULT_BUILD)/build/tb/logs/test=punts.log; \
+	TB_BUILD=build/tb $(PACE_FAULT_BUILD)/tb/run.sh +test=punts; status=$$?; \
+	grep -e "^ERROR.*punt pace" -e "^BENCH" $$log; \
+	if [ $$status -eq 0 ] || ! grep -q "^ERROR.*punt pace" $$log; then \
+	  echo "the punts run did not fail its pace check with the slow read side"; exit 1; fi
 
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/model
