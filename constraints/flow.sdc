@@ -20,3 +20,10 @@ set_multicycle_path -hold 8 -from [get_ports scan_en] -to [get_clocks core_clk]
 # period, gives that path a meaning, and it times it there.
 set_false_path -from [get_ports scan_en] -to [get_clocks tref_clk]
 
+
+# FANOUT
+# A limit for the flow's repairs only, so that no high-fanout net is built
+# ahead of routing. In run 6 a BUFx10 in u_punt drove 122 loads, and once the
+# ECO stage had routed it again its loads saw 485 ps of slew at SS (limit
+# 320 ps), the worst of the 85 slew misses of full sign-off run 4.
+set_max_fanout 24 [current_design]

@@ -52,28 +52,6 @@ report_checks -path_delay max -scenes slow -group_path_count 200 -endpoint_path_
 report_checks -path_delay min -scenes fast -group_path_count 100 -endpoint_path_count 1 \
   -format end > $output_dir/eco_before_hold.rpt
 
-# Each cell's place and footprint, and each net's pins. A Vt swap keeps every
-# pin shape, so the Vt suffix is left out of the footprint.
-proc cell_state {inst} {
-  return [list {*}[$inst getLocation] [$inst getOrient] \
-    [regsub {_ASAP7_75t_S?L$} [[$inst getMaster] getName] {}]]
-}
-
-proc net_pins {net} {
-  set pins [lmap iterm [$net getITerms] {$iterm getName}]
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-
-proc signal_nets {block} {
-  return [lmap net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    set net
-  }]
-}
-
 set cells_before {}
 set masters_before {}
 foreach inst [$block getInsts] {
@@ -170,71 +148,7 @@ global_route -start_incremental
 # of its own. A sink alone on a trunk net, such as the core reset
 # synchronizer's first stage (146 ps at TT in sign-off run 3), gets a buffer
 # beside it. The changed clock nets are estimated from their placement.
-proc clock_sinks {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDFH|DFF|ICG)} [$master getName]]} {
-      lappend sinks $iterm
-    }
-  }
-  return $sinks
-}
-
-set leaf_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set slow_nets {}
-foreach pin [get_pins -hierarchical */CLK] {
-  if {[get_property $pin slew_max] > 65.0} {
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    if {$net ne "NULL"} {
-      dict set slow_nets [$net getName] $net
-    }
-  }
-}
-set split_report [open $output_dir/eco_leaf_split.rpt w]
-set split 0
-set split_nets {}
-dict for {net_name net} $slow_nets {
-  set sinks [clock_sinks $net]
-  if {![llength $sinks]} continue
-  set sinks [lsort -integer -index 0 [lmap iterm $sinks {list [lindex [$iterm getAvgXY] 1] $iterm}]]
-  set groups [expr {int(ceil([llength $sinks] / 6.0))}]
-  set per_group [expr {int(ceil([llength $sinks] / double($groups)))}]
-  lappend split_nets $net_name
-  for {set group 0} {$group < $groups} {incr group} {
-    set members [lrange $sinks [expr {$group * $per_group}] [expr {($group + 1) * $per_group - 1}]]
-    if {![llength $members]} continue
-    set sum_x 0
-    set sum_y 0
-    foreach member $members {
-      lassign [lrange [[lindex $member 1] getAvgXY] 1 2] member_x member_y
-      incr sum_x $member_x
-      incr sum_y $member_y
-    }
-    set count [llength $members]
-    set name clkleaf_eco_${split}_$group
-    set cell [odb::dbInst_create $block $leaf_buffer $name]
-    $cell setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-    $cell setPlacementStatus PLACED
-    set output [odb::dbNet_create $block ${name}_net]
-    $output setSigType CLOCK
-    [$cell findITerm A] connect $net
-    [$cell findITerm Y] connect $output
-    foreach member $members {
-      set iterm [lindex $member 1]
-      $iterm disconnect
-      $iterm connect $output
-    }
-    lappend split_nets ${name}_net
-  }
-  puts $split_report "$net_name sinks [llength $sinks] buffers $groups"
-  incr split
-}
-puts $split_report "nets_split $split"
-close $split_report
-foreach net_name $split_nets {
-  est::estimate_parasitic_net [get_nets $net_name]
-}
+split_slow_clock_leaves $block 65.0 clkleaf_eco $output_dir/eco_leaf_split.rpt
 
 repair_design -verbose
 
@@ -256,26 +170,7 @@ write_electrical_figures $output_dir/eco_repaired.rpt
 # clear on either side, which was tried against the DRT-1231 stops of run 6.
 # It did not avoid them: the pin that stopped the base outline's route had no
 # new neighbour in its row.
-set locked {}
-set moving {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  if {![dict exists $cells_before $name] || [lindex [cell_state $inst] 3] ne [lindex [dict get $cells_before $name] 3]} {
-    lappend moving $name
-    continue
-  }
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-if {[llength $moving]} {
-  set_placement_padding -instances [get_cells -quiet $moving] -left 1 -right 1
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_changed_cells $block $cells_before
 
 # CHANGED CELLS AND NETS
 set changed_cells {}
@@ -368,6 +263,7 @@ foreach net [signal_nets $block] {
     odb::dbWire_destroy [$net getWire]
   }
 }
+mark_split_clock_nets $block
 global_connect
 write_db $output_dir/9_eco_unrouted.odb
 set counts [open $output_dir/eco_counts.tcl w]

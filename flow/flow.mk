@@ -143,7 +143,8 @@ ci-flow:
 # with its flops and the hold repair at the 2,864 macro inputs stays small.
 
 .PHONY: cts global-route detail-route eco-parasitics eco eco-route finish gds cts-narrow global-route-narrow \
-        detail-route-narrow eco-parasitics-narrow eco-narrow eco-route-narrow finish-narrow gds-narrow
+        detail-route-narrow eco-parasitics-narrow eco-narrow eco-route-narrow finish-narrow gds-narrow \
+        eco2-parasitics eco2 eco2-route eco2-parasitics-narrow eco2-narrow eco2-route-narrow
 
 ROUTE_TCL := flow/corners.tcl flow/stage_report.tcl flow/routing.tcl $(SDC_FILES)
 SIGNOFF_CONFIG_base   := signoff/brownbul_pse.toml
@@ -176,8 +177,31 @@ eco-route$(2): eco$(2)
 	$$(call stage-rule,$(1),eco_route,eco_route.tcl,$$(FLOW_BUILD)/$(1)/9_eco_unrouted.odb $$(FLOW_BUILD)/$(1)/eco_counts.tcl \
 	  flow/eco_procs.tcl $$(ROUTE_TCL),9_eco.odb)
 
-finish$(2): eco-route$(2)
-	$$(call stage-rule,$(1),finish,finish.tcl,$$(FLOW_BUILD)/$(1)/9_eco.odb $$(ROUTE_TCL),6_final.odb)
+# The second ECO round reads sign-off's extraction of the first round's
+# final wiring and routes only the nets that it changes. A route that stops
+# on a pin without access (DRT-1231) names that pin's net, which is cleared
+# too, and the route starts again, up to five times.
+eco2-parasitics$(2): eco-route$(2)
+	@$$(STAGE) $$(FLOW_BUILD)/$(1)/eco2_parasitics.stamp --log $$(FLOW_BUILD)/$(1)/eco2_parasitics.log \
+	  --inputs $$(FLOW_BUILD)/$(1)/9_eco.odb $$(SIGNOFF_CONFIG_$(1)) signoff/brownbul_pse.limits.toml \
+	  --outputs $$(FLOW_BUILD)/$(1)/eco2_parasitics/parasitics/SS.spef $$(FLOW_BUILD)/$(1)/eco2_parasitics/parasitics/FF.spef -- \
+	  signoff run $$(SIGNOFF_CONFIG_$(1)) -j 8 -D odb=$$(FLOW_BUILD)/$(1)/9_eco.odb --only parasitics \
+	    --out $$(FLOW_BUILD)/$(1)/eco2_parasitics
+
+eco2$(2): eco2-parasitics$(2)
+	$$(call stage-rule,$(1),eco2,eco2.tcl,$$(FLOW_BUILD)/$(1)/9_eco.odb $$(FLOW_BUILD)/$(1)/eco2_parasitics/parasitics/SS.spef \
+	  $$(FLOW_BUILD)/$(1)/eco2_parasitics/parasitics/FF.spef flow/eco_procs.tcl $$(ROUTE_TCL),9_eco2_unrouted.odb)
+
+eco2-route$(2): eco2$(2)
+	@$$(STAGE) $$(FLOW_BUILD)/$(1)/eco2_route.stamp --log $$(FLOW_BUILD)/$(1)/eco2_route.log \
+	  --inputs flow/eco2_route.tcl $$(STAGE_TCL) $$(FLOW_BUILD)/$(1)/9_eco2_unrouted.odb $$(FLOW_BUILD)/$(1)/eco2_counts.tcl \
+	    flow/eco_procs.tcl $$(ROUTE_TCL) --outputs $$(FLOW_BUILD)/$(1)/9_eco2.odb -- \
+	  sh -c 'rm -f $$(FLOW_BUILD)/$(1)/eco2_retry_nets.txt; for attempt in 1 2 3 4 5; do \
+	    env FLOW_VARIANT=$(1) OUTPUT_DIR=$$(FLOW_BUILD)/$(1) FLOW_SDC=$$(FLOW_SDC) $$(OPENROAD) flow/eco2_route.tcl; \
+	    status=$$$$?; [ $$$$status -eq 3 ] || exit $$$$status; done; echo "eco2_route: five stops on DRT-1231"; exit 1'
+
+finish$(2): eco2-route$(2)
+	$$(call stage-rule,$(1),finish,finish.tcl,$$(FLOW_BUILD)/$(1)/9_eco2.odb $$(ROUTE_TCL),6_final.odb)
 
 gds$(2): finish$(2)
 	$$(call gds-rule,$(1))

@@ -51,8 +51,14 @@ global_route -end_incremental -congestion_report_file $output_dir/grt_congestion
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 50
+# Hold repair keeps 30 ps of setup slack. In run 6 it padded the lookup key
+# into the bank address with three HB4 cells (u_parser/hold30106 and two in
+# u_lookup, 456 ps at SS once legalized and routed) while the path's setup
+# margin was gone: the stage's WNS went from -124.9 to -170.6 ps and TNS from
+# -1.1 to -12.5 ns. Hold that this leaves is repaired by the ECO stage on
+# sign-off's parasitics.
 allow_delay_cells 1
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 5 -setup_margin 30
 allow_delay_cells 0
 global_route -start_incremental
 detailed_placement

@@ -1,0 +1,144 @@
+source [file join [file dirname [info script]] platform.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] stage_report.tcl]
+source [file join [file dirname [info script]] eco_procs.tcl]
+set output_dir $::env(OUTPUT_DIR)
+set parasitics_dir [expr {[info exists ::env(ECO2_PARASITICS)] ? $::env(ECO2_PARASITICS) : "$output_dir/eco2_parasitics/parasitics"}]
+set input_db [expr {[info exists ::env(ECO2_INPUT)] ? $::env(ECO2_INPUT) : "$output_dir/9_eco.odb"}]
+read_db $input_db
+set block [ord::get_db_block]
+
+# SECOND ECO ROUND
+# The first ECO stage routes every net again from its guides, so its repairs
+# were judged on wiring that the final block does not have: in full sign-off
+# run 4 the base outline had 85 slew misses (a BUFx10 in u_punt with 122
+# loads saw 485 ps) and setup -116.0 ps, against an estimate of -72.3 ps. This
+# round reads sign-off's extraction of that final wiring, repairs slew,
+# capacitance, setup and hold on it, and then routes only the nets that it
+# changed, so that every other net keeps the wiring it was judged on.
+
+read_corner_liberty
+set_kit_dont_use
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_kit_rc
+source [file join [file dirname [info script]] routing.tcl]
+set_global_routing_layer_adjustment M2-M7 0.25
+suppress_message RSZ 104
+
+# SIGN-OFF PARASITICS
+# The nets that the repairs change are estimated from their placement. Every
+# other net keeps sign-off's extraction.
+estimate_parasitics -placement
+read_corner_spefs $parasitics_dir/SS.spef $parasitics_dir/FF.spef
+set missing [unannotated_loaded_nets $output_dir/eco2_annotation.rpt]
+if {[llength $missing]} {
+  error "loaded nets without parasitics in $parasitics_dir: [llength $missing], such as [lindex $missing 0]"
+}
+
+# BEFORE THE REPAIR
+write_stage_report $output_dir/eco2_before.rpt eco2_before
+write_electrical_figures $output_dir/eco2_before.rpt
+report_check_types -max_slew -max_capacitance -violators > $output_dir/eco2_before_electrical.rpt
+report_checks -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 \
+  -format end > $output_dir/eco2_before_endpoints.rpt
+report_checks -path_delay min -scenes fast -group_path_count 100 -endpoint_path_count 1 \
+  -format end > $output_dir/eco2_before_hold.rpt
+
+set cells_before {}
+set masters_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [cell_state $inst]
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+set nets_before {}
+foreach net [signal_nets $block] {
+  dict set nets_before [$net getName] [net_pins $net]
+}
+
+# REPAIR
+global_route -start_incremental
+
+# Slow clock leaves, as in the first round, on the final wiring.
+split_slow_clock_leaves $block 65.0 clkleaf_eco2 $output_dir/eco2_leaf_split.rpt
+
+# The new buffers' wires are estimated from their placement, so slew repair
+# keeps a tenth of the limit in hand.
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_timing -setup -skip_buffer_removal -repair_tns 100 -verbose
+allow_delay_cells 1
+repair_timing -hold -hold_margin 5 -setup_margin 10 -verbose
+allow_delay_cells 0
+
+write_stage_report $output_dir/eco2_repaired.rpt eco2_repaired
+write_electrical_figures $output_dir/eco2_repaired.rpt
+
+legalize_changed_cells $block $cells_before
+
+# CHANGED CELLS AND NETS
+# A net whose pins changed, or that touches a new, moved or resized cell,
+# loses its wires and is routed again. A Vt swap keeps every pin shape.
+set changed_cells {}
+set added 0
+set resized 0
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    incr added
+    dict set changed_cells $name 1
+  } elseif {[cell_state $inst] ne [dict get $cells_before $name]} {
+    incr resized
+    dict set changed_cells $name 1
+  } elseif {[[$inst getMaster] getName] ne [dict get $masters_before $name]} {
+    incr swapped
+  }
+}
+set removed [llength [lmap name [dict keys $cells_before] {
+  if {[$block findInst $name] ne "NULL"} continue
+  set name
+}]]
+set rerouted {}
+foreach net [signal_nets $block] {
+  set name [$net getName]
+  set changed [expr {![dict exists $nets_before $name] || [net_pins $net] ne [dict get $nets_before $name]}]
+  foreach iterm [$net getITerms] {
+    if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
+      set changed 1
+      break
+    }
+  }
+  if {!$changed} continue
+  lappend rerouted $name
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+if {$removed} {
+  error "the second ECO round removed $removed cells; it is meant to add and resize only"
+}
+
+global_route -end_incremental
+
+set report [open $output_dir/eco2_changes.rpt w]
+puts $report "cells_added $added"
+puts $report "cells_resized $resized"
+puts $report "cells_vt_swapped $swapped"
+puts $report "nets_rerouted [llength $rerouted]"
+foreach name [lsort [dict keys $changed_cells]] {
+  puts $report "cell $name [[[$block findInst $name] getMaster] getName]"
+}
+foreach name [lsort $rerouted] {
+  puts $report "net $name"
+}
+close $report
+
+# The changed nets are routed in a session of their own (eco2_route.tcl),
+# which may have to clear more nets (DRT-1231) and start again.
+mark_split_clock_nets $block
+global_connect
+write_db $output_dir/9_eco2_unrouted.odb
+file delete -force $output_dir/eco2_retry_nets.txt
+set counts [open $output_dir/eco2_counts.tcl w]
+puts $counts "set eco2_counts {cells_added $added cells_resized $resized cells_vt_swapped $swapped nets_rerouted [llength $rerouted]}"
+close $counts

@@ -1,0 +1,76 @@
+source [file join [file dirname [info script]] platform.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] stage_report.tcl]
+source [file join [file dirname [info script]] eco_procs.tcl]
+set output_dir $::env(OUTPUT_DIR)
+read_db $output_dir/9_eco2_unrouted.odb
+set block [ord::get_db_block]
+read_corner_liberty
+set_kit_dont_use
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_kit_rc
+source [file join [file dirname [info script]] routing.tcl]
+source $output_dir/eco2_counts.tcl
+suppress_message RSZ 104
+
+# NETS CLEARED AFTER A STOP
+# The incremental route can stop on a pin without an access point
+# (DRT-1231), on a net that the round did not change. Such a net is listed in
+# eco2_retry_nets.txt, loses its wires as well (it keeps its guides), and the
+# route starts again in a new session (flow.mk).
+set retry_path $output_dir/eco2_retry_nets.txt
+set cleared {}
+if {[file exists $retry_path]} {
+  set retry_file [open $retry_path]
+  set cleared [lsort -unique [split [string trim [read $retry_file]] \n]]
+  close $retry_file
+}
+foreach name $cleared {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco2_retry_nets.txt names $name, which is not in the database"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco2_route: [llength $cleared] nets cleared after earlier stops"
+
+# DETAILED ROUTE
+# Nets that kept their wires stay as they are; the router routes the rest.
+# The error names only its code, so the pin is read from the router's log.
+utl::teeStringBegin
+set failed [catch {
+  detailed_route \
+    -output_drc $output_dir/eco2_drc.rpt \
+    -drc_report_iter_step 5 \
+    -verbose 1
+} message]
+set route_log [utl::teeStringEnd]
+if {$failed} {
+  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name]} {
+    error $message
+  }
+  set slash [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    error "DRT-1231 names pin $pin_name, whose cell is not in the database"
+  }
+  set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "DRT-1231 names pin $pin_name, which has no net"
+  }
+  set name [[$iterm getNet] getName]
+  if {$name in $cleared} {
+    error "DRT-1231 again on pin $pin_name, whose net $name was already cleared"
+  }
+  set retry_file [open $retry_path a]
+  puts $retry_file $name
+  close $retry_file
+  puts "eco2_route: DRT-1231 on $pin_name; net $name is cleared in the next attempt"
+  exit 3
+}
+
+routed_checks_and_reports $block $output_dir 9_eco2 eco2 \
+  [dict merge $eco2_counts [dict create nets_cleared_after_stops [llength $cleared]]]
