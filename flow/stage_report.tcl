@@ -1,7 +1,7 @@
 # STAGE FIGURES
 # One line per figure, times in ps. Hold buffers are the repair's own
-# instances (hold*), and those at macro inputs lead through such buffers only
-# to an SRAM pin.
+# instances (hold and a number, at any level of the hierarchy), and those at
+# macro inputs lead through such buffers only to an SRAM pin.
 proc slack_ps {value} {
   return [format %.1f [sta::time_sta_ui $value]]
 }
@@ -9,6 +9,10 @@ proc slack_ps {value} {
 proc macro_input_pins {} {
   set macros [get_cells -filter "ref_name =~ fakeram7_*"]
   return [get_pins -of_objects $macros -filter "direction == input && name != clk"]
+}
+
+proc is_hold_buffer {inst} {
+  return [regexp {(^|/)hold\d+$} [$inst getName]]
 }
 
 proc feeds_macro {inst} {
@@ -21,7 +25,7 @@ proc feeds_macro {inst} {
       if {[[$load getMaster] isBlock]} {
         return 1
       }
-      if {[string match hold* [$load getName]]} {
+      if {[is_hold_buffer $load]} {
         lappend nets [[$load findITerm Y] getNet]
       }
     }
@@ -110,7 +114,7 @@ proc write_stage_report {path stage} {
     if {[string match *_ASAP7_75t_SL $name]} {
       incr slvt
     }
-    if {[string match hold* [$inst getName]]} {
+    if {[is_hold_buffer $inst]} {
       incr hold_buffers
       if {[feeds_macro $inst]} {
         incr at_macros

@@ -104,7 +104,15 @@ leaves split                    --              12 nets
 =============================== =============== ===============
 
 Ordering each chain by clock gate took the hold buffers from 8,096 to 2,437
-in the base outline. The narrowed outline carries the base outline's chains,
+in the base outline. Note that every hold buffer figure of the stage reports,
+these two among them, counts only cells whose name starts with ``hold`` at
+the top level. In the base outline hold repair names most of its cells
+inside a module (``u_punt/hold19703``), and those were never counted.
+Counted at every level (``scripts/hold_cells.tcl``), the final base layout of
+run 6 holds 12,820 hold cells, of which 2,513 are at the top level and 302
+end on an SRAM pin. The narrowed outline's netlist has no hierarchy, so its
+figures (9,788 in run 6, 78 at SRAM pins) were complete. How much of the
+reduction above holds for all hold cells was not measured. The narrowed outline carries the base outline's chains,
 which its own placement spreads out again: its tree took 5,666 hold buffers
 and left 526 hold misses at macro inputs (-61.4 ps at FF) for the later
 stages.

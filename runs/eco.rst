@@ -289,3 +289,99 @@ hold buffers                         2,513        9,788
 A second round of the stage on sign-off's extraction of ``9_eco.odb`` would
 repair against the wiring that stays, but it was not run, since a round and
 its full route take about 45 minutes and the sign-off run another 80.
+
+Second round
+------------
+
+The first round judges its repairs on wiring that its own route from guides
+then replaces. The second round (``flow/eco2.tcl``, ``flow/eco2_route.tcl``)
+therefore reads sign-off's extraction of ``9_eco.odb``, splits clock leaves
+over 65 ps at SS, repairs slew and capacitance with a 10% margin, setup at
+SS and hold at FF (keeping 10 ps of setup), legalizes only new and resized
+cells, and removes the wires of the nets that it changed. The other nets keep
+their wires, and ``eco2_route.tcl`` routes the rest in a session of its own.
+When the router stops on a pin without access (DRT-1231), the pin's net is
+listed in ``eco2_retry_nets.txt`` and the route starts again with that net
+cleared too, up to five times.
+
+We tried the round first on a copy of the run 6 base layout (``9_eco.odb``
+with the SPEF of full sign-off run 4) in ``build/eco2dev``, with 8 threads::
+
+   env OUTPUT_DIR=build/eco2dev/base ECO2_INPUT=.../run6/base/9_eco.odb \
+     ECO2_PARASITICS=.../run6/base FLOW_SDC=dev.sdc openroad -threads 8 -exit flow/eco2.tcl
+
+``dev.sdc`` sources ``constraints/flow.sdc`` and lifts the new fanout limit,
+which the run 6 layout was not built to. The first attempt of the route
+stopped after 4.7 minutes on
+``u_ingress/g_entry[10].data[497]$_DFF_P_/SE`` (net ``net3101``, a scan
+enable branch of 30 loads, untouched by the round), beside a slew buffer that
+the round had put into the same header buffer entry. With that net cleared
+the route ended after 18.3 minutes with 0 markers.
+
+==================================== ============= =============
+figure, base outline of run 6        before        after round 2
+==================================== ============= =============
+setup WNS at SS (ps)                 -116.0        -24.3
+setup TNS at SS (ps)                 -1,959.7      -729.6
+failing setup endpoints              93            75
+hold WNS at FF (ps)                  -11.1         -11.6
+pins over the slew limit             85            0
+cells added, resized, Vt swapped     --            35, 14, 15
+nets routed again                    --            106
+==================================== ============= =============
+
+"Before" is the flow's extraction of ``9_eco.odb`` and equals full sign-off
+run 4 for setup. "After" is the flow's extraction of the routed result, which
+read -26.1 ps in the repair estimate, so the kept wiring held the estimate.
+The hold misses are the ``punt_ready`` paths into the punt macros' address,
+which the RTL of DR-26 removes. This trial was not signed off, since its RTL
+is the one before DR-26.
+
+Run 7
+-----
+
+Run 7 took both outlines of the DR-26 RTL through both rounds in the flow
+(``make gds gds-narrow``, 8 threads a stage). Every figure is the flow's
+extraction with ``|`` as divider, with every loaded net annotated. The
+"before" column of the first round is sign-off's extraction of
+``8_route.odb``.
+
+==================================== =============== ===============
+figure                               base            narrowed
+==================================== =============== ===============
+setup WNS / TNS at SS, route (ps)    -27.5 / -1,498  -38.2 / -297
+failing setup endpoints              177             29
+hold WNS at FF (ps), failing         -29.5, 384      -7.9, 62
+pins over the slew limit             35              71
+first round: estimate after repair   -19.4 / -26     -5.6 / -10
+first round: cells added, resized    1,316, 20       627, 9
+first round: route from guides       35.8 min, 0     35.2 min, 0
+after the first round (ps)           -14.1 / -331    -16.4 / -263
+failing setup endpoints              72              37
+hold WNS at FF (ps), failing         -21.2, 140      -5.5, 8
+pins over the slew limit             13              15
+second round: estimate after repair  -19.4 / -28     -13.5 / -27
+second round: cells added, resized   767, 10         129, 10
+second round: nets routed again      1,558           269
+second round: route, markers         17.9 min, 0     17.3 min, 0
+after the second round (ps)          -16.2 / -334    -20.0 / -99
+failing setup endpoints              60              14
+hold WNS at FF (ps), failing         -12.4, 34       -3.9, 1
+pins over the slew limit             2               13
+hold cells, at SRAM pins             8,837, 155      12,672, 88
+==================================== =============== ===============
+
+Neither route of the second round stopped on DRT-1231, so no net was
+cleared. Most of the cells that both rounds add in the base outline are HB4
+hold cells (1,292 of 1,316 in the first round), on the header buffer's data
+legs into the punt macros' write data. In this run's tree the punt macros are
+clocked 88 ps after the header buffer entries at SS (578 against 490 ps at
+global route) and 55 ps after them at FF, while the write data's setup comes
+from the late punt list registers with a few picoseconds to spare, so hold
+can be bought only on the data legs, one entry at a time. The second round's
+setup estimate in the base outline (-27.8 ps TNS) did not hold once its 1,558
+nets were routed (-333.5 ps); its repairs added hold cells whose own wires
+were estimated from placement. The slew misses left after the second round
+are small (7.1 ps over at worst in the base outline, 24.9 ps in the narrowed
+one, on ``place13022/A``), on nets whose drivers repair_design did not
+change although they were over the limit before the round.

@@ -43,6 +43,15 @@ route 6     6579902   4       detailed route    -161.2    -8,796    -30.0     0 
 narrow cts6 6579902   4       clock tree        -27.5     -119      -61.4     not run  --    9,428
 narrow grt6 6579902   4       global route      -106.3    -5,290    -69.1     0        --    9,709
 narrow rt6  6579902   4       detailed route    -48.2     -1,371    -60.3     0        0     9,709
+placement 5 a705cc4   4       detailed place    -20.0     -35.3     +8.4      not run  --    8,226
+cts 7       a705cc4   4       clock tree        -47.5     -131      -57.2     not run  --    9,348
+grt 7       a705cc4   4       global route      -68.0     -413      -41.3     0        --    9,524
+route 7     a705cc4   4       detailed route    -27.5     -1,498    -29.5     0        0     9,524
+eco 7       a705cc4   4       ECO, both rounds  see ``eco.rst``
+narrow p5   a705cc4   4       detailed place    -7.8      -7.8      +8.2      not run  --    8,232
+narrow cts7 a705cc4   4       clock tree        -6.3      -27       -8.9      not run  --    10,034
+narrow grt7 a705cc4   4       global route      -76.2     -247      +5.1      0        --    10,078
+narrow rt7  a705cc4   4       detailed route    see below                     0        0     10,078
 =========== ========= ======= ================= ========= ========= ========= ======== ===== ==========
 
 The routed rows use OpenRCX parasitics in the flow, without 178 nets whose
@@ -52,3 +61,13 @@ sign-off's extraction of its routed database (the flow's own report read
 grid without a halo on the state macros, the macro clock balance of the
 tree stage, and from the ECO stage on the hold buffer removal and leaf split. The DRC column is the detailed router's own
 count. Sign-off figures for route 2 and route 3 are in ``signoff.rst``.
+
+Run 7 is the first layout of the RTL with DR-26 (``punt_ready`` steers flops
+only). Its flow adds a fanout limit of 24 for the repairs, hold repair at
+global route that keeps 30 ps of setup, and the second ECO round. The route
+stage's own report of narrow rt7 misses about 1,000 nets (2,001 STA-1650
+warnings over its two corners) and reads +57.9 ps
+setup and -116.6 ps hold, so its figures are left out; sign-off's extraction
+of the same database reads -38.2 ps setup and -7.9 ps hold at FF
+(``eco_before.rpt``).
+
