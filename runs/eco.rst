@@ -371,6 +371,12 @@ pins over the slew limit             2               13
 hold cells, at SRAM pins             8,837, 155      12,672, 88
 ==================================== =============== ===============
 
+The hold cell counts were taken at every level of the hierarchy by the
+finish stage of this run. Its other stage reports were written before the
+stage report's own count was fixed, so their ``hold_buffers`` lines count
+top-level cells only (2,475 in the base outline). The layout does not depend
+on either count.
+
 Neither route of the second round stopped on DRT-1231, so no net was
 cleared. Most of the cells that both rounds add in the base outline are HB4
 hold cells (1,292 of 1,316 in the first round), on the header buffer's data
