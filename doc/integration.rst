@@ -11,19 +11,19 @@ narrowed one that gives up a strip along the north edge. What is seen at the
 ports is specified in *brownbul_pse interface*. These notes give what the
 chip needs around the block.
 
-The block is not signed off. Full sign-off run 4 (layout of run 6, flow of
-commit 58f56f7) gave SIGNOFF FAIL, and the misses that concern the chip are listed
-under Known weaknesses. Figures named "run 2" or "run 4" below come from
-those runs' reports. Figures named "views" come from ``make views`` on the
-run 6 layouts of both outlines, which read run 4's parasitics (base) and
-the narrowed outline's own sign-off parasitics.
+The block is not signed off. Full sign-off run 5 (layouts of run 7, flow
+of commit 2b66aec) gave SIGNOFF FAIL in the base outline and SIGNOFF OPEN in
+the narrowed one, and the misses that concern the chip are listed under
+Known weaknesses. Figures named "run 2" or "run 5" below come from those
+runs' reports. Figures named "views" come from ``make views`` on the run 7
+layouts of both outlines, which read each outline's run 5 parasitics, and
+figures named "views of run 6" from the same target on the run 6 layouts.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views of each outline into ``build/views/base``
-and ``build/views/narrow``. The narrowed outline is placed but not routed
-yet, so only the base views exist.
+and ``build/views/narrow``.
 
 ========================== ===================================================
 file                       contents
@@ -79,8 +79,8 @@ clock        period  pin          SS        TT        FF        relation
 ============ ======= ============ ========= ========= ========= =============
 
 With an ideal edge at the pin, as in the timing models, the mean arrival of
-``core_clk`` is 401.0 ps at SS and 281.7 ps at FF in the base outline and
-448.0 ps and 305.7 ps in the narrowed one, and that of ``tref_clk`` 45.3 ps
+``core_clk`` is 414.2 ps at SS and 284.6 ps at FF in the base outline and
+435.3 ps and 298.6 ps in the narrowed one, and that of ``tref_clk`` 45.3 ps
 and 28.4 ps in both (views). The table above and the skew of 382 ps among the
 block's registers are from run 2, with the driver on the pin.
 
@@ -136,12 +136,15 @@ ports                          edge  dir   external inside   neighbour must
 change right at the mean edge, and the capture of an output may need no hold
 beyond that edge. In ``shift`` every port has 2 ns of external delay against the
 10 ns clock. Each output leaves from a register next to its pin, and the
-header inputs enter one. ``punt_ready`` ends on the read address of a punt
-SRAM.
+header inputs enter one. ``punt_ready`` ends on flops only (DR-26 of
+*brownbul_pse design review*).
 
 The timing models give the same budgets at the pin. Clock to output is at
 a 5 fF load, and setup and hold are relative to the clock edge at the
-block's pin (views).
+block's pin. The table below was read from the views of run 6, before DR-26,
+when ``punt_ready`` still ended on a punt SRAM's address. The run 7 models
+were built but their arcs were not read again, so the table is a guide and
+the models themselves are the reference.
 
 =================== ====================== ====================== ==============
 ports               SS                     FF                     arc
@@ -217,8 +220,8 @@ chains   clock        length     pattern returns
 
 The shift simulation of the final netlist holds both resets asserted and
 the functional inputs idle, and shifts one bit into every chain on each
-rising edge. Each chain gave its pattern back after its length (``make
-own-checks``, layout of commit f8790d3). In functional operation ``scan_en``
+rising edge. Each chain gave its pattern back after its length, in both outlines
+(``make own-checks``, run 7 layouts). In functional operation ``scan_en``
 must be held low. Only the shift is checked. The block comes with no
 capture patterns.
 
@@ -242,9 +245,9 @@ on M1 and M2.
 ============================================ ======================== ===========
 figure                                       value                    run
 ============================================ ======================== ===========
-power at TT on the sustained workload        92.1 mW, estimate        run 2
-static drop, ``VDD``                         0.89%                    run 4
-static drop, ``VSS``                         0.86%                    run 4
+power at TT on the sustained workload        92.0 mW, estimate        run 5
+static drop, ``VDD``                         0.80%                    run 5
+static drop, ``VSS``                         0.82%                    run 5
 ============================================ ======================== ===========
 
 The SRAM power in that analysis is 3 mW per 256x256, 2 mW per 2048x39 and
@@ -277,11 +280,9 @@ pin keeps its x, so their order and pitch are unchanged. The neighbour to the
 north sees the same pins 18.630 um lower.
 
 ``make compare-pins`` holds the two outlines to these rules pin by pin, on
-their final databases. The base outline's pins are the same at the scan stage
-as in its final layout, so until the narrowed outline is routed we compared
-the scan-stage databases of both outlines. The comparison passed: 532 west,
-130 east and 23 south pins unmoved and 259 north pins 18.630 um lower, in the
-same order and at the same pitch.
+their final databases. On the run 7 layouts it passed: 532 west, 130 east
+and 23 south pins unmoved and 259 north pins 18.630 um lower, in the same
+order and at the same pitch.
 
 Figures that rest on typical SRAM views
 ---------------------------------------
@@ -290,8 +291,6 @@ The kit's SRAMs (``fakeram7_256x256``, ``fakeram7_2048x39``,
 ``fakeram7_64x256``) have a typical Liberty view only, which is used at
 every corner. These figures are therefore estimates:
 
-- the setup and hold arcs of ``punt_ready``, which ends on a punt SRAM's
-  address,
 - the block's internal setup and hold slack on paths into or out of the
   SRAMs, among them the worst setup path of run 2,
 - the power and the IR drop.
@@ -302,16 +301,18 @@ of every other input do not pass through an SRAM.
 Known weaknesses
 ----------------
 
-- Run 4 fails setup by 116.0 ps at SS (lookup key into ``u_lookup``) and
-  hold by 29.3 ps at FF, the worst from the input ``punt_ready`` into the
-  punt SRAMs' address. The hold miss concerns the host-path block, whose
-  ``punt_ready`` the block samples through logic. 85 pins exceed the slew
-  limit inside the block.
-- 95 of the 946 ``core_clk`` port registers are clocked more than 44.4 ps
-  (5% of the period) from the mean at SS, the worst 127 ps after it
-  (``u_config/table_address[0]``, run 4). A budget counted from the mean is
+- Run 5 fails setup by 16.2 ps at SS and hold by 12.4 ps at FF in the base
+  outline, both inside the block at the punt SRAMs' write data, and by
+  20.0 ps and 13.8 ps in the narrowed one. The narrowed outline's hold
+  misses run from the ``scan_in`` ports to a chain's first flop, so the test
+  controller's launch of ``scan_in`` sees them. Two pins (base) and 13 pins
+  (narrowed) exceed the slew limit inside the block.
+- Two of the 944 ``core_clk`` port registers in the base outline, and 13 in
+  the narrowed one, are clocked more than 44.4 ps (5% of the period) from the
+  mean at SS, the worst 66 ps (base) and 85 ps (narrowed) after it
+  (``u_config/table_address[9]``, run 5). A budget counted from the mean is
   off by that much at these registers.
-- The power figure above is run 2's. Run 4 measured the drop with its own
-  power analysis.
+- In the narrowed outline seven clock pins see up to 185.3 ps of slew at TT
+  (run 5), on one leaf buffer that drives sinks far apart.
 - The timing models cover ``func`` only. Scan shift at the chip is timed
   from ``brownbul_pse_shift.sdc`` and the netlist.

@@ -379,8 +379,9 @@ on either count.
 
 Neither route of the second round stopped on DRT-1231, so no net was
 cleared. Most of the cells that both rounds add in the base outline are HB4
-hold cells (1,292 of 1,316 in the first round), on the header buffer's data
-legs into the punt macros' write data. In this run's tree the punt macros are
+hold cells (1,292 of 1,316 in the first round and 713 of 767 in the second),
+where the worst hold misses are the header buffer's data legs into the punt
+macros' write data. In this run's tree the punt macros are
 clocked 88 ps after the header buffer entries at SS (578 against 490 ps at
 global route) and 55 ps after them at FF, while the write data's setup comes
 from the late punt list registers with a few picoseconds to spare, so hold

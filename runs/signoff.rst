@@ -286,3 +286,85 @@ structure, frozen, equiv, rtl and gatesim failed on a short through the
 output buffer. The finish stage now renames such a net, and the run above
 is on the renamed netlist. The misses now stand in ``signoff/pending`` under
 ``brownbul_pse_narrow``.
+
+Run 5
+-----
+
+Layout of run 7 (``make gds`` with the flow of commit 2b66aec, RTL and
+netlist of the DR-26 merge, commit a705cc4): the fanout limit for the
+repairs, hold repair at global route that keeps 30 ps of setup, and both ECO
+rounds (``eco.rst``). Its finish stage also wrote hold cell counts into its
+report, which touches no cell or wire. ``signoff run --record`` (signoff
+1.6d, ``-j 8``) ran beside the narrowed outline's run, 59 minutes. SIGNOFF
+FAIL: 24 checks passed, and ``clocks`` failed only because clock pin slew is
+now met under its pending row (the row is removed). Slack, electrical, port
+skew and macros are open items.
+
+============ ====== ======================================================== ===========
+check        result figure or first miss                                      run 4
+============ ====== ======================================================== ===========
+function     pass   bench, coverage, mutants, gatesim                        pass
+logic        pass   size, design, structure, equiv, rtl, crossings           pass
+layout       pass   placement, grid, routing                                 pass
+drc, lvs     pass                                                            pass
+parasitics   pass   every loaded net extracted                               pass
+ir           pass   VDD 0.80%, VSS 0.82%                                     0.89, 0.86%
+electrical   open   2 pins over the slew limit at SS, worst                  85 pins
+                    ``u_lookup/_09371_/A1`` 327.1 ps
+slack        open   setup -16.2 ps (func, SS, 64 endpoints), hold -12.4 ps   -116.0,
+                    (FF, 34 endpoints; met at SS and TT)                     -29.3
+macros       open   92 pin differences in ``fakeram7_2048x39``               same
+clocks       fail*  clock pin slew met at TT; port skew 66.2 ps at SS        64.5 (20),
+                    (2 of 944 port registers)                                127.4 (95)
+power        pass   92.0 mW                                                  92.5 mW
+goals        pass   562.8 Mpps, 12 cycles, die 112,936 um2                   pass
+============ ====== ======================================================== ===========
+
+\* ``clocks`` printed FAIL for its pending slew row, under which nothing
+failed any more; the row is removed, and port skew stays open.
+
+Both slack misses meet at the punt macros' write data::
+
+   setup/func/SS: -0.016223 ns, u_punt/g_list[2].list_q[69]$_DFF_P_/QN to u_punt/g_queue[0].u_punt/u_ram/wd_in[245]; 64 of 25260 endpoints miss, by 0.3758 ns in all
+   hold/func/FF: -0.012417 ns, u_ingress/g_entry[0].data[468]$_DFF_P_/QN to u_punt/g_queue[1].u_punt/u_ram/wd_in[212]; 34 of 25257 endpoints miss, by 0.1705 ns in all
+
+The write data of the punt macros selects between the header buffer entries
+and the punt list. The list registers sit behind late gates and set the
+setup, while the entries are clocked early (490 ps at SS against 578 ps for
+the punt macros at global route) and set the hold. The ``punt_ready`` class
+of run 4 is gone with DR-26. The lookup key class is gone too; in this run
+hold repair at global route kept 30 ps of setup, and the stage ended at
+-68.0 ps against -170.6 ps in run 6.
+
+Run 5 of the narrowed outline
+-----------------------------
+
+``signoff run signoff/brownbul_pse_narrow.toml --record -j 7`` on the
+narrowed outline's run 7 layout, beside the base outline's run 5,
+52 minutes. SIGNOFF OPEN: 25 checks passed, and every miss stands under a
+pending row.
+
+============ ====== ========================================================
+check        result figure or first miss
+============ ====== ========================================================
+function     pass   bench, coverage, mutants, gatesim
+logic        pass   size, design, structure, equiv, rtl, crossings, frozen
+layout       pass   placement, grid, routing
+drc, lvs     pass
+ir           pass   VDD 1.14%, VSS 0.82%
+power        pass   92.5 mW
+goals        pass   die 99,020 um2 among them
+electrical   open   13 pins over the slew limit at SS, worst
+                    ``place13022/A`` 344.9 ps
+slack        open   setup -20.0 ps (14 endpoints, into the address of state
+                    macro 0), hold -13.8 ps at FF (3 endpoints, from
+                    ``scan_in`` ports to a chain's first flop)
+clocks       open   port skew 84.9 ps at SS (13 of 944), clock pin slew
+                    185.3 ps at TT on ``u_parser/lk_valid`` (7 pins)
+macros       open   92 pin differences in ``fakeram7_2048x39``
+record       n/a    16 figures written to ``runs/signoff.csv``
+============ ====== ========================================================
+
+The clock pin slew is new: the second ECO round's leaf split put seven sinks
+up to 190 um apart in x on one buffer (``clkleaf_eco2_1_0``), because the
+split groups a leaf's sinks by y alone.

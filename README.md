@@ -6,37 +6,37 @@ brownbul_pse is one slice of the PPPoE session termination engine of a BNG line 
 
 ## Targets and results
 
-The block is **not signed off**: full sign-off run 4 gives 23 passing checks. Setup, hold, clock slew and skew and the state macro's view stand open in `signoff/pending`, and the slew limit, met in run 3, is missed again (open as well). Both outlines are built from one scan-inserted netlist, routed, repaired by the post-route ECO stage and streamed to GDS (run 6). Each figure below names its run (records in `runs/`) and commit. Figures that depend on the SRAMs rest on the typical-only fakeram views and are estimates.
+The block is **not signed off** in either outline. Full sign-off run 5 passes 24 checks in the base outline and 25 in the narrowed one. The misses that remain stand in `signoff/pending` with their causes: setup and hold at the punt macros' write data, a few pins over the slew limit, the skew of the configuration port registers, the narrowed outline's clock pin slew, and the state macro's view (DR-25). Both outlines are built from one scan-inserted netlist, routed, repaired by two post-route ECO rounds and streamed to GDS (run 7). Each figure below names its run (records in `runs/`). Figures that depend on the SRAMs rest on the typical-only fakeram views and are estimates.
 
-Full sign-off run 4 ran on the base outline's run 6 layout (flow of commit 58f56f7, RTL of 6579902). Throughput and latency gave the same figures as in runs 2 and 3, and mutants and coverage passed.
+Full sign-off run 5 ran on the run 7 layouts of both outlines (flow of commit 2b66aec, RTL of the DR-26 merge a705cc4), with `--record` (`runs/signoff.csv`).
 
-| target | specification | measured | run |
-|---|---|---|---|
-| throughput | at least 562 Mpps (`bench_mpps`) | 562.8 Mpps at 0.888 ns | full sign-off run 4 |
-| latency, no contention | at most 13 cycles | 12 cycles | same run |
-| setup, func, SS with 5% OCV | no negative slack | -116.0 ps, 93 endpoints (lookup key compare into `u_lookup/lk_index`); -52.2 ps and 121 endpoints in run 3 | full sign-off run 4, run 6 layout |
-| hold, func and shift, SS to FF | no negative slack | -29.3 ps at FF, 17 endpoints, and -5.6 ps at SS, all from `punt_ready` into the punt macros' address; -15.3 ps and 12 in run 3 | same run |
-| hold buffers | none at macro inputs | 2,513 hold buffers, 0 at the 2,864 macro inputs | run 6 ECO stage |
-| slew, capacitance | Liberty's limits | 85 pins over at SS, worst 459 ps (met in run 3); capacitance met | full sign-off run 4 |
-| clock slew and port register skew | 60 ps at TT; 5% of the period | clock pins 64.5 ps at TT (20 of 11,394 over; 145.7 ps and 22 in run 3), port registers 127.4 ps from the mean at SS (95 of 946 over; 150 in run 3) | same run |
-| static IR drop | at most 3% per rail | VDD 0.89%, VSS 0.86% (8.39% and 10.16% in run 3, before the grid change) | same run; `runs/ir_drop.rst` |
-| DRC, LVS, grid | no class of error beyond a stock block's | `drc`, `lvs`, `grid`, `placement` and `routing` pass; 0 detailed-route markers after the ECO stage | same run |
-| SRAM views | the kit's LEF | `fakeram7_2048x39` differs in 92 pins, lengthened in the database for pin access (DR-25; three attempts that keep the LEF failed, `runs/pin_access.rst`) | same run |
-| SLVT share | at most 25% of cells | 12.12% of 67,436 cells | `make own-checks`, run 6 base |
-| scan chains | nine chains, full scan | nine chains of 3 to 1,424 flops (11,394 scan flops), each pattern back after its length, with the scan_en protocol asserted, in both outlines | `make own-checks`, run 6 |
-| no unknown control output after reset | four-state simulation | no unknown control output in 1,194 cycles of the final netlist | `make own-checks`, run 6 base |
-| utilization | 42% base, 48% narrowed | 41.98% base, 47.97% narrowed | `make own-checks`, run 6 |
-| die area | at most 113,000 um2 (base) | 112,936 um2 base, 99,020 um2 narrowed | full sign-off run 4 |
-| kept pins in the narrowed outline | west, east, south equal; north order and pitch | 532 west, 130 east and 23 south pins equal, 259 north pins 18.630 um lower in order and pitch | `make compare-pins`, final databases of run 6 |
-| size | about 47,000 cells | 48,011 synthesized, 67,436 after the ECO stage | run 6 |
-| mutants | 85% of 30, 70% of 20 control | pass (100% and 100% in run 3) | full sign-off runs 4 and 3 |
-| coverage | 90% of lines and branches | pass (100% lines, 98.3% branches in run 3) | full sign-off runs 4 and 3; CI repeats it |
-
-The narrowed outline's sign-off run (`signoff run signoff/brownbul_pse_narrow.toml`, on its run 6 layout with the finish stage of commit 53f447d) passes 25 checks, among them function, logic, frozen netlist, DRC, LVS, grid, routing and IR (VDD 1.21%, VSS 0.93%) (run 4 narrowed; `runs/signoff.rst`). It misses setup by 101.9 ps (from `punt_ready` into the punt macro address), hold by 48.3 ps at FF (532 endpoints at the punt macros' write data), the slew limit on 95 pins, port skew (73.0 ps at SS, 265 of 946) and clock slew on one pin (89.5 ps at TT), carries the state macro's view like the base outline, and its `record` check has no row yet, since the run was made without `--record` (`make signoff` now passes it for both outlines).
+| target | specification | base outline | narrowed outline | run |
+|---|---|---|---|---|
+| throughput | at least 562 Mpps (`bench_mpps`) | 562.8 Mpps at 0.888 ns | same | full sign-off run 5 |
+| latency, no contention | at most 13 cycles | 12 cycles | same | same run |
+| setup, func, SS with 5% OCV | no negative slack | -16.2 ps, 64 endpoints (punt list into the punt macros' write data); -116.0 ps in run 4 | -20.0 ps, 14 endpoints (into state macro 0's address); -101.9 ps in run 4 | same run |
+| hold, func and shift, SS to FF | no negative slack | -12.4 ps at FF, 34 endpoints (header buffer into the punt macros' write data), met at SS and TT; -29.3 ps in run 4 | -13.8 ps at FF, 3 endpoints (from `scan_in` ports), -2.4 ps at SS; -48.3 ps in run 4 | same run |
+| hold buffers | small repair at the 2,864 macro inputs (plan) | 8,837 hold cells, 155 of them ending on an SRAM pin (run 6: 12,820 and 302, counted again with `scripts/hold_cells.tcl`) | 12,672, 88 on an SRAM pin | finish stage of run 7 |
+| slew, capacitance | Liberty's limits | 2 pins over at SS, worst 327.1 ps against 320 (85 in run 4); capacitance met | 13 pins over, worst 344.9 ps (95 in run 4) | full sign-off run 5 |
+| clock pin slew | 60 ps at TT | met (64.5 ps and 20 pins in run 4) | 185.3 ps, 7 of 11,395 pins | same run |
+| port register skew | 5% of the period (44.4 ps) | 66.2 ps at SS, 2 of 944 (127.4 ps and 95 in run 4) | 84.9 ps at SS, 13 of 944 | same run |
+| static IR drop | at most 3% per rail | VDD 0.80%, VSS 0.82% | VDD 1.14%, VSS 0.82% | same run; `runs/ir_drop.rst` |
+| DRC, LVS, grid | no class of error beyond a stock block's | `drc`, `lvs`, `grid`, `placement` and `routing` pass; 0 detailed-route markers after both ECO rounds | same | same run |
+| SRAM views | the kit's LEF | `fakeram7_2048x39` differs in 92 pins, lengthened in the database for pin access (DR-25; three attempts that keep the LEF failed, `runs/pin_access.rst`) | same | same run |
+| SLVT share | at most 25% of cells | 9.84% of 64,404 cells | 9.84% of 68,224 cells | `make own-checks`, run 7 |
+| scan chains | nine chains, full scan | nine chains of 3 to 1,424 flops (11,395 scan flops), each pattern back after its length, with the scan_en protocol asserted | same chains | `make own-checks`, run 7 |
+| no unknown control output after reset | four-state simulation | none in 1,194 cycles of the final netlist | same | `make own-checks`, run 7 |
+| utilization | 42% base, 48% narrowed | 42.02% | 48.03% | `make own-checks`, run 7 |
+| die area | at most 113,000 um2 (base) | 112,936 um2 | 99,020 um2 | full sign-off run 5 |
+| kept pins in the narrowed outline | west, east, south equal; north order and pitch | -- | 532 west, 130 east and 23 south pins equal, 259 north pins 18.630 um lower in order and pitch | `make compare-pins`, run 7 |
+| power at TT | -- | 92.0 mW | 92.5 mW | full sign-off run 5 |
+| size | about 47,000 cells | 48,605 synthesized, 64,404 after the ECO rounds | 68,224 | run 7 |
+| mutants | 85% of 30, 70% of 20 control | pass | pass | full sign-off run 5 |
+| coverage | 90% of lines and branches | pass (100% of lines, 98.3% of branches) | pass | full sign-off run 5 |
 
 ## RTL freeze
 
-The RTL is frozen at commit 6579902. From then on an RTL change needs a reason from a report, a review or a failing test, written in its commit message.
+The RTL was frozen at commit 6579902. It has changed once since, for DR-26 (`punt_ready` steers flop inputs only), whose reason is the hold and setup misses from `punt_ready` into the punt macros in full sign-off run 3, with a fresh review and its tests in `doc/design_review.rst`. Every further change needs a reason from a report, a review or a failing test, written in its commit message.
 
 ## Documents
 
@@ -74,7 +74,7 @@ The project needs the tools of this machine image: the `signoff` command (the pr
 | `make signoff-function` | `signoff run --only lock,design,bench` |
 | `make signoff-mutants` | the mutant and coverage checks |
 | `make signoff-early` | the early sign-off run on the placed base outline |
-| `make gds`, `make gds-narrow` | an outline through clock tree, routing, the post-route ECO stage, fill and GDS (`build/flow/VARIANT/6_final.gds`) |
+| `make gds`, `make gds-narrow` | an outline through clock tree, routing, both post-route ECO rounds, fill and GDS (`build/flow/VARIANT/6_final.gds`) |
 | `make signoff` | both outlines from synthesis to GDS, `signoff run --record` on each, the own checks on both with their negative runs, and the pin comparison with its negative run |
 | `make own-checks` | the own checks on the final results of both outlines: scan shift through every chain, four-state simulation, SLVT share, utilization |
 | `make views` | hand-off views of both outlines in `build/views/` (GDS, abstract LEF, SS and FF timing models, netlist, SPEF, SDC by mode, pin table) |
@@ -100,17 +100,20 @@ No constraint file sets a clock-path slew limit, so no own clock-slew check is n
 
 ## Open items and known weaknesses
 
-- Full sign-off run 4 printed FAIL for `ir` only because its pending row had nothing left under it; that row is removed. `electrical` fails on slew (85 pins), which run 3 met, and stands in `signoff/pending` with its cause.
-- The ECO stage routes every net again from its guides after its repairs, in a session of its own (`flow/eco_route.tcl`), because incremental routes of the changed nets stopped on DRT-1231 in every base ECO run and a full reroute in the same session did not settle (`runs/eco.rst`). The new wiring is not repaired again, which cost the slew limit and about 60 ps of setup against run 3. A second ECO round on sign-off's extraction of the final wiring is the next step; it was not run.
-- Setup at SS: the lookup key compare into `u_lookup/lk_index` and `lk_hit` carries hold cells that the route stage's hold repair put in (an HB4 of 241 ps at the estimate on one path). The ECO stage takes out the ones that routed hold slack allows (66 in run 6). The parser gate enable and the session update loop into the state macros' write pins follow. The state macro read class of run 3 is gone since the tree stage clocks state macro 3 earlier (`runs/clock_tree_closure.rst`).
-- Hold: `punt_ready` reaches the punt macros' address and the output gate's enable through logic, and the path cannot be padded for hold without breaking setup. The fix at the cause (DR-26: `punt_ready` steers flops only) is on branch `rtl-punt-ready` with its testbench runs, a structural check with its negative runs, and its review findings. It is not laid out and not on `main`.
-- The clock network still holds delay cells: five HB4 cells in front of the cloned parser gate and BUFx2 pads in front of some macro clock buffers, four of them in front of state macro 3 after the balance. Port registers behind clock gates (`u_config/table_address`) are clocked about 125 ps after the mean.
+- Full sign-off run 5 printed FAIL for `clocks` in the base outline only because its pending clock slew row had nothing left under it; that row is removed, and port skew stays open under its own row.
+- Setup and hold at the punt macros' write data (base outline): the write data selects between the header buffer entries and the punt list. The list registers sit behind late clock gates and set the setup (-16.2 ps), and the entries are clocked about 88 ps before the punt macros at SS and 55 ps at FF (global route of run 7) and set the hold (-12.4 ps). The ECO rounds added 2,005 HB4 hold cells in this outline. The fix is in the tree: the punt list registers and the punt macros must be clocked nearer the header buffer entries. It was not tried.
+- The ECO stage runs in two rounds (`runs/eco.rst`). The first routes every net again from its guides, since incremental routes stopped on DRT-1231 in run 6. The second repairs on sign-off's extraction of that wiring and routes only what it changed, clearing a net and starting again when the router stops on DRT-1231 (no stop in run 7; one in the trial on run 6). Its setup estimate held for the small trial (106 nets) but not for the 1,558 nets of run 7's base outline (-27.8 ps TNS estimated, -333.5 ps routed).
+- Slew: repair_design in the second round leaves a few nets over the limit unchanged (2 pins in the base outline, 13 in the narrowed one, at most 25 ps over); why it skips them was not found.
+- The ECO rounds' leaf split groups a leaf's sinks by y alone. In the narrowed outline the second round put sinks up to 190 um apart in x on one buffer, and seven clock pins see up to 185.3 ps at TT. Grouping by place in both axes is the fix; it is not made.
+- Port registers behind the configuration request gate (`u_config/table_address`) are clocked 66 ps (base) and 85 ps (narrowed) after the mean at SS. The clock network still holds delay cells: HB4 cells in front of the cloned parser gate and BUFx2 pads in front of some macro clock buffers.
+- The stage reports counted hold buffers by top-level name only until commit 5fc9b86, and every earlier hold buffer figure in `runs/` is such a count (run 6's final base layout held 12,820 hold cells, not 2,513). The stage report now counts at every level; run 7's counts come from its finish stage, which counted the same way. The layouts do not depend on the count.
+- The punt read side of DR-26 reads the punt macros up to twice as often as needed (every cycle of a stall), and the read pointer's adder and compare still drive the macro pins (low findings of its review).
 - The rotated state macros' pins have no legal access with the kit's abstract (DR-25). Three attempts that keep the LEF are recorded in `runs/pin_access.rst`; the best one routes cleanly but breaks deck rule M4.W.5, so the route stage still lengthens the pins in the database, which sign-off's `macros` check finds.
-- The narrowed outline carries the base outline's chains, which its placement spreads out, so it needs about 9,800 hold buffers against 2,500 in the base outline, and 532 hold misses at FF remain at the punt macros' write data, whose setup leaves no room for padding.
-- Its first final netlist named the net of the flop behind `scan_out[0]` like the port, which shorted the output buffer in the netlist (sign-off's structure, equivalence and gate simulation failed). The finish stage now renames such nets; the base outline has none, so its run 6 database came from the finish stage before that change and is unchanged by it.
+- The narrowed outline carries the base outline's chains, which its placement spreads out, so it needs 12,672 hold cells against 8,837 in the base outline; its remaining hold misses run from `scan_in` ports to a chain's first flop.
+- The finish stage renames a net that carries a port's name without being the port's net (the narrowed outline's flop behind `scan_out[0]` once shorted its output buffer in the netlist).
 - `constraints/flow.sdc` gives `scan_en` a nine-cycle setup multicycle to `core_clk` and a false path to the three `tref_clk` flops. The scan shift testbench asserts the protocol that the multicycle relies on; the false path to `tref_clk` rests on its written reason (no common period, timed in shift mode).
 - Both bucket hash polynomials (0x233 and 0x3D9) are divisible by x+1, so a key's two bucket numbers always have equal parity and the table works as two independent halves. Capacity is not lost, but the hashes are less independent than two unrelated polynomials would be.
 - The idle-across-a-wrap run (`make bench-wrap`, 15 M cycles, 85 s) is outside the sign-off run list because of the 40 s budget. Mutants that only a wrap or a longer count reaches are listed in `tb/README.rst`.
-- CI passed on a clean clone with an empty HOME in 18.2 minutes at commit 7c5a5fa (19.8 minutes at 58f56f7, at the lowest priority beside two ECO routes); the later commits change records only.
-- The flow's own extraction (OpenRCX) writes the plain slashes of flat names as dividers, so the route stage's report misses about 1,200 nets. The ECO stage repairs on sign-off's extraction and reads its own with `|` as the divider, which has every net.
+- CI passed on a clean clone with an empty HOME in 21.5 minutes at commit 2b66aec, at the lowest priority beside the run 7 flow.
+- The flow's own extraction (OpenRCX) writes the plain slashes of flat names as dividers, so the route and finish stages' reports miss nets (about 1,000 in the narrowed outline). The ECO rounds repair on sign-off's extraction and read their own with `|` as the divider, which has every net.
 - Release 1.0 is not declared, since neither outline is signed off.
