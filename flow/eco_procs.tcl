@@ -79,10 +79,10 @@ proc signal_nets {block} {
 
 # SLOW CLOCK PINS
 # Where a register or clock gate sees more than limit_ps of slew at SS, the
-# sinks of its net are grouped by place, six to a group, and each group gets
-# a BUFx12f of its own, named prefix_N_G and a number. A sink alone on a trunk net gets a
-# buffer beside it. Returns the number of nets split, and writes one line a
-# net.
+# sinks of its net are grouped by place, at most six to a group within 40 um
+# of half perimeter, and each group gets a BUFx12f of its own, named
+# prefix_N_G and a number. A sink alone on a trunk net gets a buffer beside
+# it. Returns the number of nets split, and writes one line a net.
 proc clock_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -92,6 +92,34 @@ proc clock_sinks {net} {
     }
   }
   return $sinks
+}
+
+# Sinks are split in halves across the longer side of their box until each
+# group holds at most size sinks within a box of at most span database units
+# (half perimeter). In run 7 a split by y alone put sinks 190 um apart in x on
+# one buffer.
+proc group_by_place {sinks size span} {
+  if {[llength $sinks] == 1 || ([llength $sinks] <= $size && [place_span $sinks] <= $span)} {
+    return [list $sinks]
+  }
+  set xs [lmap iterm $sinks {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $sinks {lindex [$iterm getAvgXY] 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lmap pair [lsort -integer -index 0 [lmap iterm $sinks {list [lindex [$iterm getAvgXY] $axis] $iterm}]] {
+    lindex $pair 1
+  }]
+  set half [expr {([llength $sorted] + 1) / 2}]
+  return [concat [group_by_place [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+    [group_by_place [lrange $sorted $half end] $size $span]]
+}
+
+# Half perimeter of the sinks' box, in database units.
+proc place_span {sinks} {
+  set xs [lmap iterm $sinks {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $sinks {lindex [$iterm getAvgXY] 2}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
 proc split_slow_clock_leaves {block limit_ps prefix report_path} {
@@ -112,25 +140,23 @@ proc split_slow_clock_leaves {block limit_ps prefix report_path} {
   dict for {net_name net} $slow_nets {
     set sinks [clock_sinks $net]
     if {![llength $sinks]} continue
-    set sinks [lsort -integer -index 0 [lmap iterm $sinks {list [lindex [$iterm getAvgXY] 1] $iterm}]]
-    set groups [expr {int(ceil([llength $sinks] / 6.0))}]
-    set per_group [expr {int(ceil([llength $sinks] / double($groups)))}]
-    for {set group 0} {$group < $groups} {incr group} {
-      set members [lrange $sinks [expr {$group * $per_group}] [expr {($group + 1) * $per_group - 1}]]
-      if {![llength $members]} continue
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set groups [group_by_place $sinks 6 [expr {40 * $dbu}]]
+    set group 0
+    set widest 0
+    foreach members $groups {
       set sum_x 0
       set sum_y 0
       set pins {}
-      foreach member $members {
-        set iterm [lindex $member 1]
+      foreach iterm $members {
         lassign [lrange [$iterm getAvgXY] 1 2] member_x member_y
         incr sum_x $member_x
         incr sum_y $member_y
         lappend pins [get_pins [$iterm getName]]
       }
+      set widest [expr {max($widest, [place_span $members])}]
       set count [llength $members]
       set name ${prefix}_${split}_$group
-      set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
       set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins -buffer_name $name \
         -net_name ${name}_net \
         -location [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]]]
@@ -139,8 +165,10 @@ proc split_slow_clock_leaves {block limit_ps prefix report_path} {
         error "insert_buffer gave no cell for $name"
       }
       lappend ::split_clock_nets [[[$cell findITerm Y] getNet] getName]
+      incr group
     }
-    puts $split_report "$net_name sinks [llength $sinks] buffers $groups"
+    puts $split_report [format "%s sinks %d buffers %d widest_group_um %.1f" $net_name [llength $sinks] \
+      [llength $groups] [expr {$widest / double($dbu)}]]
     incr split
   }
   puts $split_report "nets_split $split"

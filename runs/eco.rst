@@ -392,3 +392,18 @@ were estimated from placement. The slew misses left after the second round
 are small (7.1 ps over at worst in the base outline, 24.9 ps in the narrowed
 one, on ``place13022/A``), on nets whose drivers repair_design did not
 change although they were over the limit before the round.
+
+Leaf split by place
+-------------------
+
+Both rounds grouped a slow leaf's sinks by y alone. The narrowed outline's
+first round thereby made ``clkleaf_eco_1_0`` with six sinks 206.5 um apart
+(half perimeter), and the second round, which found it slow, hung the same
+six on one more buffer, which gave the 185.3 ps at TT of full sign-off run
+5. After run 7 the split halves a group across the longer side of its box
+until it holds at most six sinks within 40 um. A dry run of the new grouping
+on the narrowed outline's ``9_eco.odb`` of run 7 (grouping only, no cell
+inserted) split that net into groups of 31.9, 0 and 2.9 um and
+``clkleaf_eco_4_0`` (121.2 um) into groups of 6.9, 0 and 0 um, and left the
+12-sink leaves of the tree at two groups of six, as before. The new grouping
+has not yet been run in a layout.

@@ -103,8 +103,8 @@ No constraint file sets a clock-path slew limit, so no own clock-slew check is n
 - Full sign-off run 5 printed FAIL for `clocks` in the base outline only because its pending clock slew row had nothing left under it; that row is removed, and port skew stays open under its own row.
 - Setup and hold at the punt macros' write data (base outline): the write data selects between the header buffer entries and the punt list. The list registers sit behind late clock gates and set the setup (-16.2 ps), and the entries are clocked about 88 ps before the punt macros at SS and 55 ps at FF (global route of run 7) and set the hold (-12.4 ps). The ECO rounds added 2,005 HB4 hold cells in this outline. The fix is in the tree: the punt list registers and the punt macros must be clocked nearer the header buffer entries. It was not tried.
 - The ECO stage runs in two rounds (`runs/eco.rst`). The first routes every net again from its guides, since incremental routes stopped on DRT-1231 in run 6. The second repairs on sign-off's extraction of that wiring and routes only what it changed, clearing a net and starting again when the router stops on DRT-1231 (no stop in run 7; one in the trial on run 6). Its setup estimate held for the small trial (106 nets) but not for the 1,558 nets of run 7's base outline (-27.8 ps TNS estimated, -333.5 ps routed).
-- Slew: repair_design in the second round leaves a few nets over the limit unchanged (2 pins in the base outline, 13 in the narrowed one, at most 25 ps over); why it skips them was not found.
-- The ECO rounds' leaf split groups a leaf's sinks by y alone. In the narrowed outline the second round put sinks up to 190 um apart in x on one buffer, and seven clock pins see up to 185.3 ps at TT. Grouping by place in both axes is the fix; it is not made.
+- Slew: repair_design in the second round leaves a few nets over the limit (2 pins in the base outline, 13 in the narrowed one, at most 25 ps over). In the base outline both are nets of about 80 um whose driver pin is within the limit (217 and 239 ps) and whose far load is not; repair_design did not act on them. Upsizing the driver or buffering the far load is the fix; it is not made.
+- The ECO rounds' leaf split grouped a leaf's sinks by y alone in run 7. In the narrowed outline the second round put sinks up to 190 um apart in x on one buffer, and seven clock pins see up to 185.3 ps at TT. The split now halves groups across the longer side of their box (at most six sinks within 40 um); this was tried as a dry run of the grouping only and has not been run in a layout (`runs/eco.rst`).
 - Port registers behind the configuration request gate (`u_config/table_address`) are clocked 66 ps (base) and 85 ps (narrowed) after the mean at SS. The clock network still holds delay cells: HB4 cells in front of the cloned parser gate and BUFx2 pads in front of some macro clock buffers.
 - The stage reports counted hold buffers by top-level name only until commit 5fc9b86, and every earlier hold buffer figure in `runs/` is such a count (run 6's final base layout held 12,820 hold cells, not 2,513). The stage report now counts at every level; run 7's counts come from its finish stage, which counted the same way. The layouts do not depend on the count.
 - The punt read side of DR-26 reads the punt macros up to twice as often as needed (every cycle of a stall), and the read pointer's adder and compare still drive the macro pins (low findings of its review).
