@@ -141,13 +141,11 @@ close $hold_report
 global_route -start_incremental
 
 # SLOW CLOCK PINS
-# A leaf that routing made slower than the tree's estimate is split here, as
-# in the tree stage: where a register or clock gate sees more than 65 ps of
-# slew at SS (about 50 ps at TT, where clock pins may see 60), the sinks of
-# its net are grouped by place, six to a group, and each group gets a buffer
-# of its own. A sink alone on a trunk net, such as the core reset
-# synchronizer's first stage (146 ps at TT in sign-off run 3), gets a buffer
-# beside it. The changed clock nets are estimated from their placement.
+# A leaf that routing made slower than the tree's estimate is split here
+# where a register or clock gate sees more than 65 ps of slew at SS (clock
+# pins may see 60 ps at TT). A sink alone on a trunk net, such as the core
+# reset synchronizer's first stage (146 ps at TT in sign-off run 3), gets a
+# buffer beside it.
 split_slow_clock_leaves $block 65.0 clkleaf_eco $output_dir/eco_leaf_split.rpt
 
 repair_design -verbose
