@@ -237,7 +237,7 @@ full reroute in the ECO session      base         narrowed
 ==================================== ============ ============
 markers after 64 iterations          1,592        335
 of them shorts (base)                957          --
-where                                header buffer, x < 100 um
+shorts in the header buffer at       x < 100 um   --
 ==================================== ============ ============
 
 Keeping new cells one site apart from their neighbours did not avoid the

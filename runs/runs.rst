@@ -47,11 +47,12 @@ placement 5 a705cc4   4       detailed place    -20.0     -35.3     +8.4      no
 cts 7       a705cc4   4       clock tree        -47.5     -131      -57.2     not run  --    9,348
 grt 7       a705cc4   4       global route      -68.0     -413      -41.3     0        --    9,524
 route 7     a705cc4   4       detailed route    -27.5     -1,498    -29.5     0        0     9,524
-eco 7       a705cc4   4       ECO, both rounds  see ``eco.rst``
+eco 7       a705cc4   4       second ECO round  -16.2     -334      -12.4     --       0     9,745
 narrow p5   a705cc4   4       detailed place    -7.8      -7.8      +8.2      not run  --    8,232
 narrow cts7 a705cc4   4       clock tree        -6.3      -27       -8.9      not run  --    10,034
 narrow grt7 a705cc4   4       global route      -76.2     -247      +5.1      0        --    10,078
-narrow rt7  a705cc4   4       detailed route    see below                     0        0     10,078
+narrow rt7  a705cc4   4       detailed route    --        --        --        0        0     10,078
+narrow eco7 a705cc4   4       second ECO round  -20.0     -99       -3.9      --       0     10,169
 =========== ========= ======= ================= ========= ========= ========= ======== ===== ==========
 
 The routed rows use OpenRCX parasitics in the flow, without 178 nets whose
@@ -64,7 +65,8 @@ count. Sign-off figures for route 2 and route 3 are in ``signoff.rst``.
 
 Run 7 is the first layout of the RTL with DR-26 (``punt_ready`` steers flops
 only). Its flow adds a fanout limit of 24 for the repairs, hold repair at
-global route that keeps 30 ps of setup, and the second ECO round. The route
+global route that keeps 30 ps of setup, and the second ECO round. The eco rows
+are the flow's extraction after the second ECO round (``eco.rst``). The route
 stage's own report of narrow rt7 misses about 1,000 nets (2,001 STA-1650
 warnings over its two corners) and reads +57.9 ps
 setup and -116.6 ps hold, so its figures are left out; sign-off's extraction
