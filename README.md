@@ -70,6 +70,8 @@ The project needs the tools of this machine image: the `signoff` command (the pr
 | `make test` | the model's unit tests and every testbench run on the RTL (the test command) |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make bench-wrap` | the long run of an idle session across a wrap of the refill time (15 M cycles) |
+| `make ready-cone`, `make ready-cone-fault` | the cone of `punt_ready` in the synthesized RTL reaches flops only, and the check fails on its two faults |
+| `make pace-fault` | the punts run must fail its pace windows on a slow punt read side |
 | `make` | synthesis and both outlines through detailed placement, with the floorplan checks |
 | `make signoff-function` | `signoff run --only lock,design,bench` |
 | `make signoff-mutants` | the mutant and coverage checks |
