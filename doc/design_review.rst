@@ -306,5 +306,8 @@ the ports into *brownbul_pse interface*.
        messages, which ``make pace-fault`` must fail), ``+test=contention`` and ``+test=core_reset``
        (``punt_ready`` low), and ``make ready-cone``, which traces the cone of
        ``punt_ready`` in the synthesized RTL and fails on the previous read
-       side and on the faults of ``make ready-cone-fault``. Timing at SS and
-       FF awaits the next layout run.
+       side and on the faults of ``make ready-cone-fault``. In full sign-off
+       run 5 every hold path from ``punt_ready`` is met (worst +36.9 ps at
+       FF, into ``punt_valid``), and setup from ``punt_ready`` misses by
+       10.9 ps at SS into ``read_ptr[7]``, through the read pointer's
+       increment.
