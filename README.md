@@ -109,7 +109,7 @@ No constraint file sets a clock-path slew limit, so no own clock-slew check is n
 - The ECO rounds' leaf split grouped a leaf's sinks by y alone in run 7. In the narrowed outline the second round put sinks up to 190 um apart in x on one buffer, and seven clock pins see up to 185.3 ps at TT. The split now halves groups across the longer side of their box (at most six sinks within 40 um); this was tried as a dry run of the grouping only and has not been run in a layout (`runs/eco.rst`).
 - Port registers behind the configuration request gate (`u_config/table_address`) are clocked 66 ps (base) and 85 ps (narrowed) after the mean at SS. The clock network still holds delay cells: HB4 cells in front of the cloned parser gate and BUFx2 pads in front of some macro clock buffers.
 - The stage reports counted hold buffers by top-level name only until commit 5fc9b86, and every earlier hold buffer figure in `runs/` is such a count (run 6's final base layout held 12,820 hold cells, not 2,513). The stage report now counts at every level; run 7's counts come from its finish stage, which counted the same way. The layouts do not depend on the count.
-- The punt read side of DR-26 reads the punt macros up to twice as often as needed (every cycle of a stall), and the read pointer's adder and compare still drive the macro pins (low findings of its review).
+- The punt read side of DR-26 reads the punt macros up to twice as often as needed (every cycle of a stall), and the read pointer's adder and compare still drive the macro pins (low findings of its review). Setup from `punt_ready` into `read_ptr[7]` misses by 10.9 ps at SS in full sign-off run 5, through that increment; every hold path from `punt_ready` is met.
 - The rotated state macros' pins have no legal access with the kit's abstract (DR-25). Three attempts that keep the LEF are recorded in `runs/pin_access.rst`; the best one routes cleanly but breaks deck rule M4.W.5, so the route stage still lengthens the pins in the database, which sign-off's `macros` check finds.
 - The narrowed outline carries the base outline's chains, which its placement spreads out, so it needs 12,672 hold cells against 8,837 in the base outline; its remaining hold misses run from `scan_in` ports to a chain's first flop.
 - The finish stage renames a net that carries a port's name without being the port's net (the narrowed outline's flop behind `scan_out[0]` once shorted its output buffer in the netlist).
