@@ -116,6 +116,6 @@ No constraint file sets a clock-path slew limit, so no own clock-slew check is n
 - `constraints/flow.sdc` gives `scan_en` a nine-cycle setup multicycle to `core_clk` and a false path to the three `tref_clk` flops. The scan shift testbench asserts the protocol that the multicycle relies on; the false path to `tref_clk` rests on its written reason (no common period, timed in shift mode).
 - Both bucket hash polynomials (0x233 and 0x3D9) are divisible by x+1, so a key's two bucket numbers always have equal parity and the table works as two independent halves. Capacity is not lost, but the hashes are less independent than two unrelated polynomials would be.
 - The idle-across-a-wrap run (`make bench-wrap`, 15 M cycles, 85 s) is outside the sign-off run list because of the 40 s budget. Mutants that only a wrap or a longer count reaches are listed in `tb/README.rst`.
-- CI passed on a clean clone with an empty HOME in 16.1 minutes at commit 2f9f013 on an idle machine (21.5 minutes at 2b66aec, at the lowest priority beside the run 7 flow).
+- CI passed on a clean clone with an empty HOME in 14.7 minutes at commit 6acfa37 on an idle machine (16.1 minutes at 2f9f013; 21.5 minutes at 2b66aec, at the lowest priority beside the run 7 flow). The later commits change documents and `signoff/pending` only.
 - The flow's own extraction (OpenRCX) writes the plain slashes of flat names as dividers, so the route and finish stages' reports miss nets (about 1,000 in the narrowed outline). The ECO rounds repair on sign-off's extraction and read their own with `|` as the divider, which has every net.
 - Release 1.0 is not declared, since neither outline is signed off.
