@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] platform.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] stage_report.tcl]
 source [file join [file dirname [info script]] eco_procs.tcl]
+source [file join [file dirname [info script]] eco2_procs.tcl]
 set output_dir $::env(OUTPUT_DIR)
 set parasitics_dir [expr {[info exists ::env(ECO2_PARASITICS)] ? $::env(ECO2_PARASITICS) : "$output_dir/eco2_parasitics/parasitics"}]
 set input_db [expr {[info exists ::env(ECO2_INPUT)] ? $::env(ECO2_INPUT) : "$output_dir/9_eco.odb"}]
@@ -56,6 +57,21 @@ foreach net [signal_nets $block] {
   dict set nets_before [$net getName] [net_pins $net]
 }
 
+# PUNT LIST CLOCK GATES
+# In sign-off run 5 the punt list select path (g_list[2].list_q into the punt
+# macros' write data) missed setup by 16.2 ps at SS, with its clock gate 41 ps
+# behind lists 0 and 3 at SS: the tree hangs it one buffer deeper
+# (delaybuf_15). The later gates are moved up their buffer chain towards the
+# earliest one; the hold that this costs their direct data bits is repaired
+# on side branches below. The move is made before the incremental route
+# starts, and the changed nets are estimated from their placement.
+set report [open $output_dir/eco2_clock_gates.rpt w]
+set moved_nets [balance_gate_group $block {^u_punt/g_list\\?\[\d+\\?\]\.u_gate_list/u_icg$} 8.0 $report]
+if {[llength $moved_nets]} {
+  reannotate_after_moves $parasitics_dir/SS.spef $parasitics_dir/FF.spef $moved_nets $report
+}
+close $report
+
 # REPAIR
 global_route -start_incremental
 
@@ -65,8 +81,19 @@ split_slow_clock_leaves $block 65.0 clkleaf_eco2 $output_dir/eco2_leaf_split.rpt
 # The new buffers' wires are estimated from their placement, so slew repair
 # keeps a tenth of the limit in hand.
 repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing -setup -skip_buffer_removal -repair_tns 100 -verbose
+set report [open $output_dir/eco2_far_slew.rpt w]
+repair_far_load_slew $block 300.0 $report
+close $report
+# No setup repair here. In run 7 it took the estimate from -14.1 to -7.9 ps
+# and sign-off then read -16.2 ps on the same punt path; on run 7's first
+# round database with the gate move above, it took the estimate from -10.7
+# to -19.4 ps (a resized driver's net, estimated again, lost 12 ps at the
+# state macros). Its changes are judged on estimated wires, and this round
+# keeps sign-off's extraction of every net that it does not have to touch.
 allow_delay_cells 1
+set report [open $output_dir/eco2_side_hold.rpt w]
+repair_hold_side_branches $block 5.0 10.0 sidehold $report
+close $report
 repair_timing -hold -hold_margin 5 -setup_margin 10 -verbose
 allow_delay_cells 0
 

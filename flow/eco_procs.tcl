@@ -160,8 +160,10 @@ proc split_slow_clock_leaves {block limit_ps prefix report_path} {
       set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins -buffer_name $name \
         -net_name ${name}_net \
         -location [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]]]
-      set cell [$block findInst [get_full_name $buffer]]
-      if {$cell eq "NULL"} {
+      # insert_buffer appends a number to the name, and a cell inside a
+      # module's hierarchy is not found by its full name in the block.
+      set cell [sta::sta_to_db_inst $buffer]
+      if {$cell eq "NULL" || $cell eq ""} {
         error "insert_buffer gave no cell for $name"
       }
       lappend ::split_clock_nets [[[$cell findITerm Y] getNet] getName]

@@ -190,7 +190,7 @@ eco2-parasitics$(2): eco-route$(2)
 
 eco2$(2): eco2-parasitics$(2)
 	$$(call stage-rule,$(1),eco2,eco2.tcl,$$(FLOW_BUILD)/$(1)/9_eco.odb $$(FLOW_BUILD)/$(1)/eco2_parasitics/parasitics/SS.spef \
-	  $$(FLOW_BUILD)/$(1)/eco2_parasitics/parasitics/FF.spef flow/eco_procs.tcl $$(ROUTE_TCL),9_eco2_unrouted.odb)
+	  $$(FLOW_BUILD)/$(1)/eco2_parasitics/parasitics/FF.spef flow/eco_procs.tcl flow/eco2_procs.tcl $$(ROUTE_TCL),9_eco2_unrouted.odb)
 
 eco2-route$(2): eco2$(2)
 	@$$(STAGE) $$(FLOW_BUILD)/$(1)/eco2_route.stamp --log $$(FLOW_BUILD)/$(1)/eco2_route.log \

@@ -1,0 +1,283 @@
+# Procedures of the second ECO round (eco2.tcl). Times are in ps, as in the
+# SDC. Each writes one line for each change it makes to the report channel
+# that it is given.
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc iterm_pin {iterm} {
+  return [get_pins [$iterm getName]]
+}
+
+# CLOCK GATES OF ONE GROUP
+# The gates whose instance names match pattern serve registers of one kind
+# (the four punt lists). A gate whose clock pin is clocked more than
+# tolerance later at SS than the group's earliest is moved, by its clock pin
+# alone, to a net further up its chain of clock buffers, the one that brings
+# it nearest the earliest gate without going below it. Its own registers and
+# the gate's subtree stay as they are. Returns the nets whose pins changed;
+# the caller estimates the parasitics again (see eco2.tcl).
+proc balance_gate_group {block pattern tolerance report} {
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [$inst getName]]} {
+      lappend gates $inst
+    }
+  }
+  if {[llength $gates] < 2} {
+    error "balance_gate_group: fewer than two gates match $pattern"
+  }
+  set arrivals {}
+  foreach gate $gates {
+    dict set arrivals [$gate getName] [get_property [iterm_pin [$gate findITerm CLK]] arrival_max_rise]
+  }
+  set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
+  set moved 0
+  set changed {}
+  foreach gate $gates {
+    set clk [$gate findITerm CLK]
+    set arrival [dict get $arrivals [$gate getName]]
+    if {$arrival <= $earliest + $tolerance} {
+      puts $report [format "gate %s arrival %.1f earliest %.1f kept" [$gate getName] $arrival $earliest]
+      continue
+    }
+    # The wire from the current driver to the gate is taken to stay as it is.
+    set net [$clk getNet]
+    set driver [net_driver $net]
+    set wire [expr {$arrival - [get_property [iterm_pin $driver] arrival_max_rise]}]
+    set best_net $net
+    set best_arrival $arrival
+    while {$driver ne "" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      set up_net [[[$driver getInst] findITerm A] getNet]
+      set driver [net_driver $up_net]
+      if {$driver eq ""} break
+      set estimate [expr {[get_property [iterm_pin $driver] arrival_max_rise] + $wire}]
+      if {$estimate < $earliest} break
+      set best_net $up_net
+      set best_arrival $estimate
+    }
+    if {$best_net eq $net} {
+      puts $report [format "gate %s arrival %.1f earliest %.1f no tap" [$gate getName] $arrival $earliest]
+      continue
+    }
+    set pin [iterm_pin $clk]
+    disconnect_pin [get_nets [$net getName]] $pin
+    connect_pin [get_nets [$best_net getName]] $pin
+    puts $report [format "gate %s arrival %.1f earliest %.1f moved from %s to %s estimate %.1f" \
+      [$gate getName] $arrival $earliest [$net getName] [$best_net getName] $best_arrival]
+    lappend changed [$net getName] [$best_net getName]
+    incr moved
+  }
+  puts $report "gates_moved $moved"
+  return [lsort -unique $changed]
+}
+
+# After balance_gate_group the estimator holds the changed nets as invalid,
+# and the next repair stops on that (EST-0104). Every net is estimated
+# again, sign-off's extraction is read again, and the changed nets take the
+# estimate from their placement.
+proc reannotate_after_moves {slow_spef fast_spef changed report} {
+  estimate_parasitics -placement
+  read_corner_spefs $slow_spef $fast_spef
+  foreach name $changed {
+    est::estimate_parasitic_net [get_nets $name]
+    puts $report "net $name estimated from placement"
+  }
+  # Timing is brought up to date here. Without it, a trial's repair_design
+  # that followed saw 29 slew misses in place of 45 and its setup repair
+  # started from -43.8 ps in place of -10.7 ps.
+  puts $report [format "worst_setup_after_moves %.1f" [expr {[sta::worst_slack_cmd max] * 1e12}]]
+  puts $report [format "worst_hold_after_moves %.1f" [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
+
+# HOLD ON SIDE BRANCHES
+# repair_timing -hold puts its delay at the driver of a failing pin, and it
+# stops where that driver also carries a path with no setup to spare: in
+# sign-off run 5 the header buffer entries missed hold at the punt macros'
+# write data by 12.4 ps at FF through the same pins where the punt list's
+# select path missed setup by 16.2 ps at SS. Here each endpoint that still
+# misses hold by more than margin gets a delay cell at the first pin of its
+# path, counted from the launching register, whose worst setup slack at SS
+# covers the cell's delay there with margin to spare. Returns the number of
+# cells added.
+proc repair_hold_side_branches {block margin setup_margin prefix report} {
+  # Delay of each cell at FF and at SS, in ps, for an FO1 load, taken from
+  # the first cells placed and then kept; the table starts from the kit's
+  # typical values and serves only to pick the cell.
+  set cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+  set added 0
+  set tried {}
+  for {set round 0} {$round < 8} {incr round} {
+    # The plan of a round is made before any cell is added: a change to the
+    # netlist frees the path objects.
+    set plan {}
+    set found {}
+    foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 400 \
+        -endpoint_path_count 1 -slack_max [expr {$margin * 1e-12}]] {
+      lappend found [list [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e12}] \
+        [lreverse [lmap pin [[$path_end path] pins] {get_full_name $pin}]]]
+    }
+    foreach item $found {
+      lassign $item endpoint hold names
+      set need [expr {$margin - $hold}]
+      if {$need <= 0} continue
+      # Data pins only: those after the startpoint, which is a register's
+      # clock pin (followed by its output) or an input port.
+      set start -1
+      # The clock path may pass clock gates (CLK to GCLK): the launching
+      # register is the last such step. A path without one starts at an
+      # input port.
+      for {set i [expr {[llength $names] - 2}]} {$i >= 0} {incr i -1} {
+        set pin_name [lindex $names $i]
+        if {[string match */CLK $pin_name] && [file dirname $pin_name] eq [file dirname [lindex $names [expr {$i + 1}]]]} {
+          set start $i
+          break
+        }
+      }
+      if {$start < 0 && [llength [get_ports -quiet [lindex $names 0]]]} {
+        set start 0
+      }
+      if {$start < 0} {
+        error "repair_hold_side_branches: no startpoint on the path to $endpoint"
+      }
+      set chosen ""
+      foreach name [lrange $names [expr {$start + 1}] end] {
+        set pin [get_pins $name]
+        if {[get_property $pin direction] ne "input"} continue
+        if {[dict exists $tried $name]} continue
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {[$net getSigType] eq "CLOCK"} {
+          error "repair_hold_side_branches: $name on the path to $endpoint is on clock net [$net getName]"
+        }
+        # A delay cell costs about twice at SS what it gives at FF.
+        set setup [get_property $pin slack_max]
+        if {$setup >= 2.5 * $need + $setup_margin} {
+          set chosen $name
+          break
+        }
+      }
+      if {$chosen eq ""} {
+        puts $report [format "end %s hold %.1f no pin with setup to spare" $endpoint $hold]
+        continue
+      }
+      dict set tried $chosen 1
+      lappend plan [list $endpoint $hold $need $chosen $setup]
+    }
+    foreach item $plan {
+      lassign $item endpoint hold need name setup
+      set cell [expr {$need > 24 ? [lindex $cells 3] : ($need > 16 ? [lindex $cells 2] : \
+        ($need > 8 ? [lindex $cells 1] : [lindex $cells 0]))}]
+      set pin [get_pins $name]
+      set iterm [sta::sta_to_db_pin $pin]
+      lassign [lrange [$iterm getAvgXY] 1 2] x y
+      set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+      set buffer_name ${prefix}_${added}_
+      insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name $buffer_name \
+        -net_name ${buffer_name}_net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      puts $report [format "end %s hold %.1f setup_at_pin %.1f cell %s at %s" $endpoint $hold $setup $cell $name]
+      incr added
+    }
+    if {![llength $plan]} break
+  }
+  puts $report "side_branch_cells $added"
+  return $added
+}
+
+# SLEW AT FAR LOADS
+# repair_design leaves nets whose far loads see more than the limit while the
+# driver's own pin is within it: the base outline's u_lookup/_09371_/A1
+# (AND2x2 driver) stood at 325 ps before and after the repair in run 7, and
+# at 327 ps in sign-off run 5. Each driver of a pin that sees more than
+# target ps is resized to the next drive of its cell, up to three steps. A
+# net that is still over target then, or whose driver has no larger drive,
+# gets a BUFx12f halfway between the driver and its far loads (the farther
+# half), which then drives them over half the wire. A buffer beside a strong
+# driver only weakens the long wire (a trial put a BUFx6f behind a BUFx24 and
+# lost 30 ps of setup at the state macros). Returns the number of changes.
+proc repair_far_load_slew {block target report} {
+  set changes 0
+  set buffered {}
+  for {set round 0} {$round < 5} {incr round} {
+    set drivers {}
+    foreach pin [get_pins -hierarchical *] {
+      if {[get_property $pin direction] ne "input"} continue
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || $slew <= $target} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL"} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+      set driver [net_driver $net]
+      if {$driver eq ""} continue
+      dict set drivers [[$driver getInst] getName] [list $net $slew [get_full_name $pin]]
+    }
+    set round_changes 0
+    dict for {name info} $drivers {
+      lassign $info net slew far_pin
+      set inst [$block findInst $name]
+      set master [[$inst getMaster] getName]
+      set next ""
+      if {$round < 3 && [regexp {^(.*)x(\d+)(f?)_ASAP7_75t_(S?L)$} $master -> base size f vt]} {
+        set sizes {}
+        foreach lib_cell [get_lib_cells -quiet ${base}x*_ASAP7_75t_$vt] {
+          set cell_name [get_name $lib_cell]
+          if {[regexp "^${base}x(\\d+)(f?)_ASAP7_75t_$vt\$" $cell_name -> other_size other_f] \
+              && $other_size > $size && ![get_property $lib_cell dont_use]} {
+            lappend sizes [list $other_size $cell_name]
+          }
+        }
+        if {[llength $sizes]} {
+          set next [lindex [lsort -integer -index 0 $sizes] 0 1]
+        }
+      }
+      if {$next ne ""} {
+        replace_cell [get_cells $name] [lindex [get_lib_cells $next] 0]
+        puts $report [format "driver %s %s -> %s far pin %s slew %.1f" $name $master $next $far_pin $slew]
+        incr changes
+        incr round_changes
+        continue
+      }
+      if {[dict exists $buffered [$net getName]]} {
+        puts $report [format "driver %s %s far pin %s slew %.1f left after a repeater" $name $master $far_pin $slew]
+        continue
+      }
+      set driver [net_driver $net]
+      lassign [lrange [$driver getAvgXY] 1 2] dx dy
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        lassign [lrange [$iterm getAvgXY] 1 2] lx ly
+        lappend loads [list [expr {abs($lx - $dx) + abs($ly - $dy)}] $lx $ly $iterm]
+      }
+      set loads [lsort -integer -index 0 $loads]
+      set far [lrange $loads [expr {[llength $loads] / 2}] end]
+      set sum_x 0
+      set sum_y 0
+      foreach load $far {
+        incr sum_x [lindex $load 1]
+        incr sum_y [lindex $load 2]
+      }
+      set count [llength $far]
+      set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+      set x [expr {($dx + $sum_x / double($count)) / 2.0 / $dbu}]
+      set y [expr {($dy + $sum_y / double($count)) / 2.0 / $dbu}]
+      set buffer_name farslew_${changes}_
+      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [lmap load $far {iterm_pin [lindex $load 3]}] \
+        -buffer_name $buffer_name -net_name ${buffer_name}net -location [list $x $y]
+      dict set buffered [$net getName] 1
+      puts $report [format "driver %s %s far pin %s slew %.1f repeater at %.1f %.1f for %d of %d loads" $name \
+        $master $far_pin $slew $x $y $count [llength $loads]]
+      incr changes
+      incr round_changes
+    }
+    if {!$round_changes} break
+  }
+  puts $report "far_slew_changes $changes"
+  return $changes
+}
