@@ -21,7 +21,6 @@ set block [ord::get_db_block]
 read_corner_liberty
 set_kit_dont_use
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
 set_kit_rc
 source [file join [file dirname [info script]] routing.tcl]
 set_global_routing_layer_adjustment M2-M7 0.25
@@ -32,6 +31,12 @@ suppress_message RSZ 104
 # other net keeps sign-off's extraction.
 estimate_parasitics -placement
 read_corner_spefs $parasitics_dir/SS.spef $parasitics_dir/FF.spef
+# The port budgets follow the registers' mean clock arrival, which the SDC
+# measures when it is read: read before the extraction, it took the arrival
+# without wires, and the flow saw hold at u_config/table_address[9]/SI from
+# scan_in[5] met by 0.6 ps in the narrowed outline where sign-off run 5 read
+# -13.8 ps (read after it: -14.3 ps).
+read_sdc $::env(FLOW_SDC)
 set missing [unannotated_loaded_nets $output_dir/eco2_annotation.rpt]
 if {[llength $missing]} {
   error "loaded nets without parasitics in $parasitics_dir: [llength $missing], such as [lindex $missing 0]"
