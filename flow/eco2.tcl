@@ -89,12 +89,16 @@ repair_design -slew_margin 10 -cap_margin 10 -verbose
 set report [open $output_dir/eco2_far_slew.rpt w]
 repair_far_load_slew $block 300.0 $report
 close $report
-# No setup repair here. In run 7 it took the estimate from -14.1 to -7.9 ps
-# and sign-off then read -16.2 ps on the same punt path; on run 7's first
-# round database with the gate move above, it took the estimate from -10.7
-# to -19.4 ps (a resized driver's net, estimated again, lost 12 ps at the
-# state macros). Its changes are judged on estimated wires, and this round
-# keeps sign-off's extraction of every net that it does not have to touch.
+# Setup is repaired by Vt swaps alone, which keep every wire and its
+# extraction. repair_timing -setup is not run here: in run 7 it took the
+# estimate from -14.1 to -7.9 ps and sign-off then read -16.2 ps on the same
+# punt path; on run 7's first round database with the gate move above, it
+# took the estimate from -10.7 to -19.4 ps (a resized driver's net, estimated
+# again, lost 12 ps at the state macros). On run 8's first round database
+# the swaps took -18.7 to -9.7 ps with 76 cells.
+set report [open $output_dir/eco2_vt_swaps.rpt w]
+swap_vt_on_failing_paths $block 5.0 3000 $report
+close $report
 allow_delay_cells 1
 set report [open $output_dir/eco2_side_hold.rpt w]
 repair_hold_side_branches $block 5.0 10.0 sidehold $report

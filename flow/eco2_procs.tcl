@@ -281,3 +281,68 @@ proc repair_far_load_slew {block target report} {
   puts $report "far_slew_changes $changes"
   return $changes
 }
+
+# SETUP BY VT SWAP
+# A cell on a failing setup path at SS is swapped from LVT to SLVT. The swap
+# keeps every pin shape, so the net keeps its wires and sign-off's
+# extraction, which no other setup move of this round does (see eco2.tcl).
+# Cells on clock nets and the SRAMs are left alone. Rounds go on while the
+# worst slack improves, up to limit cells in all. Returns the number swapped.
+proc swap_vt_on_failing_paths {block margin limit report} {
+  set swapped 0
+  set worst [expr {[sta::worst_slack_cmd max] * 1e12}]
+  puts $report [format "start worst %.1f" $worst]
+  for {set round 0} {$round < 8 && $swapped < $limit} {incr round} {
+    set names {}
+    foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 400 \
+        -endpoint_path_count 5 -slack_max [expr {$margin * 1e-12}]] {
+      set pins [lreverse [lmap pin [[$path_end path] pins] {get_full_name $pin}]]
+      set start -1
+      for {set i [expr {[llength $pins] - 2}]} {$i >= 0} {incr i -1} {
+        set pin_name [lindex $pins $i]
+        if {[string match */CLK $pin_name] && [file dirname $pin_name] eq [file dirname [lindex $pins [expr {$i + 1}]]]} {
+          set start $i
+          break
+        }
+      }
+      if {$start < 0} {
+        set start 0
+      }
+      foreach pin_name [lrange $pins $start end] {
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq "" || [get_property $pin direction] ne "output"} continue
+        dict set names [get_full_name [get_cells -of_objects $pin]] 1
+      }
+    }
+    set round_swapped 0
+    foreach name [dict keys $names] {
+      set inst [sta::sta_to_db_inst [get_cells $name]]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*)_ASAP7_75t_L$} $master -> base]} continue
+      set out_net ""
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+          set out_net [$iterm getNet]
+        }
+      }
+      if {$out_net eq "" || [$out_net getSigType] eq "CLOCK"} continue
+      set twin [lindex [get_lib_cells -quiet ${base}_ASAP7_75t_SL] 0]
+      if {$twin eq "" || [get_property $twin dont_use]} continue
+      replace_cell [get_cells $name] $twin
+      puts $report "swap $name $master -> ${base}_ASAP7_75t_SL"
+      incr swapped
+      incr round_swapped
+      if {$swapped >= $limit} break
+    }
+    set now [expr {[sta::worst_slack_cmd max] * 1e12}]
+    puts $report [format "round %d swapped %d worst %.1f" $round $round_swapped $now]
+    if {!$round_swapped || $now >= $margin || ($round > 0 && $now <= $worst)} {
+      set worst $now
+      break
+    }
+    set worst $now
+  }
+  puts $report "vt_swapped $swapped"
+  return $swapped
+}
+
