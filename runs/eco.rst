@@ -407,3 +407,117 @@ inserted) split that net into groups of 31.9, 0 and 2.9 um and
 ``clkleaf_eco_4_0`` (121.2 um) into groups of 6.9, 0 and 0 um, and left the
 12-sink leaves of the tree at two groups of six, as before. The new grouping
 has not yet been run in a layout.
+
+Run 8
+-----
+
+Run 8 took both outlines of the same RTL and netlist (commit a705cc4)
+through the flow again from the clock tree, since the stage report script,
+an input of every stage from the tree on, had changed. The clock tree,
+global route and detailed route came out as in run 7, figure for figure
+(base: -47.5, -68.0 and -27.5 ps), so the flow repeats at a pinned thread
+count. From the first ECO round on the run has:
+
+- the leaf split by place (above), now run in a layout: 2 nets split in the
+  base outline's first round and 8 in the narrowed one's, widest group
+  6.9 um; the second rounds found no slow leaf. The first attempt stopped
+  in the split (``insert_buffer gave no cell for clkleaf_eco_0_1``): a new
+  buffer inside a module with a bracketed name is not found by its full name
+  in the block, so the split now takes the cell from ``sta_to_db_inst``.
+- in the second round (commits dcf6acf to 97dca04, ``flow/eco2_procs.tcl``):
+
+  - the punt list clock gates balanced. In run 7, ``g_list[1]`` and
+    ``g_list[2]`` hung one buffer (``u_punt/delaybuf_15``) below lists 0
+    and 3, 41 ps later at SS, and list 2's select path set the setup miss
+    at the punt macros' write data. ``balance_gate_group`` moves a gate's
+    clock pin up its buffer chain to the net that brings it nearest the
+    earliest gate without going below it (base: both gates to
+    ``clknet_leaf_4_core_clk``, 418.9 -> 392.7 ps estimated; narrowed: the
+    four gates lie within 2 ps, none moved). The estimator then holds the
+    changed nets as invalid and the next repair stops on EST-0104, so every
+    net is estimated again, sign-off's extraction is read again and the two
+    nets take a placement estimate. Without a timing update at that point, a
+    trial's repair_design saw 29 slew misses instead of 45 and its setup
+    repair started from -43.8 ps instead of -10.7 ps, so the update is part
+    of the step.
+  - setup by Vt swaps alone. Each cell on a failing path at SS goes from
+    LVT to SLVT; a swap keeps every pin shape, so its nets keep sign-off's
+    extraction. repair_timing -setup is not run in this round any more: on
+    run 7's base first-round database with the gate move, it took the
+    estimate from -10.7 to -19.4 ps (a resized driver's net, estimated
+    again, lost 12 ps at the state macros).
+  - hold on side branches. repair_timing -hold puts its delay at the driver
+    of a failing pin, and stopped in run 7 where that driver also carries a
+    path with no setup to spare (the header buffer entries and the punt list
+    select into the same write data pins). ``repair_hold_side_branches``
+    puts an HB cell at the first pin of the failing path, counted from the
+    launching register, whose SS setup slack covers 2.5 times the need plus
+    10 ps; repair_timing -hold then takes what is left.
+  - slew at far loads: drivers of pins over 300 ps are resized to the next
+    drive, up to three steps, and a net still over then gets a BUFx12f
+    halfway to its far half of loads. A first version put a BUFx6f beside
+    the driver, which behind a BUFx24 weakened the long wire and lost 30 ps
+    at the state macros in a trial; that version was not run in a layout.
+  - the SDC read after sign-off's extraction. Its port budgets follow the
+    registers' mean clock arrival, which ``sdc.tcl`` measures when the SDC
+    is read; read before the extraction, it measured without wires, and the
+    flow saw the narrowed outline's ``scan_in[5]`` to
+    ``u_config/table_address[9]/SI`` met by 0.6 ps where sign-off run 5 read
+    -13.8 ps (-14.3 ps with the SDC read after the extraction). The first
+    round and the route stages' own reports still read the SDC first.
+
+Trials in a scratch folder, on run 7's and run 8's first-round databases
+with their sign-off extraction, that were not taken: repair_timing -setup
+after the gate move (above); moving late launching flops up their clock
+chain, up to two steps within the setup slack at their own inputs
+(``u_session/s10_forward`` and three header buffer issue registers moved by
+43 to 73 ps, worst setup -16.0 -> -21.6 ps, the issue registers landing on a
+trunk net); one step for each failing launcher on run 8's final databases
+with the flow's extraction (base: ``s10_forward`` moved 43.4 ps earlier and
+``u_parser/cfg_opcode[7]`` 30.2 ps, worst setup -9.7 -> -19.8 ps once the
+changed clock nets took a placement estimate in place of their extraction;
+narrowed: ``refresh_valid[3]`` needed 30.7 ps and one step gave 129.2 ps, so
+nothing moved). A clock net that loses its extraction for an estimate moves
+every sink on it, so a clock pin move is judged only where the nets are
+small, as for the punt list gates.
+
+==================================== ================ ==============
+figure, flow's extraction            base             narrowed
+==================================== ================ ==============
+route (ps)                           -27.5 / -1,498   -38.2 / -297
+first round: estimate after repair   -19.4 / -26      -5.6 / -8
+first round: cells added, resized    1,304, 20        646, 9
+first round: route from guides       28.8 min, 0      28.5 min, 0
+after the first round (ps)           -18.7 / -149     -23.7 / -158
+hold WNS at FF (ps), failing         -23.3, 171       -11.4, 15
+pins over the slew limit             11               17
+second round: gates moved            2                0
+second round: Vt swaps               76               58
+second round: far-load slew          8 resized        8 resized,
+                                                      2 repeaters
+second round: side-branch hold cells 934              38
+second round: repair_timing -hold    393 cells        164 cells
+second round: estimate after repair  -9.7 / -14       -10.3 / -19
+second round: nets routed again      2,995            542
+second round: route, markers         17.8 min, 0      16.8 min, 0
+after the second round (ps)          -9.7 / -14       -25.7 / -33
+failing setup endpoints              4                5
+hold WNS at FF (ps), failing         +0.7, 0          +4.2, 0
+pins over the slew limit             0                0
+cells, hold cells (SRAM pins)        65,116, 8,615    68,388, 12,794
+                                     (155)            (87)
+==================================== ================ ==============
+
+The first round's column "route" is sign-off's extraction of
+``8_route.odb``. In the base outline the worst setup path after the second
+round is ``u_session/s10_forward`` into state macro 0's write data
+(-9.66 ps), on an all-SLVT path, with the macro clocked 46 ps before the
+flop at SS. In the narrowed outline the second round's estimate did not hold
+on one path: ``u_session/refresh_valid[3]`` (clocked at 604 ps at SS, the
+state macro at 415 ps) into state macro 0's ``addr_in[9]`` read -10.3 ps in
+the estimate and -25.7 ps routed.
+
+Full sign-off run 6 on these layouts (``signoff.rst``) read setup -9.7 ps
+(4 endpoints) and hold met (+0.7 ps at FF) in the base outline, and setup
+-25.7 ps (5 endpoints) and hold met (+4.2 ps) in the narrowed one, with no
+pin over the slew limit in either and the clock pin slew met in both.

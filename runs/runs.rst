@@ -53,6 +53,10 @@ narrow cts7 a705cc4   4       clock tree        -6.3      -27       -8.9      no
 narrow grt7 a705cc4   4       global route      -76.2     -247      +5.1      0        --    10,078
 narrow rt7  a705cc4   4       detailed route    --        --        --        0        0     10,078
 narrow eco7 a705cc4   4       second ECO round  -20.0     -99       -3.9      --       0     10,169
+route 8     a705cc4   4       detailed route    -27.5     -1,498    -29.5     0        0     9,524
+eco 8       a705cc4   4       second ECO round  -9.7      -14       +0.7      --       0     9,793
+narrow rt8  a705cc4   4       detailed route    --        --        --        0        0     10,078
+narrow eco8 a705cc4   4       second ECO round  -25.7     -33       +4.2      --       0     10,186
 =========== ========= ======= ================= ========= ========= ========= ======== ===== ==========
 
 The routed rows use OpenRCX parasitics in the flow, without 178 nets whose
@@ -73,3 +77,10 @@ setup and -116.6 ps hold, so its figures are left out; sign-off's extraction
 of the same database reads -38.2 ps setup and -7.9 ps hold at FF
 (``eco_before.rpt``).
 
+Run 8 repeats run 7 from the clock tree (a stage report script, an input of
+those stages, had changed), with the same result through detailed route
+(the cts, grt and route rows of run 7 stand for it too), and then both ECO
+rounds with the changes that ``eco.rst`` (Run 8) describes: the leaf split by
+place, and in the second round the balanced punt list gates, Vt swaps for
+setup, hold on side branches, far-load slew and the SDC read after the
+extraction.

@@ -368,3 +368,90 @@ record       n/a    16 figures written to ``runs/signoff.csv``
 The clock pin slew is new: the second ECO round's leaf split put seven sinks
 up to 190 um apart in x on one buffer (``clkleaf_eco2_1_0``), because the
 split groups a leaf's sinks by y alone.
+
+Run 6
+-----
+
+Layout of run 8 (``make gds`` with the flow of commit 97dca04, RTL and
+netlist of a705cc4): both ECO rounds with the leaf split by place, and in
+the second round the balanced punt list clock gates, Vt swaps for setup,
+hold on side branches, far-load slew and the SDC read after the extraction
+(``eco.rst``, Run 8). ``signoff run --record`` (signoff 1.6d, ``-j 8``) ran
+beside the narrowed outline's run, 59 minutes. SIGNOFF FAIL: 24 checks
+passed. ``slack`` and ``electrical`` failed on a setup miss and on two
+pending rows with nothing left under them (hold and slew, now removed);
+``clocks`` (port skew) and ``macros`` are open.
+
+============ ====== ======================================================== ===========
+check        result figure or first miss                                      run 5
+============ ====== ======================================================== ===========
+function     pass   bench, coverage, mutants, gatesim                        pass
+logic        pass   size, design, structure, equiv, rtl, crossings           pass
+layout       pass   placement, grid, routing                                 pass
+drc, lvs     pass                                                            pass
+parasitics   pass   every loaded net extracted                               pass
+ir           pass   VDD 0.85%, VSS 0.87%                                     0.80, 0.82%
+electrical   fail*  slew and capacitance met                                 2 pins
+slack        fail   setup -9.7 ps (func, SS, 4 endpoints); hold met, worst   -16.2 (64),
+                    +0.7 ps                                                  -12.4 (34)
+macros       open   92 pin differences in ``fakeram7_2048x39``               same
+clocks       open   port skew 68.4 ps at SS (2 of 944 port registers);       66.2 (2)
+                    clock pin slew met
+power        pass   92.0 mW                                                  92.0 mW
+goals        pass   562.8 Mpps, 12 cycles, die 112,936 um2                   pass
+============ ====== ======================================================== ===========
+
+\* ``electrical`` printed FAIL only for its pending slew row, under which
+nothing failed any more; the row is removed, as is the hold row of
+``slack``.
+
+The setup miss is the session update loop into the state macros::
+
+   setup/func/SS: -0.009656 ns, u_session/s10_forward$_DFF_P_/QN to u_session/g_state[0].u_state/u_ram/wd_in[36]; 4 of 25260 endpoints miss, by 0.0143 ns in all
+
+Its path is SLVT throughout, and the state macro is clocked 46 ps before the
+flop at SS. Port skew comes from ``u_config/table_address`` registers on a
+leaf of the register tree whose input hangs on a long trunk net
+(``wire17565``, a BUFx16f repeater driving 11 leaf buffers over 52.6 fF);
+the leaf's output is 143 ps after that repeater's at SS.
+
+Run 6 of the narrowed outline
+-----------------------------
+
+``signoff run signoff/brownbul_pse_narrow.toml --record -j 7`` on the
+narrowed outline's run 8 layout, beside the base outline's run 6,
+47 minutes. SIGNOFF FAIL: 25 checks passed; ``slack``, ``electrical`` and
+``clocks`` failed on three pending rows with nothing left under them (hold,
+slew and clock pin slew, now removed) besides the open setup and port skew
+misses.
+
+============ ====== ========================================================
+check        result figure or first miss
+============ ====== ========================================================
+function     pass   bench, coverage, mutants, gatesim
+logic        pass   size, design, structure, equiv, rtl, crossings, frozen
+layout       pass   placement, grid, routing
+drc, lvs     pass
+ir           pass   VDD 1.13%, VSS 0.82%
+power        pass   92.5 mW
+goals        pass   die 99,020 um2 among them
+electrical   fail*  slew and capacitance met (13 pins over in run 5)
+slack        open   setup -25.7 ps (5 endpoints, into the address of state
+                    macro 0); hold met in both modes, worst +4.2 ps
+clocks       open   port skew 83.5 ps at SS (15 of 944); clock pin slew met
+                    (185.3 ps in run 5)
+macros       open   92 pin differences in ``fakeram7_2048x39``
+record       n/a    16 figures written to ``runs/signoff.csv``
+============ ====== ========================================================
+
+\* printed FAIL only for pending rows with nothing under them; the rows are
+removed.
+
+The setup miss starts at ``u_session/refresh_valid[3]``, clocked at 604 ps
+at SS against 415 ps for state macro 0, on a leaf behind the register tree's
+long trunk net ``wire14727`` (12 leaf buffers over 52.8 fF, 128 ps to the
+leaf's output). The same net carries the worst port register,
+``u_config/table_address[9]``. The hold misses of run 5 from the
+``scan_in`` ports are met: the second ECO round now reads the SDC after the
+extraction, so the port budgets see the same mean clock arrival as sign-off.
+

@@ -6,33 +6,33 @@ brownbul_pse is one slice of the PPPoE session termination engine of a BNG line 
 
 ## Targets and results
 
-The block is **not signed off** in either outline. Full sign-off run 5 passes 24 checks in the base outline and 25 in the narrowed one. The misses that remain stand in `signoff/pending` with their causes: setup and hold at the punt macros' write data, a few pins over the slew limit, the skew of the configuration port registers, the narrowed outline's clock pin slew, and the state macro's view (DR-25). Both outlines are built from one scan-inserted netlist, routed, repaired by two post-route ECO rounds and streamed to GDS (run 7). Each figure below names its run (records in `runs/`). Figures that depend on the SRAMs rest on the typical-only fakeram views and are estimates.
+The block is **not signed off** in either outline. Full sign-off run 6 passes 24 checks in the base outline and 25 in the narrowed one. The misses that remain stand in `signoff/pending` with their causes: setup into the state macros (-9.7 ps base, -25.7 ps narrowed), the skew of the configuration port registers, both from the register tree, and the state macro's view (DR-25). Hold, slew and clock pin slew are met in both outlines. Both outlines are built from one scan-inserted netlist, routed, repaired by two post-route ECO rounds and streamed to GDS (run 8). Each figure below names its run (records in `runs/`). Figures that depend on the SRAMs rest on the typical-only fakeram views and are estimates.
 
-Full sign-off run 5 ran on the run 7 layouts of both outlines (flow of commit 2b66aec, RTL of the DR-26 merge a705cc4), with `--record` (`runs/signoff.csv`).
+Full sign-off run 6 ran on the run 8 layouts of both outlines (flow of commit 97dca04, RTL of the DR-26 merge a705cc4), with `--record` (`runs/signoff.csv`).
 
 | target | specification | base outline | narrowed outline | run |
 |---|---|---|---|---|
-| throughput | at least 562 Mpps (`bench_mpps`) | 562.8 Mpps at 0.888 ns | same | full sign-off run 5 |
+| throughput | at least 562 Mpps (`bench_mpps`) | 562.8 Mpps at 0.888 ns | same | full sign-off run 6 |
 | latency, no contention | at most 13 cycles | 12 cycles | same | same run |
-| setup, func, SS with 5% OCV | no negative slack | -16.2 ps, 64 endpoints (punt list into the punt macros' write data); -116.0 ps in run 4 | -20.0 ps, 14 endpoints (into state macro 0's address); -101.9 ps in run 4 | same run |
-| hold, func and shift, SS to FF | no negative slack | -12.4 ps at FF, 34 endpoints (header buffer into the punt macros' write data), met at SS and TT; -29.3 ps in run 4 | -13.8 ps at FF, 3 endpoints (from `scan_in` ports), -2.4 ps at SS; -48.3 ps in run 4 | same run |
-| hold buffers | small repair at the 2,864 macro inputs (plan) | 8,837 hold cells, 155 of them ending on an SRAM pin (run 6: 12,820 and 302, counted again with `scripts/hold_cells.tcl`) | 12,672, 88 on an SRAM pin | finish stage of run 7 |
-| slew, capacitance | Liberty's limits | 2 pins over at SS, worst 327.1 ps against 320 (85 in run 4); capacitance met | 13 pins over, worst 344.9 ps (95 in run 4) | full sign-off run 5 |
-| clock pin slew | 60 ps at TT | met (64.5 ps and 20 pins in run 4) | 185.3 ps, 7 of 11,395 pins | same run |
-| port register skew | 5% of the period (44.4 ps) | 66.2 ps at SS, 2 of 944 (127.4 ps and 95 in run 4) | 84.9 ps at SS, 13 of 944 | same run |
-| static IR drop | at most 3% per rail | VDD 0.80%, VSS 0.82% | VDD 1.14%, VSS 0.82% | same run; `runs/ir_drop.rst` |
+| setup, func, SS with 5% OCV | no negative slack | -9.7 ps, 4 endpoints (`u_session/s10_forward` into the state macros' write data); -16.2 ps and 64 in run 5 | -25.7 ps, 5 endpoints (into state macro 0's address); -20.0 ps in run 5 | same run |
+| hold, func and shift, SS to FF | no negative slack | met, worst +0.7 ps at FF (-12.4 ps in run 5) | met, worst +4.2 ps at FF (-13.8 ps in run 5) | same run |
+| hold buffers | small repair at the 2,864 macro inputs (plan) | 8,615 hold cells, 155 of them ending on an SRAM pin (run 7: 8,837 and 155) | 12,794, 87 on an SRAM pin | finish stage of run 8 |
+| slew, capacitance | Liberty's limits | met (2 pins over in run 5) | met (13 pins over in run 5) | full sign-off run 6 |
+| clock pin slew | 60 ps at TT | met | met (185.3 ps on 7 pins in run 5) | same run |
+| port register skew | 5% of the period (44.4 ps) | 68.4 ps at SS, 2 of 944 (66.2 ps in run 5) | 83.5 ps at SS, 15 of 944 (84.9 ps and 13 in run 5) | same run |
+| static IR drop | at most 3% per rail | VDD 0.85%, VSS 0.87% | VDD 1.13%, VSS 0.82% | same run; `runs/ir_drop.rst` |
 | DRC, LVS, grid | no class of error beyond a stock block's | `drc`, `lvs`, `grid`, `placement` and `routing` pass; 0 detailed-route markers after both ECO rounds | same | same run |
 | SRAM views | the kit's LEF | `fakeram7_2048x39` differs in 92 pins, lengthened in the database for pin access (DR-25; three attempts that keep the LEF failed, `runs/pin_access.rst`) | same | same run |
-| SLVT share | at most 25% of cells | 9.84% of 64,404 cells | 9.84% of 68,224 cells | `make own-checks`, run 7 |
-| scan chains | nine chains, full scan | nine chains of 3 to 1,424 flops (11,395 scan flops), each pattern back after its length, with the scan_en protocol asserted | same chains | `make own-checks`, run 7 |
-| no unknown control output after reset | four-state simulation | none in 1,194 cycles of the final netlist | same | `make own-checks`, run 7 |
-| utilization | 42% base, 48% narrowed | 42.02% | 48.03% | `make own-checks`, run 7 |
-| die area | at most 113,000 um2 (base) | 112,936 um2 | 99,020 um2 | full sign-off run 5 |
-| kept pins in the narrowed outline | west, east, south equal; north order and pitch | -- | 532 west, 130 east and 23 south pins equal, 259 north pins 18.630 um lower in order and pitch | `make compare-pins`, run 7 |
-| power at TT | -- | 92.0 mW | 92.5 mW | full sign-off run 5 |
-| size | about 47,000 cells | 48,605 synthesized, 64,404 after the ECO rounds | 68,224 | run 7 |
-| mutants | 85% of 30, 70% of 20 control | pass | pass | full sign-off run 5 |
-| coverage | 90% of lines and branches | pass (100% of lines, 98.3% of branches) | pass | full sign-off run 5 |
+| SLVT share | at most 25% of cells | 9.84% of 65,116 cells | 9.88% of 68,388 cells | `make own-checks`, run 8 |
+| scan chains | nine chains, full scan | nine chains of 3 to 1,424 flops (11,395 scan flops), each pattern back after its length, with the scan_en protocol asserted | same chains | `make own-checks`, run 8 |
+| no unknown control output after reset | four-state simulation | none in 1,194 cycles of the final netlist | same | `make own-checks`, run 8 |
+| utilization | 42% base, 48% narrowed | 42.02% | 48.03% | `make own-checks`, run 8 |
+| die area | at most 113,000 um2 (base) | 112,936 um2 | 99,020 um2 | full sign-off run 6 |
+| kept pins in the narrowed outline | west, east, south equal; north order and pitch | -- | 532 west, 130 east and 23 south pins equal, 259 north pins 18.630 um lower in order and pitch | `make compare-pins`, run 8 |
+| power at TT | -- | 92.0 mW | 92.5 mW | full sign-off run 6 |
+| size | about 47,000 cells | 48,605 synthesized, 65,116 after the ECO rounds | 68,388 | run 8 |
+| mutants | 85% of 30, 70% of 20 control | pass | pass | full sign-off run 6 |
+| coverage | 90% of lines and branches | pass (100% of lines, 98.3% of branches) | pass | full sign-off run 6 |
 
 ## RTL freeze
 
@@ -102,20 +102,20 @@ No constraint file sets a clock-path slew limit, so no own clock-slew check is n
 
 ## Open items and known weaknesses
 
-- Full sign-off run 5 printed FAIL for `clocks` in the base outline only because its pending clock slew row had nothing left under it; that row is removed, and port skew stays open under its own row.
-- Setup and hold at the punt macros' write data (base outline): the write data selects between the header buffer entries and the punt list. The list registers sit behind late clock gates and set the setup (-16.2 ps), and the entries are clocked about 88 ps before the punt macros at SS and 55 ps at FF (global route of run 7) and set the hold (-12.4 ps). The ECO rounds added 2,005 HB4 hold cells in this outline. The fix is in the tree: the punt list registers and the punt macros must be clocked nearer the header buffer entries. It was not tried.
-- The ECO stage runs in two rounds (`runs/eco.rst`). The first routes every net again from its guides, since incremental routes stopped on DRT-1231 in run 6. The second repairs on sign-off's extraction of that wiring and routes only what it changed, clearing a net and starting again when the router stops on DRT-1231 (no stop in run 7; one in the trial on run 6). Its setup estimate held for the small trial (106 nets) but not for the 1,558 nets of run 7's base outline (-27.8 ps TNS estimated, -333.5 ps routed).
-- Slew: repair_design in the second round leaves a few nets over the limit (2 pins in the base outline, 13 in the narrowed one, at most 25 ps over). In the base outline both are nets of about 80 um whose driver pin is within the limit (217 and 239 ps) and whose far load is not; repair_design did not act on them. Upsizing the driver or buffering the far load is the fix; it is not made.
-- The ECO rounds' leaf split grouped a leaf's sinks by y alone in run 7. In the narrowed outline the second round put sinks up to 190 um apart in x on one buffer, and seven clock pins see up to 185.3 ps at TT. The split now halves groups across the longer side of their box (at most six sinks within 40 um); this was tried as a dry run of the grouping only and has not been run in a layout (`runs/eco.rst`).
-- Port registers behind the configuration request gate (`u_config/table_address`) are clocked 66 ps (base) and 85 ps (narrowed) after the mean at SS. The clock network still holds delay cells: HB4 cells in front of the cloned parser gate and BUFx2 pads in front of some macro clock buffers.
+- Full sign-off run 6 printed FAIL for `electrical` in both outlines, and for `clocks` in the narrowed one, partly because pending rows (slew, hold, clock pin slew) had nothing left under them; those rows are removed. The checks still open are named in `signoff/pending`.
+- Setup into the state macros (base, -9.7 ps): the session update loop from `u_session/s10_forward` into the write data, SLVT throughout, with the state macro clocked 46 ps before the flop at SS. The punt write data class of run 5 (setup -16.2 ps, hold -12.4 ps) is met: the second ECO round moves the late punt list clock gates up their buffer chain and repairs hold on side branches of the failing paths. Moving a launching flop's clock pin on the routed database lost setup in two trials (`runs/eco.rst`, Run 8), so what is left needs the tree (the state macros' place in the register tree) or a write-data register beside the macro pins, a pipeline change with its review and the DR-13 test.
+- The ECO stage runs in two rounds (`runs/eco.rst`). The first routes every net again from its guides, since incremental routes stopped on DRT-1231 in run 6. The second works on sign-off's extraction of that wiring and routes only what it changed, clearing a net and starting again when the router stops on DRT-1231 (no stop in runs 7 and 8). It repairs setup by Vt swaps only, since repair_timing -setup there judged resized cells on estimated wires and lost setup in trials. In the narrowed outline its estimate did not hold on one path (-10.3 ps estimated, -25.7 ps routed). The first round and the route stages' own reports still read the SDC before the extraction, so their port budgets use a mean clock arrival measured without wires.
+- Slew: the second round resizes the drivers of far loads over 300 ps and puts a repeater halfway to the far loads where that is not enough (8 resizes in the base outline, 8 and 2 repeaters in the narrowed one); both outlines meet the slew limit in full sign-off run 6.
+- The ECO rounds' leaf split groups a slow leaf's sinks by place (at most six within 40 um); in run 8 it split 2 leaves in the base outline and 8 in the narrowed one, widest group 6.9 um, and clock pin slew is met in both.
+- Port register skew and the narrowed outline's setup miss come from the register tree (the tree that also clocks the SRAMs): in each outline one of its trunk nets carries a BUFx16f repeater (`wire17565` base, `wire14727` narrowed) that drives 11 or 12 leaf buffers over about 53 fF, and the leaves at its far end are 128 to 143 ps after it at SS. `u_config/table_address[9]` sits on such a leaf (68.4 ps and 83.5 ps over the mean), and so does the narrowed outline's `u_session/refresh_valid[3]` (604 ps against 415 ps for state macro 0). The fix is in the clock tree stage, not tried. The clock network still holds delay cells: HB4 cells in front of the cloned parser gate and BUFx2 pads in front of some macro clock buffers.
 - The stage reports counted hold buffers by top-level name only until commit 5fc9b86, and every earlier hold buffer figure in `runs/` is such a count (run 6's final base layout held 12,820 hold cells, not 2,513). The stage report now counts at every level; run 7's counts come from its finish stage, which counted the same way. The layouts do not depend on the count.
-- The punt read side of DR-26 reads the punt macros up to twice as often as needed (every cycle of a stall), and the read pointer's adder and compare still drive the macro pins (low findings of its review). Setup from `punt_ready` into `read_ptr[7]` misses by 10.9 ps at SS in full sign-off run 5, through that increment; every hold path from `punt_ready` is met.
+- The punt read side of DR-26 reads the punt macros up to twice as often as needed (every cycle of a stall), and the read pointer's adder and compare still drive the macro pins (low findings of its review). Setup from `punt_ready` into `read_ptr[7]` is met in full sign-off run 6 (+38.3 ps; -10.9 ps in run 5), after the Vt swaps of the second ECO round.
 - The rotated state macros' pins have no legal access with the kit's abstract (DR-25). Three attempts that keep the LEF are recorded in `runs/pin_access.rst`; the best one routes cleanly but breaks deck rule M4.W.5, so the route stage still lengthens the pins in the database, which sign-off's `macros` check finds.
-- The narrowed outline carries the base outline's chains, which its placement spreads out, so it needs 12,672 hold cells against 8,837 in the base outline; its remaining hold misses run from `scan_in` ports to a chain's first flop.
+- The narrowed outline carries the base outline's chains, which its placement spreads out, so it needs 12,794 hold cells against 8,615 in the base outline (run 8). Its hold from the `scan_in` ports, which missed in run 5, is met since the second ECO round reads the SDC after the extraction.
 - The finish stage renames a net that carries a port's name without being the port's net (the narrowed outline's flop behind `scan_out[0]` once shorted its output buffer in the netlist).
 - `constraints/flow.sdc` gives `scan_en` a nine-cycle setup multicycle to `core_clk` and a false path to the three `tref_clk` flops. The scan shift testbench asserts the protocol that the multicycle relies on; the false path to `tref_clk` rests on its written reason (no common period, timed in shift mode).
 - Both bucket hash polynomials (0x233 and 0x3D9) are divisible by x+1, so a key's two bucket numbers always have equal parity and the table works as two independent halves. Capacity is not lost, but the hashes are less independent than two unrelated polynomials would be.
 - The idle-across-a-wrap run (`make bench-wrap`, 15 M cycles, 85 s) is outside the sign-off run list because of the 40 s budget. Mutants that only a wrap or a longer count reaches are listed in `tb/README.rst`.
-- CI passed on a clean clone with an empty HOME in 14.7 minutes at commit 6acfa37 on an idle machine (16.1 minutes at 2f9f013; 21.5 minutes at 2b66aec, at the lowest priority beside the run 7 flow). The later commits change documents and `signoff/pending` only.
+- CI passed on a clean clone with an empty HOME in 14.7 minutes at commit 6acfa37 on an idle machine (16.1 minutes at 2f9f013; 21.5 minutes at 2b66aec, at the lowest priority beside the run 7 flow).
 - The flow's own extraction (OpenRCX) writes the plain slashes of flat names as dividers, so the route and finish stages' reports miss nets (about 1,000 in the narrowed outline). The ECO rounds repair on sign-off's extraction and read their own with `|` as the divider, which has every net.
 - Release 1.0 is not declared, since neither outline is signed off.
