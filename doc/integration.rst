@@ -11,13 +11,12 @@ narrowed one that gives up a strip along the north edge. What is seen at the
 ports is specified in *brownbul_pse interface*. These notes give what the
 chip needs around the block.
 
-The block is not signed off. Full sign-off run 5 (layouts of run 7, flow
-of commit 2b66aec) gave SIGNOFF FAIL in the base outline and SIGNOFF OPEN in
-the narrowed one, and the misses that concern the chip are listed under
-Known weaknesses. Figures named "run 2" or "run 5" below come from those
-runs' reports. Figures named "views" come from ``make views`` on the run 7
-layouts of both outlines, which read each outline's run 5 parasitics, and
-figures named "views of run 6" from the same target on the run 6 layouts.
+The block is not signed off. Full sign-off run 6 (layouts of run 8, flow
+of commit 97dca04) gave SIGNOFF FAIL in both outlines, and the misses that
+concern the chip are listed under Known weaknesses. Figures named "run 2" or
+"run 6" below come from those runs' reports. Figures named "views" come from
+``make views`` on the run 8 layouts of both outlines, which read each
+outline's run 6 parasitics.
 
 Hand-off views
 --------------
@@ -79,8 +78,8 @@ clock        period  pin          SS        TT        FF        relation
 ============ ======= ============ ========= ========= ========= =============
 
 With an ideal edge at the pin, as in the timing models, the mean arrival of
-``core_clk`` is 414.2 ps at SS and 284.6 ps at FF in the base outline and
-435.3 ps and 298.6 ps in the narrowed one, and that of ``tref_clk`` 45.3 ps
+``core_clk`` is 413.7 ps at SS and 284.4 ps at FF in the base outline and
+435.0 ps and 298.5 ps in the narrowed one, and that of ``tref_clk`` 45.3 ps
 and 28.4 ps in both (views). The table above and the skew of 382 ps among the
 block's registers are from run 2, with the driver on the pin.
 
@@ -141,22 +140,41 @@ header inputs enter one. ``punt_ready`` ends on flops only (DR-26 of
 
 The timing models give the same budgets at the pin. Clock to output is at
 a 5 fF load, and setup and hold are relative to the clock edge at the
-block's pin. The table below was read from the views of run 6, before DR-26,
-when ``punt_ready`` still ended on a punt SRAM's address. The run 7 models
-were built but their arcs were not read again, so the table is a guide and
-the models themselves are the reference.
+block's pin. The tables below were printed by ``scripts/port_arcs.py`` from
+the views of the run 8 layouts (the worse of rise and fall for each pin, the
+range over the pins of a group). The models themselves are the reference.
 
-=================== ====================== ====================== ==============
-ports               SS                     FF                     arc
-=================== ====================== ====================== ==============
-header in           -294.9 to -124.2 ps    -214.8 to -123.1 ps    setup
-header in           175.3 to 333.2 ps      150.1 to 240.2 ps      hold
-``hdr_credit``      708.8 to 713.6 ps      449.3 to 456.0 ps      clock to out
-verdict out         638.8 to 800.2 ps      409.7 to 543.2 ps      clock to out
-``verdict_ready``   -107.2 ps, 292.2 ps    -61.7 ps, 197.9 ps     setup, hold
-punt out            564.2 to 639.3 ps      353.4 to 390.7 ps      clock to out
-``punt_ready``      -122.7 ps, 317.3 ps    -80.8 ps, 226.5 ps     setup, hold
-=================== ====================== ====================== ==============
+Base outline:
+
+================= ================== =================== ============
+ports             SS                 FF                  arc
+================= ================== =================== ============
+header in         -212.4 to -94.7 ps -182.6 to -125.5 ps setup
+header in         180.8 to 285.9 ps  164.0 to 215.2 ps   hold
+``hdr_credit``    656.2 ps           425.5 ps            clock to out
+verdict out       603.6 to 768.4 ps  392.6 to 519.4 ps   clock to out
+``verdict_ready`` -36.1 ps           -43.3 ps            setup
+``verdict_ready`` 241.5 ps           178.1 ps            hold
+punt out          529.3 to 703.6 ps  332.8 to 446.4 ps   clock to out
+``punt_ready``    -103.6 ps          -84.8 ps            setup
+``punt_ready``    275.5 ps           210.3 ps            hold
+================= ================== =================== ============
+
+Narrowed outline:
+
+================= =================== =================== ============
+ports             SS                  FF                  arc
+================= =================== =================== ============
+header in         -246.2 to -109.1 ps -209.0 to -141.0 ps setup
+header in         197.0 to 322.8 ps   182.4 to 243.6 ps   hold
+``hdr_credit``    684.2 ps            447.8 ps            clock to out
+verdict out       666.4 to 829.7 ps   445.1 to 578.6 ps   clock to out
+``verdict_ready`` -146.5 ps           -98.6 ps            setup
+``verdict_ready`` 318.6 ps            213.6 ps            hold
+punt out          598.3 to 720.3 ps   380.8 to 453.1 ps   clock to out
+``punt_ready``    -127.8 ps           -123.6 ps           setup
+``punt_ready``    336.6 ps            238.8 ps            hold
+================= =================== =================== ============
 
 The hold figures are large because the clock reaches the input registers
 one insertion delay after the pin. A chip tree balanced as above delays the
@@ -221,7 +239,7 @@ chains   clock        length     pattern returns
 The shift simulation of the final netlist holds both resets asserted and
 the functional inputs idle, and shifts one bit into every chain on each
 rising edge. Each chain gave its pattern back after its length, in both outlines
-(``make own-checks``, run 7 layouts). In functional operation ``scan_en``
+(``make own-checks``, run 8 layouts). In functional operation ``scan_en``
 must be held low. Only the shift is checked. The block comes with no
 capture patterns.
 
@@ -245,9 +263,9 @@ on M1 and M2.
 ============================================ ======================== ===========
 figure                                       value                    run
 ============================================ ======================== ===========
-power at TT on the sustained workload        92.0 mW, estimate        run 5
-static drop, ``VDD``                         0.80%                    run 5
-static drop, ``VSS``                         0.82%                    run 5
+power at TT on the sustained workload        92.0 mW, estimate        run 6
+static drop, ``VDD``                         0.85%                    run 6
+static drop, ``VSS``                         0.87%                    run 6
 ============================================ ======================== ===========
 
 The SRAM power in that analysis is 3 mW per 256x256, 2 mW per 2048x39 and
@@ -280,7 +298,7 @@ pin keeps its x, so their order and pitch are unchanged. The neighbour to the
 north sees the same pins 18.630 um lower.
 
 ``make compare-pins`` holds the two outlines to these rules pin by pin, on
-their final databases. On the run 7 layouts it passed: 532 west, 130 east
+their final databases. On the run 8 layouts it passed: 532 west, 130 east
 and 23 south pins unmoved and 259 north pins 18.630 um lower, in the same
 order and at the same pitch.
 
@@ -301,18 +319,14 @@ of every other input do not pass through an SRAM.
 Known weaknesses
 ----------------
 
-- Run 5 fails setup by 16.2 ps at SS and hold by 12.4 ps at FF in the base
-  outline, both inside the block at the punt SRAMs' write data, and by
-  20.0 ps and 13.8 ps in the narrowed one. The narrowed outline's hold
-  misses run from the ``scan_in`` ports to a chain's first flop, so the test
-  controller's launch of ``scan_in`` sees them. Two pins (base) and 13 pins
-  (narrowed) exceed the slew limit inside the block.
-- Two of the 944 ``core_clk`` port registers in the base outline, and 13 in
+- Run 6 fails setup by 9.7 ps at SS in the base outline, inside the block
+  at the state SRAMs' write data, and by 25.7 ps in the narrowed one, into
+  state SRAM 0's address. Hold is met at every corner in both modes, and no
+  pin exceeds the slew limit.
+- Two of the 944 ``core_clk`` port registers in the base outline, and 15 in
   the narrowed one, are clocked more than 44.4 ps (5% of the period) from the
-  mean at SS, the worst 66 ps (base) and 85 ps (narrowed) after it
-  (``u_config/table_address[9]``, run 5). A budget counted from the mean is
+  mean at SS, the worst 68 ps (base) and 84 ps (narrowed) after it
+  (``u_config/table_address[9]``, run 6). A budget counted from the mean is
   off by that much at these registers.
-- In the narrowed outline seven clock pins see up to 185.3 ps of slew at TT
-  (run 5), on one leaf buffer that drives sinks far apart.
 - The timing models cover ``func`` only. Scan shift at the chip is timed
   from ``brownbul_pse_shift.sdc`` and the netlist.
