@@ -103,7 +103,7 @@ No constraint file sets a clock-path slew limit, so no own clock-slew check is n
 ## Open items and known weaknesses
 
 - Full sign-off run 6 printed FAIL for `electrical` in both outlines, and for `clocks` in the narrowed one, partly because pending rows (slew, hold, clock pin slew) had nothing left under them; those rows are removed. The checks still open are named in `signoff/pending`.
-- Setup into the state macros (base, -9.7 ps): the session update loop from `u_session/s10_forward` into the write data, SLVT throughout, with the state macro clocked 46 ps before the flop at SS. The punt write data class of run 5 (setup -16.2 ps, hold -12.4 ps) is met: the second ECO round moves the late punt list clock gates up their buffer chain and repairs hold on side branches of the failing paths. Moving a launching flop's clock pin on the routed database lost setup in two trials (`runs/eco.rst`, Run 8), State macro 0's read side has 517 ps of setup to spare and its inputs 18.0 ps of hold at FF (macro 1: 437 ps and 9.7 ps), so a macro clock about 10 ps later would meet both, for example through a weaker macro clock driver or the macros' place in the register tree; this was found after the last run and not tried. A write-data register beside the macro pins would also do, as a pipeline change with its review and the DR-13 test.
+- Setup into the state macros (base, -9.7 ps): the session update loop from `u_session/s10_forward` into the write data, SLVT throughout, with the state macro clocked 46 ps before the flop at SS. The punt write data class of run 5 (setup -16.2 ps, hold -12.4 ps) is met: the second ECO round moves the late punt list clock gates up their buffer chain and repairs hold on side branches of the failing paths. Moving a launching flop's clock pin on the routed database lost setup in two trials (`runs/eco.rst`, Run 8), State macro 0's read side has 517 ps of setup to spare and its inputs 18.0 ps of hold at FF (macro 1: 431 ps and 9.7 ps; OpenSTA on sign-off run 6's SPEF), so a macro clock about 10 ps later would meet both, for example through a weaker macro clock driver or the macros' place in the register tree; this was found after the last run and not tried. A write-data register beside the macro pins would also do, as a pipeline change with its review and the DR-13 test.
 - The ECO stage runs in two rounds (`runs/eco.rst`). The first routes every net again from its guides, since incremental routes stopped on DRT-1231 in run 6. The second works on sign-off's extraction of that wiring and routes only what it changed, clearing a net and starting again when the router stops on DRT-1231 (no stop in runs 7 and 8). It repairs setup by Vt swaps only, since repair_timing -setup there judged resized cells on estimated wires and lost setup in trials. In the narrowed outline its estimate did not hold on one path (-10.3 ps estimated, -25.7 ps routed). The first round and the route stages' own reports still read the SDC before the extraction, so their port budgets use a mean clock arrival measured without wires.
 - Slew: the second round resizes the drivers of far loads over 300 ps and puts a repeater halfway to the far loads where that is not enough (8 resizes in the base outline, 8 and 2 repeaters in the narrowed one); both outlines meet the slew limit in full sign-off run 6.
 - The ECO rounds' leaf split groups a slow leaf's sinks by place (at most six within 40 um); in run 8 it split 2 leaves in the base outline and 8 in the narrowed one, widest group 6.9 um, and clock pin slew is met in both.
