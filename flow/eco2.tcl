@@ -80,6 +80,14 @@ close $report
 # REPAIR
 global_route -start_incremental
 
+# Macros clocked too early for their write side (see eco2_procs.tcl). Their
+# read side keeps 40 ps, the hold of their inputs at FF may fall to -5 ps,
+# which the hold repair below then mends, and their clock pin keeps 65 ps
+# of slew at SS, about 50 ps at TT where the limit is 60.
+set report [open $output_dir/eco2_late_macros.rpt w]
+delay_early_macros $block 5.0 40.0 -5.0 65.0 $report
+close $report
+
 # Slow clock leaves, as in the first round, on the final wiring.
 split_slow_clock_leaves $block 65.0 clkleaf_eco2 $output_dir/eco2_leaf_split.rpt
 

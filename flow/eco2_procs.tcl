@@ -346,3 +346,99 @@ proc swap_vt_on_failing_paths {block margin limit report} {
   return $swapped
 }
 
+
+# LATER CLOCK FOR A MACRO WHOSE WRITE SIDE MISSES
+# In sign-off run 6 the base outline missed setup by 9.7 ps from
+# u_session/s10_forward into the write data of state macros 0 and 1, with the
+# macro clocked 46 ps before that flop, while macro 0's read side had 517 ps
+# to spare and its inputs 18.0 ps of hold at FF (macro 1: 431 ps and 9.7 ps).
+# A macro whose inputs miss setup at SS from registers gets a later clock:
+# a buffer is put between its own clock buffer (clkbuf_macro_N, which drives
+# the macro's clock pin alone) and the pin, and is then made weaker one drive
+# at a time. The strongest step that meets the write side is kept, or the
+# weakest that keeps the read side's margin, the hold of the macro's inputs
+# at FF above hold_floor and the clock pin's slew at SS within slew_limit;
+# where even the first step breaks one of them, the buffer is taken out
+# again. Only the macro's own short clock net and the new one change, so the
+# tree's nets keep their wires and extraction. Paths from or to ports are
+# left out, since their budgets follow the tree. Returns the number of
+# buffers kept.
+proc macro_path_slack {path_ends} {
+  foreach path_end $path_ends {
+    if {[[$path_end pin] is_top_level_port] || [[get_property $path_end startpoint] is_top_level_port]} continue
+    return [expr {[$path_end slack] * 1e12}]
+  }
+  return ""
+}
+
+proc macro_side_figures {name} {
+  set inputs [get_pins $name/* -filter "direction == input"]
+  set write [macro_path_slack [find_timing_paths -path_delay max -scenes slow -group_path_count 40 \
+    -endpoint_path_count 1 -to $inputs]]
+  set read [macro_path_slack [find_timing_paths -path_delay max -scenes slow -group_path_count 40 \
+    -endpoint_path_count 1 -from [get_pins $name/clk]]]
+  set hold [macro_path_slack [find_timing_paths -path_delay min -scenes fast -group_path_count 40 \
+    -endpoint_path_count 1 -to $inputs]]
+  set clock_pin [get_pins $name/clk]
+  return [list $write $read $hold [get_property $clock_pin arrival_max_rise] [get_property $clock_pin slew_max]]
+}
+
+proc delay_early_macros {block margin read_margin hold_floor slew_limit report} {
+  set steps {BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2}
+  set kept_count 0
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set clock_iterm [$inst findITerm clk]
+    set clock_net [$clock_iterm getNet]
+    set driver [net_driver $clock_net]
+    if {$driver eq "" || [llength [$clock_net getITerms]] != 2} {
+      puts $report "macro $name clock net [$clock_net getName] is not a buffer's own net: left"
+      continue
+    }
+    lassign [macro_side_figures $name] write read hold arrival slew
+    if {$write eq "" || $read eq "" || $hold eq ""} continue
+    puts $report [format "macro %s driver %s write %.1f read %.1f hold %.1f arrival %.1f slew %.1f" \
+      $name [[$driver getInst] getName] $write $read $hold $arrival $slew]
+    if {$write >= $margin} continue
+    lassign [lrange [[$driver getInst] getLocation] 0 1] x y
+    set pad_name clkpad_late_[[$driver getInst] getName]_
+    # insert_buffer names the cell in the load's module and appends a number.
+    set pad [insert_buffer -buffer_cell [lindex $steps 0]_ASAP7_75t_L -load_pins [list [get_pins $name/clk]] \
+      -buffer_name $pad_name -net_name ${pad_name}net \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
+    set pad_driver [net_driver [$clock_iterm getNet]]
+    if {$pad_driver eq "" || [$pad_driver getInst] ne [sta::sta_to_db_inst $pad]} {
+      error "delay_early_macros: the buffer inserted at $name/clk does not drive it"
+    }
+    set pad_name [get_full_name $pad]
+    set kept ""
+    foreach step $steps {
+      set cell ${step}_ASAP7_75t_L
+      replace_cell $pad [lindex [get_lib_cells $cell] 0]
+      lassign [macro_side_figures $name] step_write step_read step_hold step_arrival step_slew
+      set fits [expr {$step_read >= $read_margin && $step_hold >= $hold_floor && $step_slew <= $slew_limit}]
+      puts $report [format "  %s %s write %.1f read %.1f hold %.1f arrival %.1f slew %.1f%s" $pad_name $cell \
+        $step_write $step_read $step_hold $step_arrival $step_slew [expr {$fits ? "" : " over a limit"}]]
+      if {!$fits} break
+      set kept $cell
+      if {$step_write >= $margin} break
+    }
+    if {$kept eq ""} {
+      remove_buffers [list $pad]
+      puts $report "  $pad_name taken out"
+    } else {
+      if {[get_property $pad ref_name] ne $kept} {
+        replace_cell $pad [lindex [get_lib_cells $kept] 0]
+      }
+      incr kept_count
+    }
+    lassign [macro_side_figures $name] write read hold arrival slew
+    puts $report [format "  kept %s write %.1f read %.1f hold %.1f arrival %.1f slew %.1f" \
+      [expr {$kept eq "" ? "none" : $kept}] $write $read $hold $arrival $slew]
+    flush $report
+  }
+  puts $report "late_macro_buffers $kept_count"
+  return $kept_count
+}
