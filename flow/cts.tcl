@@ -232,6 +232,247 @@ estimate_parasitics -placement
 repair_clock_nets
 estimate_parasitics -placement
 
+# LONG TRUNK NETS
+# repair_clock_nets breaks a long net of the built tree with a repeater, but
+# leaves the repeater's own net long: in run 8 the base outline's wire17565
+# (a BUFx16f) drove eleven BUFx24 leaf buffers and three macro buffers spread
+# over 120 um (59 ps of wire at this estimate, 143 ps from it to the far
+# leaf's output in sign-off run 6), and its far leaves gave the port skew miss
+# of 68.4 ps; in the narrowed outline the same kind of net (wire14727) left
+# u_session/refresh_valid[3] clocked 189 ps after state macro 0. Wire delay
+# grows with the square of the length, so a net whose far load sees more than
+# 30 ps of wire gets its loads grouped by place (40 um across at most), and
+# every group away from the driver gets a BUFx16f at its centre: the long
+# wire then carries one buffer input in place of many.
+proc clock_pin_arrival {iterm} {
+  set arrival [get_property [get_pins [$iterm getName]] arrival_max_rise]
+  if {$arrival eq ""} {
+    return 0.0
+  }
+  return $arrival
+}
+
+proc long_clock_nets {block limit} {
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+    set start [clock_pin_arrival $driver]
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} continue
+      set worst [expr {max($worst, [clock_pin_arrival $iterm] - $start)}]
+    }
+    if {$worst > $limit} {
+      lappend found [list $net $driver $worst]
+    }
+  }
+  return $found
+}
+
+proc split_long_trunks {block limit span report} {
+  set buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+  set count 0
+  foreach entry [long_clock_nets $block $limit] {
+    lassign $entry net driver worst
+    lassign [lrange [$driver getAvgXY] 1 2] driver_x driver_y
+    set loads [lsort -integer -index 0 [lmap iterm [$net getITerms] {
+      if {$iterm eq $driver} continue
+      list [lindex [$iterm getAvgXY] 1] [lindex [$iterm getAvgXY] 2] $iterm
+    }]]
+    # Groups along x, each at most span across in x and y.
+    set groups {}
+    set group {}
+    foreach load $loads {
+      lassign $load x y
+      if {[llength $group]} {
+        set xs [lmap member $group {lindex $member 0}]
+        set ys [lmap member $group {lindex $member 1}]
+        if {$x - [tcl::mathfunc::min {*}$xs] > $span
+            || max($y, [tcl::mathfunc::max {*}$ys]) - min($y, [tcl::mathfunc::min {*}$ys]) > $span} {
+          lappend groups $group
+          set group {}
+        }
+      }
+      lappend group $load
+    }
+    lappend groups $group
+    set made 0
+    foreach group $groups {
+      set sum_x 0
+      set sum_y 0
+      foreach member $group {
+        incr sum_x [lindex $member 0]
+        incr sum_y [lindex $member 1]
+      }
+      set size [llength $group]
+      set centre_x [expr {$sum_x / $size}]
+      set centre_y [expr {$sum_y / $size}]
+      set distance [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]
+      if {$size < 2 || $distance < $span / 2} {
+        puts $report [format "%s group loads %d distance_um %.1f kept" [$net getName] $size [expr {$distance / 1000.0}]]
+        continue
+      }
+      set name clktrunk_${count}_$made
+      set cell [odb::dbInst_create $block $buffer $name]
+      $cell setLocation $centre_x $centre_y
+      $cell setPlacementStatus PLACED
+      set output [odb::dbNet_create $block ${name}_net]
+      $output setSigType CLOCK
+      [$cell findITerm A] connect $net
+      [$cell findITerm Y] connect $output
+      foreach member $group {
+        set iterm [lindex $member 2]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      puts $report [format "%s group loads %d distance_um %.1f buffer %s" [$net getName] $size \
+        [expr {$distance / 1000.0}] $name]
+      incr made
+    }
+    puts $report [format "%s driver %s wire_ps %.1f loads %d buffers %d" [$net getName] \
+      [[$driver getInst] getName] $worst [llength $loads] $made]
+    incr count
+  }
+  return $count
+}
+
+set trunk_report [open $output_dir/cts_trunk_split.rpt w]
+if {[split_long_trunks $block 30.0 40000 $trunk_report]} {
+  estimate_parasitics -placement
+  foreach entry [long_clock_nets $block 30.0] {
+    lassign $entry net driver worst
+    puts $trunk_report [format "after %s wire_ps %.1f" [$net getName] $worst]
+  }
+}
+
+# REPEATER BRANCHES
+# The tree builder balances its own levels, and the repeaters that
+# repair_clock_nets and the split above add come on top: at this estimate
+# the base outline's u_punt and u_config port registers behind wire17569 and
+# clktrunk_4_0 were clocked 85 ps after the registers of the repeater's
+# sibling leaves. A repeater whose registers are clocked more than tolerance
+# after the mean of its tree's registers is joined to the net one buffer
+# further up, and kept there only where that brings it nearer the mean.
+proc clock_sink_arrivals {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^BUF} $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      } elseif {[regexp {^(SDFH|DFF|ICG)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend found [clock_pin_arrival $iterm]
+      }
+    }
+  }
+  return $found
+}
+
+proc mean_of {values} {
+  if {![llength $values]} {
+    return ""
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# The net at the top of a repeater's buffer chain: the clock root's net, or
+# a clock gate's output.
+proc clock_tree_top {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set up [[[$driver getInst] findITerm A] getNet]
+    if {$up eq "NULL"} {
+      return $net
+    }
+    set net $up
+  }
+}
+
+# How much later the repeater's registers are clocked than all the registers
+# (and clock gates) of its tree, from the root or from its clock gate.
+proc repeater_lateness {repeater} {
+  set own [mean_of [clock_sink_arrivals [[$repeater findITerm Y] getNet]]]
+  set all [mean_of [clock_sink_arrivals [clock_tree_top [[$repeater findITerm A] getNet]]]]
+  if {$own eq "" || $all eq ""} {
+    return ""
+  }
+  return [expr {$own - $all}]
+}
+
+proc balance_repeater_branches {block tolerance report} {
+  set moved 0
+  for {set round 0} {$round < 3} {incr round} {
+    set round_moved 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(wire\d+|clktrunk_\d+_\d+)$} [$inst getName]]} continue
+      # Clock repeaters only: the placement's own long-wire buffers share
+      # the name.
+      set input [$inst findITerm A]
+      if {[$input getNet] eq "NULL" || [[$input getNet] getSigType] ne "CLOCK"} continue
+      set late [repeater_lateness $inst]
+      if {$late eq "" || $late <= $tolerance} continue
+      set input [$inst findITerm A]
+      set net [$input getNet]
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        puts $report [format "%s late_ps %.1f no buffer above" [$inst getName] $late]
+        continue
+      }
+      set up_net [[[$driver getInst] findITerm A] getNet]
+      if {$up_net eq "NULL" || [$up_net getSigType] ne "CLOCK"} continue
+      $input disconnect
+      $input connect $up_net
+      estimate_parasitics -placement
+      set after [repeater_lateness $inst]
+      if {$after eq "" || abs($after) >= abs($late)} {
+        $input disconnect
+        $input connect $net
+        estimate_parasitics -placement
+        puts $report [format "%s late_ps %.1f on %s would be %s: kept on %s" [$inst getName] $late \
+          [$up_net getName] [expr {$after eq "" ? "unknown" : [format %.1f $after]}] [$net getName]]
+        continue
+      }
+      puts $report [format "%s late_ps %.1f moved from %s to %s late_ps %.1f" [$inst getName] $late \
+        [$net getName] [$up_net getName] $after]
+      incr moved
+      incr round_moved
+    }
+    if {!$round_moved} break
+  }
+  puts $report "repeaters_moved $moved"
+  return $moved
+}
+
+balance_repeater_branches $block 20.0 $trunk_report
+close $trunk_report
+
 set first [macro_latencies]
 set achieved $first
 for {set round 0} {$round < 12} {incr round} {
