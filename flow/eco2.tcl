@@ -103,9 +103,13 @@ close $report
 # punt path; on run 7's first round database with the gate move above, it
 # took the estimate from -10.7 to -19.4 ps (a resized driver's net, estimated
 # again, lost 12 ps at the state macros). On run 8's first round database
-# the swaps took -18.7 to -9.7 ps with 76 cells.
+# the swaps took -18.7 to -9.7 ps with 76 cells. Paths within 15 ps are
+# swapped: the incremental route moved paths by up to 8 ps from this
+# estimate in run 9 (base: u_lookup/key[43], not swapped with 5 ps or more
+# in hand, read 0.0 ps routed; narrowed: state macro 0's addr_in[9], +5.6 ->
+# -2.1 ps). SLVT stays far below its limit of 25% of the cells.
 set report [open $output_dir/eco2_vt_swaps.rpt w]
-swap_vt_on_failing_paths $block 5.0 3000 $report
+swap_vt_on_failing_paths $block 15.0 3000 $report
 close $report
 allow_delay_cells 1
 set report [open $output_dir/eco2_side_hold.rpt w]
