@@ -1,6 +1,10 @@
 # Procedures of the second ECO round (eco2.tcl). Times are in ps, as in the
 # SDC. Each writes one line for each change it makes to the report channel
-# that it is given.
+# that it is given. Commands take and give the user's unit (ps), while
+# OpenSTA's own objects (a path end's slack, worst_slack_cmd) are in
+# seconds. In runs 8 and 9 the margins of the hold and Vt steps went to
+# find_timing_paths in seconds and so came to nothing: those steps saw only
+# negative slack.
 
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
@@ -119,7 +123,7 @@ proc repair_hold_side_branches {block margin setup_margin prefix report} {
     set plan {}
     set found {}
     foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 400 \
-        -endpoint_path_count 1 -slack_max [expr {$margin * 1e-12}]] {
+        -endpoint_path_count 1 -slack_max $margin] {
       lappend found [list [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e12}] \
         [lreverse [lmap pin [[$path_end path] pins] {get_full_name $pin}]]]
     }
@@ -295,7 +299,7 @@ proc swap_vt_on_failing_paths {block margin limit report} {
   for {set round 0} {$round < 8 && $swapped < $limit} {incr round} {
     set names {}
     foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 400 \
-        -endpoint_path_count 5 -slack_max [expr {$margin * 1e-12}]] {
+        -endpoint_path_count 5 -slack_max $margin] {
       set pins [lreverse [lmap pin [[$path_end path] pins] {get_full_name $pin}]]
       set start -1
       for {set i [expr {[llength $pins] - 2}]} {$i >= 0} {incr i -1} {
