@@ -81,11 +81,13 @@ close $report
 global_route -start_incremental
 
 # Macros clocked too early for their write side (see eco2_procs.tcl). Their
-# read side keeps 40 ps, the hold of their inputs at FF may fall to -5 ps,
-# which the hold repair below then mends, and their clock pin keeps 65 ps
-# of slew at SS, about 50 ps at TT where the limit is 60.
+# read side keeps 40 ps, the hold of their inputs at FF may fall to -15 ps,
+# which the hold repair below then mends on side branches, and their clock
+# pin keeps 65 ps of slew at SS, about 50 ps at TT where the limit is 60.
+# With a floor of -5 ps, run 10's narrowed punt macro 0 stopped at a write
+# side of -12.5 ps, one drive short of -2.9 ps with its hold at -6.4 ps.
 set report [open $output_dir/eco2_late_macros.rpt w]
-delay_early_macros $block 5.0 40.0 -5.0 65.0 $report
+delay_early_macros $block 5.0 40.0 -15.0 65.0 $report
 close $report
 
 # Slow clock leaves, as in the first round, on the final wiring.
