@@ -521,3 +521,54 @@ Full sign-off run 6 on these layouts (``signoff.rst``) read setup -9.7 ps
 (4 endpoints) and hold met (+0.7 ps at FF) in the base outline, and setup
 -25.7 ps (5 endpoints) and hold met (+4.2 ps) in the narrowed one, with no
 pin over the slew limit in either and the clock pin slew met in both.
+
+Run 9
+-----
+
+Run 9 took both outlines' run 8 databases through the second ECO round
+again (commit 86ddcec); everything up to the first round's route is run 8's.
+The round now clocks a macro later where its write side misses setup from
+registers (``delay_early_macros`` in ``flow/eco2_procs.tcl``): a buffer goes
+between the macro's own clock buffer and its clock pin (25 fF), and is made
+weaker one drive at a time, from BUFx8 to BUFx2. The strongest drive that
+meets the write side with 5 ps in hand is kept, or the weakest that keeps
+40 ps on the read side, the hold of the macro's inputs at FF above -5 ps
+(hold repair follows) and the clock pin's slew at SS within 65 ps; where
+even a BUFx8 breaks one of them, the buffer is taken out again. Only the
+macro's own short clock net and the new one change, so the tree's nets keep
+their wires and extraction. ``insert_buffer`` names the new cell in the
+load's module with a number appended, so the step takes the cell that it
+returns; two first attempts in a scratch folder stopped on looking it up by
+name.
+
+==================================== ================ ==============
+figure, flow's extraction            base             narrowed
+==================================== ================ ==============
+macros clocked later                 5 (BUFx8 each,   3 (two BUFx8,
+                                     about 24 ps)     one BUFx4f)
+state macro 0: write side before,    -9.7, +11.9 ps;  -23.7, +5.6 ps;
+after (estimate); hold at FF after   +4.0 ps          +0.5 ps
+punt macros                          left: a BUFx8    write side met
+                                     took their hold
+                                     from -24.6 to
+                                     -39.5 ps
+second round: Vt swaps               69               51
+second round: side-branch hold cells 940              41
+second round: repair_timing -hold    412 cells        57 cells
+second round: estimate after repair  +0.4 / 0         +4.2 / 0
+second round: nets routed again      3,061            560
+second round: route, markers         13.2 min, 0      12.2 min, 0
+after the second round (ps)          -0.0 / -0.0      -2.0 / -2.0
+failing setup endpoints              1                1
+hold WNS at FF (ps)                  +0.5             +4.2
+cells, hold cells (SRAM pins)        65,149, 8,637    68,397, 12,797
+                                     (155)            (87)
+==================================== ================ ==============
+
+The base outline's last endpoint, ``u_lookup/key[43]`` from
+``u_parser/cfg_opcode[7]``, had 5 ps or more in the round's estimate, so its
+LVT cells were not swapped, and it came out of the incremental route at
+0.0 ps. In the narrowed outline state macro 0's ``addr_in[9]`` from
+``u_session/refresh_valid[3]`` read +5.6 ps in the estimate and -2.0 ps
+routed. The round therefore swaps Vt on paths within 15 ps from commit
+f9c6b93 on (run 10). Full sign-off run 7 on these layouts: ``signoff.rst``.

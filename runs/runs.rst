@@ -57,6 +57,8 @@ route 8     a705cc4   4       detailed route    -27.5     -1,498    -29.5     0 
 eco 8       a705cc4   4       second ECO round  -9.7      -14       +0.7      --       0     9,793
 narrow rt8  a705cc4   4       detailed route    --        --        --        0        0     10,078
 narrow eco8 a705cc4   4       second ECO round  -25.7     -33       +4.2      --       0     10,186
+eco 9       a705cc4   4       second ECO round  -0.0      -0.0      +0.5      --       0     9,797
+narrow eco9 a705cc4   4       second ECO round  -2.0      -2.0      +4.2      --       0     10,187
 =========== ========= ======= ================= ========= ========= ========= ======== ===== ==========
 
 The routed rows use OpenRCX parasitics in the flow, without 178 nets whose
@@ -84,3 +86,7 @@ rounds with the changes that ``eco.rst`` (Run 8) describes: the leaf split by
 place, and in the second round the balanced punt list gates, Vt swaps for
 setup, hold on side branches, far-load slew and the SDC read after the
 extraction.
+
+Run 9 takes run 8's first-round databases through the second ECO round
+again, which now clocks a macro later where its write side misses setup
+(``eco.rst``, Run 9); its sign-off is full sign-off run 7.

@@ -455,3 +455,44 @@ leaf's output). The same net carries the worst port register,
 ``scan_in`` ports are met: the second ECO round now reads the SDC after the
 extraction, so the port budgets see the same mean clock arrival as sign-off.
 
+Run 7
+-----
+
+Layouts of run 9 (``make gds`` and ``make gds-narrow`` with the flow of
+commit 86ddcec, RTL and netlist of a705cc4): run 8's databases through the
+second ECO round again, which now clocks a macro later where its write side
+misses setup (``eco.rst``, Run 9). ``signoff run --record`` (signoff 1.6d)
+ran on both outlines side by side, ``-j 8`` base (65 minutes) and ``-j 7``
+narrowed (51 minutes). Both print SIGNOFF OPEN: every check passes or fails
+only on an item listed in ``signoff/pending``. Base: 25 checks pass;
+narrowed: 26.
+
+============ ================================ ================================
+check        base                             narrowed
+============ ================================ ================================
+slack        open: setup -0.002 ps, 1         open: setup -2.0 ps, 1 endpoint
+             endpoint (run 6: -9.7 ps, 4);    (run 6: -25.7 ps, 5); hold met,
+             hold met, worst +0.5 ps at FF    worst +4.0 ps at FF
+clocks       open: port skew 68.5 ps at SS    open: port skew 83.4 ps at SS
+             (2 of 944); clock pin slew met   (15 of 944); clock pin slew met
+macros       open: 92 pin differences in      same
+             ``fakeram7_2048x39`` (DR-25)
+electrical   pass                             pass
+ir           pass: VDD 0.85%, VSS 0.87%       pass: VDD 1.13%, VSS 0.82%
+power        92.1 mW                          92.5 mW
+others       pass (function, logic, layout,   pass (and ``frozen``)
+             drc, lvs, goals)
+============ ================================ ================================
+
+The base outline's setup miss is 2 fs on one endpoint::
+
+   setup/func/SS: -2e-06 ns, u_parser/cfg_opcode[7]$_DFF_P_/QN to u_lookup/key[43]$_DFFE_PP_/D; 1 of 25260 endpoints miss, by 2e-06 ns in all
+
+Its path still has LVT cells: the second round swapped only paths within
+5 ps of its estimate, and this one had more there. State macros 0 and 1,
+the miss of run 6, are met behind their later clocks. The narrowed outline's
+miss is state macro 0's ``addr_in[9]`` from ``u_session/refresh_valid[3]``,
+the flop behind the long trunk net of the register tree (``wire14727``);
+the later clock took it from -25.7 ps to -2.0 ps, where the clock pin's slew
+limit stopped the step at BUFx4f. Port skew is as in run 6, since the tree
+is run 8's.

@@ -6,20 +6,20 @@ brownbul_pse is one slice of the PPPoE session termination engine of a BNG line 
 
 ## Targets and results
 
-The block is **not signed off** in either outline. Full sign-off run 6 passes 24 checks in the base outline and 25 in the narrowed one. The misses that remain stand in `signoff/pending` with their causes: setup into the state macros (-9.7 ps base, -25.7 ps narrowed), the skew of the configuration port registers, both from the register tree, and the state macro's view (DR-25). Hold, slew and clock pin slew are met in both outlines. Both outlines are built from one scan-inserted netlist, routed, repaired by two post-route ECO rounds and streamed to GDS (run 8). Each figure below names its run (records in `runs/`). Figures that depend on the SRAMs rest on the typical-only fakeram views and are estimates.
+The block is **not signed off** in either outline. Full sign-off run 7 prints SIGNOFF OPEN for both: 25 checks pass in the base outline and 26 in the narrowed one, and every miss stands in `signoff/pending` with its cause: setup (-0.002 ps on one endpoint base, -2.0 ps on one narrowed), the skew of the configuration port registers from the register tree, and the state macro's view (DR-25). Hold, slew and clock pin slew are met in both outlines. Both outlines are built from one scan-inserted netlist, routed, repaired by two post-route ECO rounds and streamed to GDS (run 9). Each figure below names its run (records in `runs/`). Figures that depend on the SRAMs rest on the typical-only fakeram views and are estimates.
 
-Full sign-off run 6 ran on the run 8 layouts of both outlines (flow of commit 97dca04, RTL of the DR-26 merge a705cc4), with `--record` (`runs/signoff.csv`).
+Full sign-off run 7 ran on the run 9 layouts of both outlines (flow of commit 86ddcec, RTL of the DR-26 merge a705cc4), with `--record` (`runs/signoff.csv`).
 
 | target | specification | base outline | narrowed outline | run |
 |---|---|---|---|---|
-| throughput | at least 562 Mpps (`bench_mpps`) | 562.8 Mpps at 0.888 ns | same | full sign-off run 6 |
+| throughput | at least 562 Mpps (`bench_mpps`) | 562.8 Mpps at 0.888 ns | same | full sign-off run 7 |
 | latency, no contention | at most 13 cycles | 12 cycles | same | same run |
-| setup, func, SS with 5% OCV | no negative slack | -9.7 ps, 4 endpoints (`u_session/s10_forward` into the state macros' write data); -16.2 ps and 64 in run 5 | -25.7 ps, 5 endpoints (into state macro 0's address); -20.0 ps in run 5 | same run |
-| hold, func and shift, SS to FF | no negative slack | met, worst +0.7 ps at FF (-12.4 ps in run 5) | met, worst +4.2 ps at FF (-13.8 ps in run 5) | same run |
-| hold buffers | small repair at the 2,864 macro inputs (plan) | 8,615 hold cells, 155 of them ending on an SRAM pin (run 7: 8,837 and 155) | 12,794, 87 on an SRAM pin | finish stage of run 8 |
-| slew, capacitance | Liberty's limits | met (2 pins over in run 5) | met (13 pins over in run 5) | full sign-off run 6 |
+| setup, func, SS with 5% OCV | no negative slack | -0.002 ps, 1 endpoint (`u_lookup/key[43]`); -9.7 ps and 4 in run 6 | -2.0 ps, 1 endpoint (into state macro 0's address); -25.7 ps and 5 in run 6 | same run |
+| hold, func and shift, SS to FF | no negative slack | met, worst +0.5 ps at FF (-12.4 ps in run 5) | met, worst +4.0 ps at FF (-13.8 ps in run 5) | same run |
+| hold buffers | small repair at the 2,864 macro inputs (plan) | 8,637 hold cells, 155 of them ending on an SRAM pin (run 7: 8,837 and 155) | 12,797, 87 on an SRAM pin | second ECO round of run 9 |
+| slew, capacitance | Liberty's limits | met (2 pins over in run 5) | met (13 pins over in run 5) | full sign-off run 7 |
 | clock pin slew | 60 ps at TT | met | met (185.3 ps on 7 pins in run 5) | same run |
-| port register skew | 5% of the period (44.4 ps) | 68.4 ps at SS, 2 of 944 (66.2 ps in run 5) | 83.5 ps at SS, 15 of 944 (84.9 ps and 13 in run 5) | same run |
+| port register skew | 5% of the period (44.4 ps) | 68.5 ps at SS, 2 of 944 (68.4 ps in run 6) | 83.4 ps at SS, 15 of 944 (83.5 ps in run 6) | same run |
 | static IR drop | at most 3% per rail | VDD 0.85%, VSS 0.87% | VDD 1.13%, VSS 0.82% | same run; `runs/ir_drop.rst` |
 | DRC, LVS, grid | no class of error beyond a stock block's | `drc`, `lvs`, `grid`, `placement` and `routing` pass; 0 detailed-route markers after both ECO rounds | same | same run |
 | SRAM views | the kit's LEF | `fakeram7_2048x39` differs in 92 pins, lengthened in the database for pin access (DR-25; three attempts that keep the LEF failed, `runs/pin_access.rst`) | same | same run |
@@ -27,12 +27,12 @@ Full sign-off run 6 ran on the run 8 layouts of both outlines (flow of commit 97
 | scan chains | nine chains, full scan | nine chains of 3 to 1,424 flops (11,395 scan flops), each pattern back after its length, with the scan_en protocol asserted | same chains | `make own-checks`, run 8 |
 | no unknown control output after reset | four-state simulation | none in 1,194 cycles of the final netlist | same | `make own-checks`, run 8 |
 | utilization | 42% base, 48% narrowed | 42.02% | 48.03% | `make own-checks`, run 8 |
-| die area | at most 113,000 um2 (base) | 112,936 um2 | 99,020 um2 | full sign-off run 6 |
+| die area | at most 113,000 um2 (base) | 112,936 um2 | 99,020 um2 | full sign-off run 7 |
 | kept pins in the narrowed outline | west, east, south equal; north order and pitch | -- | 532 west, 130 east and 23 south pins equal, 259 north pins 18.630 um lower in order and pitch | `make compare-pins`, run 8 |
-| power at TT | -- | 92.0 mW | 92.5 mW | full sign-off run 6 |
+| power at TT | -- | 92.1 mW | 92.5 mW | full sign-off run 7 |
 | size | about 47,000 cells | 48,605 synthesized, 65,116 after the ECO rounds | 68,388 | run 8 |
-| mutants | 85% of 30, 70% of 20 control | pass | pass | full sign-off run 6 |
-| coverage | 90% of lines and branches | pass (100% of lines, 98.3% of branches) | pass | full sign-off run 6 |
+| mutants | 85% of 30, 70% of 20 control | pass | pass | full sign-off run 7 |
+| coverage | 90% of lines and branches | pass (100% of lines, 98.3% of branches) | pass | full sign-off run 7 |
 
 ## RTL freeze
 
@@ -102,8 +102,8 @@ No constraint file sets a clock-path slew limit, so no own clock-slew check is n
 
 ## Open items and known weaknesses
 
-- Full sign-off run 6 printed FAIL for `electrical` in both outlines, and for `clocks` in the narrowed one, partly because pending rows (slew, hold, clock pin slew) had nothing left under them; those rows are removed. The checks still open are named in `signoff/pending`.
-- Setup into the state macros (base, -9.7 ps): the session update loop from `u_session/s10_forward` into the write data, SLVT throughout, with the state macro clocked 46 ps before the flop at SS. The punt write data class of run 5 (setup -16.2 ps, hold -12.4 ps) is met: the second ECO round moves the late punt list clock gates up their buffer chain and repairs hold on side branches of the failing paths. Moving a launching flop's clock pin on the routed database lost setup in two trials (`runs/eco.rst`, Run 8), State macro 0's read side has 517 ps of setup to spare and its inputs 18.0 ps of hold at FF (macro 1: 431 ps and 9.7 ps; OpenSTA on sign-off run 6's SPEF), so a macro clock about 10 ps later would meet both, for example through a weaker macro clock driver or the macros' place in the register tree; this was found after the last run and not tried. A write-data register beside the macro pins would also do, as a pipeline change with its review and the DR-13 test.
+- Full sign-off run 7 prints SIGNOFF OPEN for both outlines: every check passes or misses only on an item of `signoff/pending` (setup, port skew, the state macro's view). Run 6 had printed FAIL for `electrical` and `clocks` partly because pending rows had nothing left under them; those rows were removed.
+- Setup (base -0.002 ps, narrowed -2.0 ps, one endpoint each in full sign-off run 7): the second ECO round now clocks a macro later where its write side misses (a buffer between the macro's own clock buffer and its pin), which met the session update loop into the state macros (-9.7 ps in run 6). The base outline's last endpoint, `u_lookup/key[43]`, still has LVT cells, since the round swapped Vt only on paths within 5 ps of its estimate; the narrowed one is the late flop behind the register tree's trunk net (below). The punt write data class of run 5 is met since the second round moves the late punt list clock gates up their buffer chain and repairs hold on side branches. Moving a launching flop's clock pin on the routed database lost setup in two trials (`runs/eco.rst`, Run 8).
 - The ECO stage runs in two rounds (`runs/eco.rst`). The first routes every net again from its guides, since incremental routes stopped on DRT-1231 in run 6. The second works on sign-off's extraction of that wiring and routes only what it changed, clearing a net and starting again when the router stops on DRT-1231 (no stop in runs 7 and 8). It repairs setup by Vt swaps only, since repair_timing -setup there judged resized cells on estimated wires and lost setup in trials. In the narrowed outline its estimate did not hold on one path (-10.3 ps estimated, -25.7 ps routed). The first round and the route stages' own reports still read the SDC before the extraction, so their port budgets use a mean clock arrival measured without wires.
 - Slew: the second round resizes the drivers of far loads over 300 ps and puts a repeater halfway to the far loads where that is not enough (8 resizes in the base outline, 8 and 2 repeaters in the narrowed one); both outlines meet the slew limit in full sign-off run 6.
 - The ECO rounds' leaf split groups a slow leaf's sinks by place (at most six within 40 um); in run 8 it split 2 leaves in the base outline and 8 in the narrowed one, widest group 6.9 um, and clock pin slew is met in both.
