@@ -163,3 +163,67 @@ Only state macro 3 moved. The earlier net that the stage chose gave it
 more than the goal, so four BUFx2 pads make up the rest. In the narrowed
 outline state macro 3 had 0.1 ps out of its read pins at this stage, and
 the nearest earlier net gave it the same latency, so nothing moved there.
+
+Run 10: long trunk nets and late repeater branches
+--------------------------------------------------
+
+In full sign-off runs 6 and 7 the port register skew (68.5 ps base,
+83.4 ps narrowed) and the narrowed outline's setup miss came from the
+register tree's trunk. The tree builder balances its own levels, but
+``repair_clock_nets`` then breaks a long level net with a repeater and
+leaves the repeater's own net long: base ``wire17565`` (a BUFx16f) drove
+eleven BUFx24 leaf buffers and three macro buffers spread over 120 um, 59 ps
+of wire at the tree stage's estimate and 143 ps from it to the far leaf's
+output in sign-off run 6. The registers behind such a repeater carry one
+stage and a long wire more than their siblings.
+
+The clock tree stage now has two steps after ``repair_clock_nets``
+(``flow/cts.tcl``, commit 10f4828):
+
+- Long trunk nets: a clock net whose far load sees more than 30 ps of wire
+  at the estimate has its loads grouped along x, at most 40 um across, and
+  every group of two or more loads farther than 20 um from the driver gets a
+  BUFx16f at its centre (``cts_trunk_split.rpt``). The long wire then
+  carries one buffer input in place of many.
+- Late repeater branches: a clock repeater (``wire*`` from
+  ``repair_clock_nets`` or ``clktrunk_*`` from the step above, on a clock
+  net) whose registers are clocked more than 20 ps after the mean of all the
+  registers and clock gates of its tree (from the root, or from its clock
+  gate) is joined to the net one buffer further up, and kept there only
+  where that brings it nearer the mean; up to three rounds.
+
+Trials in a scratch folder on run 8's placed databases (not taken): the
+first version of the second step took the repeater's siblings on its own
+net as the reference, and left the base outline's ``u_verdict`` port
+registers 49 ps late behind ``wire17564``, whose siblings were all late
+too. Its first form also matched the placement's own long-wire buffers
+(also named ``wire*``) and moved a ``scan_en`` repeater; the step now takes
+only repeaters on clock nets and counts only clock pins.
+
+The port register figure below is an own estimate at the tree stage: the
+arrival at SS of every ``core_clk`` register on a path from an input port or
+to an output port (947 with the two clock gates), against their mean, with
+placement parasitics and M5 clock wires; sign-off measures the same after
+routing.
+
+==================================== ============ ============ ============ ============
+figure, tree stage                   base run 8   base run 10  narrow run 8 narrow run 10
+==================================== ============ ============ ============ ============
+long nets split, buffers added       --           5, 5         --           25, 52
+repeaters joined further up          --           15           --           35
+latest port register, over the mean  +62.0 ps     +31.6 ps     +72.3 ps     +43.6 ps
+earliest port register (no gates)    -45.6 ps     -20.3 ps     -58.3 ps     -51.0 ps
+setup WNS / TNS at SS after repair   -47.5 / -131 -4.3 / -4    -6.3 / -27   -8.1 / -12
+hold WNS at FF after repair          -57.2 ps     -1.4 ps      -8.9 ps      +2.7 ps
+hold buffers                         5,414        5,608        11,952       5,565
+register insertion at SS, min/max    426.8/787.0  438.8/726.8  434.6/714.2  436.4/684.1
+==================================== ============ ============ ============ ============
+
+Full sign-off run 8 on the routed layouts of this run (``signoff.rst``)
+read port skew 45.8 ps base and 44.6 ps narrowed at SS (limit 44.4; 68.5
+and 83.4 ps in run 7), met at TT and FF in both. The base outline's worst is
+now on the early side, behind ``wire17564``, which this step joined two
+levels up for its branch's mean; a move bounded by the branch's earliest
+and latest registers rather than its mean is the next step. The balanced
+tree also needs far less hold repair: the final layouts carry 5,970 and
+6,139 hold cells, against 8,637 and 12,797 in run 9 (``eco.rst``, Run 10).

@@ -572,3 +572,59 @@ LVT cells were not swapped, and it came out of the incremental route at
 ``u_session/refresh_valid[3]`` read +5.6 ps in the estimate and -2.0 ps
 routed. The round therefore swaps Vt on paths within 15 ps from commit
 f9c6b93 on (run 10). Full sign-off run 7 on these layouts: ``signoff.rst``.
+
+Run 10
+------
+
+Run 10 took both outlines from the clock tree again, with the tree stage's
+split of long trunk nets and its late repeater branches joined further up
+(``clock_tree_closure.rst``, Run 10), through both ECO rounds. The second
+round has three changes over run 9 (commits f9c6b93 to f51510d):
+
+- ``find_timing_paths`` takes its slack bound in ps, the user's unit. The
+  hold side-branch and Vt swap steps gave their margins in seconds, so in
+  runs 8 and 9 they saw only negative slack: the 5 ps margins came to
+  nothing, which is why run 9's ``u_lookup/key[43]`` (0.0 ps routed) kept
+  its LVT cells. A first start of run 10 with the old bound swapped 14 cells
+  and stopped at +5.0 ps estimated; it was stopped in the route and started
+  again.
+- Vt swaps on paths within 15 ps: the incremental route moved paths by up
+  to 8 ps from the round's estimate in run 9.
+- A later macro clock may take the macro's input hold at FF to -15 ps (was
+  -5 ps) for the hold repair after it: with -5 ps, the narrowed punt macro 0
+  stopped at a write side of -12.5 ps.
+
+==================================== ================ ==============
+figure, flow's extraction            base             narrowed
+==================================== ================ ==============
+route (ps), sign-off's extraction    -45.1 / -10,983  -42.2 / -2,079
+hold WNS at FF (ps) after the route  -21.2            -17.3
+first round: cells added, resized    356, 91          526, 33
+first round: estimate after repair   -9.0 / -10       +0.2 / 0
+first round: route from guides       23.5 min, 0      23.8 min, 0
+after the first round (ps)           -16.7 / -306     -30.9 / -739
+hold WNS at FF (ps), failing         -4.3, 41         +3.2, 0
+pins over the slew limit             19               12
+second round: gates moved            2                0
+second round: macros clocked later   6                5
+second round: far-load slew          8 changes        10 changes
+second round: Vt swaps               69               446
+second round: side-branch hold cells 23               68
+second round: estimate after repair  +12.7 / 0        +2.1 / 0
+second round: nets routed again      127              268
+second round: route, markers         15.6 min, 0      15.5 min, 0
+after the second round (ps)          +9.9 / 0         +3.8 / 0
+hold WNS at FF (ps), failing         +5.2, 0          +1.3, 0
+pins over the slew limit             0                0
+cells, hold cells (SRAM pins)        61,578, 5,970    61,916, 6,139
+                                     (156)            (5)
+==================================== ================ ==============
+
+The route left the punt macros' write data as the worst class in the base
+outline (192 of 509 failing endpoints at -45.1 ps). The second round clocks
+both punt macros, both state macros 0 and 1 and two lookup macros later,
+and every path then meets at the flow's extraction. Against run 9, the base
+outline has 3,571 fewer cells and 2,667 fewer hold cells, and the narrowed
+outline 6,481 and 6,658 fewer: the balanced register tree needs far less
+hold repair (hold buffers at the tree stage: 5,608 and 5,565, against 5,414
+and 11,952 in run 8).

@@ -59,6 +59,14 @@ narrow rt8  a705cc4   4       detailed route    --        --        --        0 
 narrow eco8 a705cc4   4       second ECO round  -25.7     -33       +4.2      --       0     10,186
 eco 9       a705cc4   4       second ECO round  -0.0      -0.0      +0.5      --       0     9,797
 narrow eco9 a705cc4   4       second ECO round  -2.0      -2.0      +4.2      --       0     10,187
+cts 10      a705cc4   4       clock tree        -4.3      -4        -1.4      not run  --    9,373
+grt 10      a705cc4   4       global route      -42.9     -2,455    +5.1      0        --    9,412
+route 10    a705cc4   4       detailed route    -45.1     -10,983   -21.2     0        0     9,412
+eco 10      a705cc4   4       second ECO round  +9.9      0         +5.2      --       0     9,465
+narrow ct10 a705cc4   4       clock tree        -8.1      -12       +2.7      not run  --    9,409
+narrow gr10 a705cc4   4       global route      -12.1     -192      +5.0      0        --    9,463
+narrow rt10 a705cc4   4       detailed route    -42.2     -2,079    -17.3     0        0     9,463
+narrow ec10 a705cc4   4       second ECO round  +3.8      0         +1.3      --       0     9,545
 =========== ========= ======= ================= ========= ========= ========= ======== ===== ==========
 
 The routed rows use OpenRCX parasitics in the flow, without 178 nets whose
@@ -90,3 +98,10 @@ extraction.
 Run 9 takes run 8's first-round databases through the second ECO round
 again, which now clocks a macro later where its write side misses setup
 (``eco.rst``, Run 9); its sign-off is full sign-off run 7.
+
+
+Run 10 goes from the clock tree again, with the trunk split and the late
+repeater branches joined further up (``clock_tree_closure.rst``, Run 10),
+and the second ECO round's corrected margins (``eco.rst``, Run 10). Its
+route rows are sign-off's extraction of the routed database, as read by
+the first ECO round; its sign-off is full sign-off run 8.

@@ -496,3 +496,59 @@ the flop behind the long trunk net of the register tree (``wire14727``);
 the later clock took it from -25.7 ps to -2.0 ps, where the clock pin's slew
 limit stopped the step at BUFx4f. Port skew is as in run 6, since the tree
 is run 8's.
+
+Run 8
+-----
+
+Layouts of run 10 (``make gds`` and ``make gds-narrow`` with the flow of
+commit f51510d, RTL and netlist of a705cc4): the tree stage's trunk split
+and late repeater branches (``clock_tree_closure.rst``, Run 10) and the
+second ECO round's corrected margins (``eco.rst``, Run 10). ``signoff run
+--record`` (signoff 1.6d) ran on both outlines side by side, ``-j 8`` base
+(57 minutes) and ``-j 7`` narrowed (47 minutes), from a second checkout of
+the same commit, where ``lock`` printed n/a; ``--only lock`` passes in this
+checkout on the merged commit. Setup and hold are met in both outlines for
+the first time. Both runs print FAIL for ``slack`` only because its pending
+setup row had nothing left under it; the rows are removed.
+
+============ ================================ ================================
+check        base                             narrowed
+============ ================================ ================================
+slack        pass*: setup +9.9 ps at SS       pass*: setup +3.8 ps at SS
+             (run 7: -0.002 ps); hold +5.2 ps (run 7: -2.0 ps); hold +1.3 ps
+             at FF                            at FF
+clocks       open: port skew 45.8 ps at SS    fail: port skew 44.6 ps at SS
+             (31 of 944, early side), met at  (1 of 944), met at TT and FF
+             TT (43.5) and FF (42.2); clock   (38.0, 38.2); clock pin slew
+             pin slew met (52.9 ps at TT)     60.02 ps at TT on one pin
+macros       open: 92 pin differences in      same
+             ``fakeram7_2048x39`` (DR-25)
+electrical   pass                             pass
+ir           pass: VDD 0.91%, VSS 0.95%       pass: VDD 1.18%, VSS 0.83%
+power        92.0 mW                          92.5 mW
+others       pass (function, logic, layout,   pass (and ``frozen``)
+             drc, lvs, goals)
+============ ================================ ================================
+
+\* printed FAIL for the pending setup row alone, now removed.
+
+Port skew (run 7: 68.5 ps base, 83.4 ps narrowed, both late) is now within
+1.4 ps and 0.2 ps of the limit at SS and met at TT and FF. In the base
+outline the register tree's branch behind ``wire17564`` went from late to
+early: the tree stage joined that repeater two levels up for its branch's
+mean, and ``u_verdict/verdict_room[3]`` on ``clkbuf_leaf_30_core_clk_regs``
+came out 45.8 ps before the mean after routing::
+
+   port_skew/func/SS/core_clk: 0.045838 ns (at most 0.0444), u_verdict/verdict_room[3]$_SDFF_PP1_/CLK at 0.4233, mean 0.4692; 31 of 944 port registers over
+
+In the narrowed outline one late register is left, as the tree stage's
+estimate had it (+43.6 ps there)::
+
+   port_skew/func/SS/core_clk: 0.044585 ns (at most 0.0444), u_ingress/in_valid$_SDFF_PP0_/CLK at 0.5222, mean 0.4776; 1 of 944 port registers over
+
+The narrowed outline's clock pin slew miss is new (met in runs 6 and 7)::
+
+   slew/func/TT: 60.019 ps (at most 60), u_punt/answer_bytes[20]$_DFF_P_/CLK; 1 of 11395 pins over
+
+The second ECO round splits a leaf whose register pins see more than 65 ps
+at SS, taken as about 50 ps at TT, and split none in this run.

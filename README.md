@@ -6,33 +6,33 @@ brownbul_pse is one slice of the PPPoE session termination engine of a BNG line 
 
 ## Targets and results
 
-The block is **not signed off** in either outline. Full sign-off run 7 prints SIGNOFF OPEN for both: 25 checks pass in the base outline and 26 in the narrowed one, and every miss stands in `signoff/pending` with its cause: setup (-0.002 ps on one endpoint base, -2.0 ps on one narrowed), the skew of the configuration port registers from the register tree, and the state macro's view (DR-25). Hold, slew and clock pin slew are met in both outlines. Both outlines are built from one scan-inserted netlist, routed, repaired by two post-route ECO rounds and streamed to GDS (run 9). Each figure below names its run (records in `runs/`). Figures that depend on the SRAMs rest on the typical-only fakeram views and are estimates.
+The block is **not signed off** in either outline. In full sign-off run 8, setup and hold are met in both outlines for the first time (+9.9 ps and +5.2 ps base, +3.8 ps and +1.3 ps narrowed). What remains stands in `signoff/pending` with its cause: port register skew at SS, 1.4 ps (base) and 0.2 ps (narrowed) over its limit and met at TT and FF, one clock pin 0.02 ps over the slew limit in the narrowed outline, and the state macro's view (DR-25). Both outlines are built from one scan-inserted netlist, routed, repaired by two post-route ECO rounds and streamed to GDS (run 10). Each figure below names its run (records in `runs/`). Figures that depend on the SRAMs rest on the typical-only fakeram views and are estimates.
 
-Full sign-off run 7 ran on the run 9 layouts of both outlines (flow of commit 86ddcec, RTL of the DR-26 merge a705cc4), with `--record` (`runs/signoff.csv`).
+Full sign-off run 8 ran on the run 10 layouts of both outlines (flow of commit f51510d, RTL of the DR-26 merge a705cc4), with `--record` (`runs/signoff.csv`).
 
 | target | specification | base outline | narrowed outline | run |
 |---|---|---|---|---|
-| throughput | at least 562 Mpps (`bench_mpps`) | 562.8 Mpps at 0.888 ns | same | full sign-off run 7 |
+| throughput | at least 562 Mpps (`bench_mpps`) | 562.8 Mpps at 0.888 ns | same | full sign-off run 8 |
 | latency, no contention | at most 13 cycles | 12 cycles | same | same run |
-| setup, func, SS with 5% OCV | no negative slack | -0.002 ps, 1 endpoint (`u_lookup/key[43]`); -9.7 ps and 4 in run 6 | -2.0 ps, 1 endpoint (into state macro 0's address); -25.7 ps and 5 in run 6 | same run |
-| hold, func and shift, SS to FF | no negative slack | met, worst +0.5 ps at FF (-12.4 ps in run 5) | met, worst +4.0 ps at FF (-13.8 ps in run 5) | same run |
-| hold buffers | small repair at the 2,864 macro inputs (plan) | 8,637 hold cells, 155 of them ending on an SRAM pin (run 7: 8,837 and 155) | 12,797, 87 on an SRAM pin | second ECO round of run 9 |
-| slew, capacitance | Liberty's limits | met (2 pins over in run 5) | met (13 pins over in run 5) | full sign-off run 7 |
-| clock pin slew | 60 ps at TT | met | met (185.3 ps on 7 pins in run 5) | same run |
-| port register skew | 5% of the period (44.4 ps) | 68.5 ps at SS, 2 of 944 (68.4 ps in run 6) | 83.4 ps at SS, 15 of 944 (83.5 ps in run 6) | same run |
-| static IR drop | at most 3% per rail | VDD 0.85%, VSS 0.87% | VDD 1.13%, VSS 0.82% | same run; `runs/ir_drop.rst` |
+| setup, func, SS with 5% OCV | no negative slack | met, +9.9 ps (-0.002 ps in run 7, -9.7 ps in run 6) | met, +3.8 ps (-2.0 ps in run 7, -25.7 ps in run 6) | same run |
+| hold, func and shift, SS to FF | no negative slack | met, worst +5.2 ps at FF (-12.4 ps in run 5) | met, worst +1.3 ps at FF (-13.8 ps in run 5) | same run |
+| hold buffers | small repair at the 2,864 macro inputs (plan) | 5,970 hold cells, 156 of them ending on an SRAM pin (run 9: 8,637) | 6,139, 5 on an SRAM pin (run 9: 12,797) | second ECO round of run 10 |
+| slew, capacitance | Liberty's limits | met (2 pins over in run 5) | met (13 pins over in run 5) | full sign-off run 8 |
+| clock pin slew | 60 ps at TT | met, 52.9 ps | 60.02 ps on 1 of 11,395 pins (met in runs 6 and 7) | same run |
+| port register skew | 5% of the period (44.4 ps) | 45.8 ps at SS, 31 of 944 (early side); 43.5 ps TT, 42.2 ps FF (68.5 ps at SS in run 7) | 44.6 ps at SS, 1 of 944; 38.0 ps TT, 38.2 ps FF (83.4 ps at SS in run 7) | same run |
+| static IR drop | at most 3% per rail | VDD 0.91%, VSS 0.95% | VDD 1.18%, VSS 0.83% | same run; `runs/ir_drop.rst` |
 | DRC, LVS, grid | no class of error beyond a stock block's | `drc`, `lvs`, `grid`, `placement` and `routing` pass; 0 detailed-route markers after both ECO rounds | same | same run |
 | SRAM views | the kit's LEF | `fakeram7_2048x39` differs in 92 pins, lengthened in the database for pin access (DR-25; three attempts that keep the LEF failed, `runs/pin_access.rst`) | same | same run |
-| SLVT share | at most 25% of cells | 9.84% of 65,116 cells | 9.88% of 68,388 cells | `make own-checks`, run 8 |
-| scan chains | nine chains, full scan | nine chains of 3 to 1,424 flops (11,395 scan flops), each pattern back after its length, with the scan_en protocol asserted | same chains | `make own-checks`, run 8 |
-| no unknown control output after reset | four-state simulation | none in 1,194 cycles of the final netlist | same | `make own-checks`, run 8 |
-| utilization | 42% base, 48% narrowed | 42.02% | 48.03% | `make own-checks`, run 8 |
-| die area | at most 113,000 um2 (base) | 112,936 um2 | 99,020 um2 | full sign-off run 7 |
-| kept pins in the narrowed outline | west, east, south equal; north order and pitch | -- | 532 west, 130 east and 23 south pins equal, 259 north pins 18.630 um lower in order and pitch | `make compare-pins`, run 8 |
-| power at TT | -- | 92.1 mW | 92.5 mW | full sign-off run 7 |
-| size | about 47,000 cells | 48,605 synthesized, 65,116 after the ECO rounds | 68,388 | run 8 |
-| mutants | 85% of 30, 70% of 20 control | pass | pass | full sign-off run 7 |
-| coverage | 90% of lines and branches | pass (100% of lines, 98.3% of branches) | pass | full sign-off run 7 |
+| SLVT share | at most 25% of cells | 11.40% of 61,578 cells | 11.93% of 61,916 cells | `make own-checks`, run 10 |
+| scan chains | nine chains, full scan | nine chains of 3 to 1,424 flops (11,395 scan flops), each pattern back after its length, with the scan_en protocol asserted | same chains | `make own-checks`, run 10 |
+| no unknown control output after reset | four-state simulation | none in 1,194 cycles of the final netlist | same | `make own-checks`, run 10 |
+| utilization | 42% base, 48% narrowed | 42.02% | 48.03% | `make own-checks`, run 10 |
+| die area | at most 113,000 um2 (base) | 112,936 um2 | 99,020 um2 | full sign-off run 8 |
+| kept pins in the narrowed outline | west, east, south equal; north order and pitch | -- | 532 west, 130 east and 23 south pins equal, 259 north pins 18.630 um lower in order and pitch | `make compare-pins`, run 10 |
+| power at TT | -- | 92.0 mW | 92.5 mW | full sign-off run 8 |
+| size | about 47,000 cells | 48,605 synthesized, 61,578 after the ECO rounds | 61,916 | run 10 |
+| mutants | 85% of 30, 70% of 20 control | pass | pass | full sign-off run 8 |
+| coverage | 90% of lines and branches | pass (100% of lines, 98.3% of branches) | pass | full sign-off run 8 |
 
 ## RTL freeze
 
@@ -102,20 +102,21 @@ No constraint file sets a clock-path slew limit, so no own clock-slew check is n
 
 ## Open items and known weaknesses
 
-- Full sign-off run 7 prints SIGNOFF OPEN for both outlines: every check passes or misses only on an item of `signoff/pending` (setup, port skew, the state macro's view). Run 6 had printed FAIL for `electrical` and `clocks` partly because pending rows had nothing left under them; those rows were removed.
-- Setup (base -0.002 ps, narrowed -2.0 ps, one endpoint each in full sign-off run 7): the second ECO round now clocks a macro later where its write side misses (a buffer between the macro's own clock buffer and its pin), which met the session update loop into the state macros (-9.7 ps in run 6). The base outline's last endpoint, `u_lookup/key[43]`, still has LVT cells, since the round swapped Vt only on paths within 5 ps of its estimate; the narrowed one is the late flop behind the register tree's trunk net (below). The punt write data class of run 5 is met since the second round moves the late punt list clock gates up their buffer chain and repairs hold on side branches. Moving a launching flop's clock pin on the routed database lost setup in two trials (`runs/eco.rst`, Run 8).
-- The ECO stage runs in two rounds (`runs/eco.rst`). The first routes every net again from its guides, since incremental routes stopped on DRT-1231 in run 6. The second works on sign-off's extraction of that wiring and routes only what it changed, clearing a net and starting again when the router stops on DRT-1231 (no stop in runs 7 and 8). It repairs setup by Vt swaps only, since repair_timing -setup there judged resized cells on estimated wires and lost setup in trials. In the narrowed outline its estimate did not hold on one path (-10.3 ps estimated, -25.7 ps routed). The first round and the route stages' own reports still read the SDC before the extraction, so their port budgets use a mean clock arrival measured without wires.
-- Slew: the second round resizes the drivers of far loads over 300 ps and puts a repeater halfway to the far loads where that is not enough (8 resizes in the base outline, 8 and 2 repeaters in the narrowed one); both outlines meet the slew limit in full sign-off run 6.
-- The ECO rounds' leaf split groups a slow leaf's sinks by place (at most six within 40 um); in run 8 it split 2 leaves in the base outline and 8 in the narrowed one, widest group 6.9 um, and clock pin slew is met in both.
-- Port register skew and the narrowed outline's setup miss come from the register tree (the tree that also clocks the SRAMs): in each outline one of its trunk nets carries a BUFx16f repeater (`wire17565` base, `wire14727` narrowed) that drives 11 or 12 leaf buffers over about 53 fF, and the leaves at its far end are 128 to 143 ps after it at SS. `u_config/table_address[9]` sits on such a leaf (68.4 ps and 83.5 ps over the mean), and so does the narrowed outline's `u_session/refresh_valid[3]` (604 ps against 415 ps for state macro 0). The fix is in the clock tree stage, not tried. The clock network still holds delay cells: HB4 cells in front of the cloned parser gate and BUFx2 pads in front of some macro clock buffers.
+- Full sign-off run 8 printed FAIL for `slack` in both outlines only because its pending setup row had nothing left under it; the rows are removed. Run 8 ran from a second checkout of the same commit, where `lock` printed n/a; `signoff run --only lock` passes in this checkout.
+- Setup and hold are met in both outlines (full sign-off run 8). The second ECO round clocks a macro later where its write side misses (a buffer between the macro's own clock buffer and its pin, `runs/eco.rst`, Runs 9 and 10), swaps Vt on paths within 15 ps, and repairs hold on side branches. Until run 10 its hold and Vt steps gave their margins to `find_timing_paths` in seconds instead of ps, so they saw only negative slack. Moving a launching flop's clock pin on the routed database lost setup in two trials (`runs/eco.rst`, Run 8).
+- The ECO stage runs in two rounds (`runs/eco.rst`). The first routes every net again from its guides, since incremental routes stopped on DRT-1231 in run 6. The second works on sign-off's extraction of that wiring and routes only what it changed, clearing a net and starting again when the router stops on DRT-1231 (no stop in runs 7 to 10). It repairs setup by Vt swaps only, since repair_timing -setup there judged resized cells on estimated wires and lost setup in trials. Its estimate and the routed result differ by a few ps (run 10: +12.7 and +2.1 ps estimated, +9.9 and +3.8 ps routed; run 8's narrowed outline: -10.3 and -25.7 ps on one path). The first round and the route stages' own reports still read the SDC before the extraction, so their port budgets use a mean clock arrival measured without wires.
+- Slew: the second round resizes the drivers of far loads over 300 ps and puts a repeater halfway to the far loads where that is not enough (run 10: 8 changes in the base outline, 10 in the narrowed one); both outlines meet the slew limit in full sign-off run 8.
+- The ECO rounds' leaf split groups a slow leaf's sinks by place (at most six within 40 um); in run 8 it split 2 leaves in the base outline and 8 in the narrowed one, widest group 6.9 um; the second round of run 10 split none.
+- Port register skew at SS is 45.8 ps (base, on the early side) and 44.6 ps (narrowed) against 44.4 ps, and met at TT and FF (full sign-off run 8; 68.5 and 83.4 ps in run 7). The clock tree stage now splits the register tree's long trunk nets and joins late repeater branches one level up (`runs/clock_tree_closure.rst`, Run 10); it judges a branch by its mean, and the base outline's branch behind `wire17564` came out early after routing. The clock network still holds delay cells: HB4 cells in front of the cloned parser gate and BUFx2 pads in front of some macro clock buffers, and the second ECO round adds one buffer in front of each macro that it clocks later.
+- Clock pin slew in the narrowed outline: one pin (`u_punt/answer_bytes[20]`) reads 60.02 ps at TT against 60 in full sign-off run 8 (met in runs 6 and 7). The second ECO round splits leaves over 65 ps at SS, taken as about 50 ps at TT, and split none.
 - The stage reports counted hold buffers by top-level name only until commit 5fc9b86, and every earlier hold buffer figure in `runs/` is such a count (run 6's final base layout held 12,820 hold cells, not 2,513). The stage report now counts at every level; run 7's counts come from its finish stage, which counted the same way. The layouts do not depend on the count.
 - The punt read side of DR-26 reads the punt macros up to twice as often as needed (every cycle of a stall), and the read pointer's adder and compare still drive the macro pins (low findings of its review). Setup from `punt_ready` into `read_ptr[7]` is met in full sign-off run 6 (+38.3 ps; -10.9 ps in run 5), after the Vt swaps of the second ECO round.
 - The rotated state macros' pins have no legal access with the kit's abstract (DR-25). Three attempts that keep the LEF are recorded in `runs/pin_access.rst`; the best one routes cleanly but breaks deck rule M4.W.5, so the route stage still lengthens the pins in the database, which sign-off's `macros` check finds.
-- The narrowed outline carries the base outline's chains, which its placement spreads out, so it needs 12,794 hold cells against 8,615 in the base outline (run 8). Its hold from the `scan_in` ports, which missed in run 5, is met since the second ECO round reads the SDC after the extraction.
+- The narrowed outline carries the base outline's chains, which its placement spreads out; with the balanced register tree it needs 6,139 hold cells against 5,970 in the base outline (run 10; 12,797 and 8,637 in run 9). Its hold from the `scan_in` ports, which missed in run 5, is met since the second ECO round reads the SDC after the extraction.
 - The finish stage renames a net that carries a port's name without being the port's net (the narrowed outline's flop behind `scan_out[0]` once shorted its output buffer in the netlist).
 - `constraints/flow.sdc` gives `scan_en` a nine-cycle setup multicycle to `core_clk` and a false path to the three `tref_clk` flops. The scan shift testbench asserts the protocol that the multicycle relies on; the false path to `tref_clk` rests on its written reason (no common period, timed in shift mode).
 - Both bucket hash polynomials (0x233 and 0x3D9) are divisible by x+1, so a key's two bucket numbers always have equal parity and the table works as two independent halves. Capacity is not lost, but the hashes are less independent than two unrelated polynomials would be.
 - The idle-across-a-wrap run (`make bench-wrap`, 15 M cycles, 85 s) is outside the sign-off run list because of the 40 s budget. Mutants that only a wrap or a longer count reaches are listed in `tb/README.rst`.
-- CI passed on a clean clone with an empty HOME in 15.5 minutes at commit bc140eb on an idle machine (14.7 minutes at 6acfa37; 21.5 minutes at 2b66aec, at the lowest priority beside the run 7 flow). The later commits change documents and `signoff/pending` only.
+- CI passed on a clean clone with an empty HOME at commit 4924bd1 in 40.7 minutes, at a lower priority beside the run 10 flows (15.5 minutes at bc140eb on an idle machine). The later commits change the clock tree and second ECO round scripts, which CI does not run, and documents.
 - The flow's own extraction (OpenRCX) writes the plain slashes of flat names as dividers, so the route and finish stages' reports miss nets (about 1,000 in the narrowed outline). The ECO rounds repair on sign-off's extraction and read their own with `|` as the divider, which has every net.
 - Release 1.0 is not declared, since neither outline is signed off.
