@@ -117,6 +117,6 @@ No constraint file sets a clock-path slew limit, so no own clock-slew check is n
 - `constraints/flow.sdc` gives `scan_en` a nine-cycle setup multicycle to `core_clk` and a false path to the three `tref_clk` flops. The scan shift testbench asserts the protocol that the multicycle relies on; the false path to `tref_clk` rests on its written reason (no common period, timed in shift mode).
 - Both bucket hash polynomials (0x233 and 0x3D9) are divisible by x+1, so a key's two bucket numbers always have equal parity and the table works as two independent halves. Capacity is not lost, but the hashes are less independent than two unrelated polynomials would be.
 - The idle-across-a-wrap run (`make bench-wrap`, 15 M cycles, 85 s) is outside the sign-off run list because of the 40 s budget. Mutants that only a wrap or a longer count reaches are listed in `tb/README.rst`.
-- CI passed on a clean clone with an empty HOME at commit 4924bd1 in 40.7 minutes, at a lower priority beside the run 10 flows (15.5 minutes at bc140eb on an idle machine). The later commits change the clock tree and second ECO round scripts, which CI does not run, and documents.
+- CI passed on a clean clone with an empty HOME at commit 4623301 in 14.7 minutes (880 s), beside the view generation of run 10 (4924bd1: 40.7 minutes at a lower priority beside the run 10 flows; bc140eb: 15.5 minutes on an idle machine). The later commits change documents only.
 - The flow's own extraction (OpenRCX) writes the plain slashes of flat names as dividers, so the route and finish stages' reports miss nets (about 1,000 in the narrowed outline). The ECO rounds repair on sign-off's extraction and read their own with `|` as the divider, which has every net.
 - Release 1.0 is not declared, since neither outline is signed off.
