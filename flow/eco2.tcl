@@ -77,8 +77,49 @@ if {[llength $moved_nets]} {
 }
 close $report
 
+# PORT REGISTERS, LATE SIDE
+# Sign-off run 8 on run 10's narrowed databases read u_ingress/in_valid
+# 44.6 ps after the mean at SS (limit 44.4): its leaf, clkbuf_leaf_15, hangs
+# one buffer deeper (clkbuf_2_0_0) than its neighbours. A port register more
+# than 36 ps late at SS or FF is moved to a leaf within 30 um whose registers
+# stand nearer the mean (advance_late_port_registers); the 8 ps left to the
+# limit is for the routing of the changed nets.
+set report [open $output_dir/eco2_port_skew.rpt w]
+set port_registers [port_register_pins]
+set port_means [list [mean_clock_arrival core_clk slow] [mean_clock_arrival core_clk fast]]
+puts $report [format "mean_ps SS %.1f FF %.1f" {*}$port_means]
+report_port_skew $port_registers $port_means before $report
+lassign [advance_late_port_registers $block $port_registers $port_means 36.0 30.0 $report] port_moved_nets port_touched_nets
+if {[llength $port_touched_nets]} {
+  # A move that was put back leaves its nets' pins as the extraction has
+  # them: those take sign-off's parasitics again, and only the changed nets
+  # the estimate from their placement.
+  reannotate_after_moves $parasitics_dir/SS.spef $parasitics_dir/FF.spef \
+    [lsort -unique [concat $moved_nets $port_moved_nets]] $report
+}
+flush $report
+
 # REPAIR
 global_route -start_incremental
+
+# Slow clock leaves, as in the first round, on the final wiring. The wire
+# sets most of a long leaf's slew, and one RC set serves every corner, so
+# slew at TT is little below that at SS: run 10's narrowed
+# u_punt/answer_bytes[20] read 60.8 ps at SS and 60.0 ps at TT in sign-off
+# run 8, where the limit of 60 ps holds at TT. With 65 ps at SS this step
+# split nothing there; leaves are now split above 56 ps at SS.
+split_slow_clock_leaves $block 56.0 clkleaf_eco2 $output_dir/eco2_leaf_split.rpt
+
+# PORT REGISTERS, EARLY SIDE
+# Sign-off run 8 on run 10's base databases read 31 port registers more than
+# 44.4 ps before the mean at SS (u_verdict/verdict_room[3] at -45.8 ps): the
+# leaves under the split trunks and the subtree of the verdict output gate,
+# whose 112 port registers stood 40 to 46 ps early. Each such leaf or
+# subtree gets a buffer at its driver, made weaker step by step until its
+# port registers come within 36 ps of the mean (delay_early_port_registers).
+set port_buffers [delay_early_port_registers $block $port_registers $port_means 36.0 56.0 clkport_eco2 $report]
+report_port_skew $port_registers $port_means after $report
+close $report
 
 # Macros clocked too early for their write side (see eco2_procs.tcl). Their
 # read side keeps 40 ps, the hold of their inputs at FF may fall to -15 ps,
@@ -89,9 +130,6 @@ global_route -start_incremental
 set report [open $output_dir/eco2_late_macros.rpt w]
 delay_early_macros $block 5.0 40.0 -15.0 65.0 $report
 close $report
-
-# Slow clock leaves, as in the first round, on the final wiring.
-split_slow_clock_leaves $block 65.0 clkleaf_eco2 $output_dir/eco2_leaf_split.rpt
 
 # The new buffers' wires are estimated from their placement, so slew repair
 # keeps a tenth of the limit in hand.

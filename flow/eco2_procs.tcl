@@ -446,3 +446,359 @@ proc delay_early_macros {block margin read_margin hold_floor slew_limit report} 
   puts $report "late_macro_buffers $kept_count"
   return $kept_count
 }
+
+# PORT REGISTER SKEW
+# Sign-off holds every register on a port path within 44.4 ps (5% of the
+# period) of the mean clock arrival of all the clock's registers, at each
+# corner. Arrivals here are those of the SDC's own measure
+# (::clock_arrival::at_vertex, in seconds), which gave sign-off run 8's
+# figures to the tenth of a ps on run 10's databases (45.8 ps at SS in the
+# base outline, 44.6 ps in the narrowed one); the pin property
+# arrival_max_rise read up to 30 ps more on the same pins.
+proc port_register_pins {} {
+  set skip {core_clk tref_clk scan_en scan_in}
+  set inputs [lmap port [all_inputs] {
+    if {[get_name $port] in $skip} continue
+    set port
+  }]
+  set registers {}
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
+      [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    if {[$pin is_top_level_port]} continue
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} continue
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL"} continue
+    dict set registers [$clock getName] $clock
+  }
+  return [dict values $registers]
+}
+
+# {slow_ps fast_ps} of a clock pin's arrival from core_clk, or "" where the
+# clock does not reach it.
+proc core_clock_arrival {iterm} {
+  set pin [iterm_pin $iterm]
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $found core_clk slow] || ![dict exists $found core_clk fast]} {
+    return ""
+  }
+  return [list [expr {[dict get $found core_clk slow] * 1e12}] [expr {[dict get $found core_clk fast] * 1e12}]]
+}
+
+# {slow_lo slow_hi fast_lo fast_hi} of the registers' offsets from the means.
+proc port_offset_range {iterms means} {
+  lassign $means mean_slow mean_fast
+  # The arrivals at a vertex are brought up to date by a search; a slew or
+  # a delay query alone leaves them as they were before the last edit.
+  sta::worst_slack_cmd max
+  set slow {}
+  set fast {}
+  foreach iterm $iterms {
+    set arrival [core_clock_arrival $iterm]
+    if {$arrival eq ""} continue
+    lappend slow [expr {[lindex $arrival 0] - $mean_slow}]
+    lappend fast [expr {[lindex $arrival 1] - $mean_fast}]
+  }
+  if {![llength $slow]} {
+    return ""
+  }
+  return [list [tcl::mathfunc::min {*}$slow] [tcl::mathfunc::max {*}$slow] \
+    [tcl::mathfunc::min {*}$fast] [tcl::mathfunc::max {*}$fast]]
+}
+
+proc range_worst {range} {
+  return [tcl::mathfunc::max {*}[lmap value $range {expr {abs($value)}}]]
+}
+
+proc format_range {range} {
+  if {$range eq ""} {
+    return "none"
+  }
+  return [format "SS %+.1f..%+.1f FF %+.1f..%+.1f" {*}$range]
+}
+
+# The clock pins below a clock net, through buffers and clock gates, and
+# whether a macro's clock is among them.
+proc clock_subtree {net} {
+  set pins {}
+  set macro 0
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        set macro 1
+        continue
+      }
+      set name [$master getName]
+      if {[regexp {^BUF} $name] || ([regexp {^ICG} $name] && [[$iterm getMTerm] getName] eq "CLK")} {
+        set output [expr {[regexp {^BUF} $name] ? [$inst findITerm Y] : [$inst findITerm GCLK]}]
+        if {[$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pins $iterm
+      }
+    }
+  }
+  return [list $pins $macro]
+}
+
+proc ports_among {pins port_set} {
+  set found {}
+  foreach pin $pins {
+    if {[dict exists $port_set $pin]} {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+
+proc clock_net_input {net} {
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    return ""
+  }
+  set inst [$driver getInst]
+  set name [[$inst getMaster] getName]
+  if {[regexp {^BUF} $name]} {
+    set input [$inst findITerm A]
+  } elseif {[regexp {^ICG} $name]} {
+    set input [$inst findITerm CLK]
+  } else {
+    return ""
+  }
+  if {[$input getNet] eq "NULL" || [[$input getNet] getSigType] ne "CLOCK"} {
+    return ""
+  }
+  return $input
+}
+
+# Early port registers: a buffer is put between the driver of their clock
+# net and all its loads, at the driver, and made weaker one drive at a time
+# until the port registers below it come within target of the mean at both
+# corners. The net is the leaf, or the highest net above it (through
+# buffers and clock gates) whose port registers all stand more than
+# target - 10 ps early and whose subtree holds no macro clock. A step is
+# kept only while no port register below it goes more than target late and
+# no clock pin below the buffer sees more than slew_limit at SS.
+proc delay_early_port_registers {block registers means target slew_limit prefix report} {
+  set steps {BUFx24 BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2}
+  set port_set {}
+  foreach iterm $registers {
+    dict set port_set $iterm 1
+  }
+  set candidates {}
+  foreach iterm $registers {
+    set range [port_offset_range [list $iterm] $means]
+    if {$range eq "" || min([lindex $range 0], [lindex $range 2]) >= -$target} continue
+    set net [$iterm getNet]
+    while {1} {
+      set input [clock_net_input $net]
+      if {$input eq ""} break
+      set up [$input getNet]
+      lassign [clock_subtree $up] pins macro
+      set ports [ports_among $pins $port_set]
+      set up_range [port_offset_range $ports $means]
+      if {$macro || $up_range eq "" || max([lindex $up_range 1], [lindex $up_range 3]) > -($target - 10.0)} break
+      set net $up
+    }
+    dict set candidates [$net getName] $net
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set count 0
+  dict for {name net} $candidates {
+    lassign [clock_subtree $net] pins macro
+    set ports [ports_among $pins $port_set]
+    set before [port_offset_range $ports $means]
+    set driver [net_driver $net]
+    if {$driver eq "" || $before eq ""} continue
+    set loads [lmap iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} continue
+      iterm_pin $iterm
+    }]
+    puts $report [format "net %s driver %s loads %d port_registers %d %s" $name \
+      [[$driver getInst] getName] [llength $loads] [llength $ports] [format_range $before]]
+    lassign [lrange [[$driver getInst] getLocation] 0 1] x y
+    set pad_name ${prefix}_${count}_
+    set pad [insert_buffer -buffer_cell [lindex $steps 0]_ASAP7_75t_L -load_pins $loads \
+      -buffer_name $pad_name -net_name ${pad_name}net \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
+    set pad_inst [sta::sta_to_db_inst $pad]
+    if {$pad_inst eq "NULL" || $pad_inst eq ""} {
+      error "delay_early_port_registers: insert_buffer gave no cell for $name"
+    }
+    set pad_net [[$pad_inst findITerm Y] getNet]
+    set kept ""
+    foreach step $steps {
+      set cell ${step}_ASAP7_75t_L
+      replace_cell $pad [lindex [get_lib_cells $cell] 0]
+      set range [port_offset_range $ports $means]
+      set slew 0.0
+      foreach iterm $pins {
+        set slew [expr {max($slew, [get_property [iterm_pin $iterm] slew_max])}]
+      }
+      set fits [expr {max([lindex $range 1], [lindex $range 3]) <= $target && $slew <= $slew_limit}]
+      puts $report [format "  %s %s %s slew %.1f%s" [$pad_inst getName] $cell [format_range $range] $slew \
+        [expr {$fits ? "" : " over a limit"}]]
+      if {!$fits} break
+      set kept $cell
+      if {min([lindex $range 0], [lindex $range 2]) >= -$target} break
+    }
+    if {$kept eq ""} {
+      remove_buffers [list $pad]
+      puts $report "  [$pad_inst getName] taken out"
+    } else {
+      if {[get_property $pad ref_name] ne $kept} {
+        replace_cell $pad [lindex [get_lib_cells $kept] 0]
+      }
+      lappend ::split_clock_nets [$pad_net getName]
+      incr count
+      puts $report [format "  kept %s %s" $kept [format_range [port_offset_range $ports $means]]]
+    }
+    flush $report
+  }
+  puts $report "early_port_buffers $count"
+  return $count
+}
+
+# Late port registers: each one's clock pin is moved to a nearby leaf of the
+# same tree (below the same clock gate, or the root) whose registers stand
+# nearer the mean, and kept there where the moved register and the port
+# registers on both leaves then stand within target of the mean at both
+# corners. Moving the leaf's buffer one level up instead (tried on run 10's
+# narrowed databases: clkbuf_leaf_15 from clknet_2_0_0 to clknet_1_0_1)
+# changed the estimate of two trunk nets with eleven and four loads, and
+# the round's estimate then read u_punt/room_used[4] 45.4 ps late and setup
+# at -45.6 ps. Returns {changed touched}: the nets whose pins changed, and
+# every net that a trial touched, moves put back included. The caller
+# reads the extraction again where any net was touched
+# (reannotate_after_moves): the estimator holds a net that odb edits
+# touched as invalid, and the next repair stops on that (EST-0104).
+proc clock_tree_top_net {net} {
+  while {1} {
+    set input [clock_net_input $net]
+    if {$input eq "" || ![regexp {^BUF} [[[$input getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [$input getNet]
+  }
+}
+
+proc leaf_offset {net means} {
+  set offsets {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" || [[$iterm getMTerm] getName] ne "CLK"} continue
+    if {![regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} continue
+    set arrival [core_clock_arrival $iterm]
+    if {$arrival eq ""} continue
+    lappend offsets [expr {[lindex $arrival 0] - [lindex $means 0]}]
+  }
+  return [mean_of_list $offsets]
+}
+
+proc mean_of_list {values} {
+  if {![llength $values]} {
+    return ""
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc advance_late_port_registers {block registers means target span_um report} {
+  set port_set {}
+  foreach iterm $registers {
+    dict set port_set $iterm 1
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set span [expr {$span_um * $dbu}]
+  # Leaves: clock nets driven by a buffer with register clock pins on them.
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [net_driver $net]
+    if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+    if {![llength [clock_sinks $net]]} continue
+    lappend leaves $net
+  }
+  set changed {}
+  set touched {}
+  foreach iterm $registers {
+    set range [port_offset_range [list $iterm] $means]
+    if {$range eq "" || max([lindex $range 1], [lindex $range 3]) <= $target} continue
+    set from [$iterm getNet]
+    set top [clock_tree_top_net $from]
+    lassign [lrange [$iterm getAvgXY] 1 2] x y
+    # The nearest leaves of the same tree whose registers stand within
+    # target - 16 ps of the mean at SS, nearest first.
+    set choices {}
+    foreach leaf $leaves {
+      if {$leaf eq $from || [clock_tree_top_net $leaf] ne $top} continue
+      set near 0
+      foreach sink [clock_sinks $leaf] {
+        lassign [lrange [$sink getAvgXY] 1 2] sx sy
+        if {abs($sx - $x) + abs($sy - $y) <= $span} {
+          set near 1
+          break
+        }
+      }
+      if {!$near} continue
+      set offset [leaf_offset $leaf $means]
+      if {$offset eq "" || abs($offset) > $target - 16.0} continue
+      lassign [lrange [[[net_driver $leaf] getInst] getLocation] 0 1] dx dy
+      lappend choices [list [expr {abs($dx - $x) + abs($dy - $y)}] $leaf $offset]
+    }
+    set moved 0
+    foreach choice [lrange [lsort -integer -index 0 $choices] 0 2] {
+      lassign $choice distance to offset
+      set on_to [ports_among [clock_sinks $to] $port_set]
+      set on_from [ports_among [clock_sinks $from] $port_set]
+      set pin [iterm_pin $iterm]
+      lappend touched [$from getName] [$to getName]
+      disconnect_pin [get_nets [$from getName]] $pin
+      connect_pin [get_nets [$to getName]] $pin
+      est::estimate_parasitic_net [get_nets [$from getName]]
+      est::estimate_parasitic_net [get_nets [$to getName]]
+      set after [port_offset_range [list $iterm] $means]
+      set others [port_offset_range [concat $on_to [lsearch -all -inline -not $on_from $iterm]] $means]
+      set keep [expr {$after ne "" && [range_worst $after] <= $target && [range_worst $after] < [range_worst $range]
+        && ($others eq "" || [range_worst $others] <= $target)}]
+      puts $report [format "register %s from %s to %s (%.1f um, leaf at %+.1f): %s -> %s, others %s%s" \
+        [$iterm getName] [$from getName] [$to getName] [expr {$distance / double($dbu)}] $offset \
+        [format_range $range] [format_range $after] [format_range $others] [expr {$keep ? "" : ", put back"}]]
+      if {$keep} {
+        lappend changed [$from getName] [$to getName]
+        set moved 1
+        break
+      }
+      disconnect_pin [get_nets [$to getName]] $pin
+      connect_pin [get_nets [$from getName]] $pin
+      est::estimate_parasitic_net [get_nets [$from getName]]
+      est::estimate_parasitic_net [get_nets [$to getName]]
+    }
+    if {!$moved} {
+      puts $report "register [$iterm getName] [format_range $range]: no leaf taken"
+    }
+    flush $report
+  }
+  puts $report "late_port_moves [expr {[llength $changed] / 2}]"
+  return [list [lsort -unique $changed] [lsort -unique $touched]]
+}
+
+proc report_port_skew {registers means label report} {
+  set worst 0.0
+  set worst_name ""
+  foreach iterm $registers {
+    set range [port_offset_range [list $iterm] $means]
+    if {$range eq ""} continue
+    if {[range_worst $range] > $worst} {
+      set worst [range_worst $range]
+      set worst_name [$iterm getName]
+    }
+  }
+  puts $report [format "%s port_registers %d %s worst %.1f at %s" $label [llength $registers] \
+    [format_range [port_offset_range $registers $means]] $worst $worst_name]
+  return $worst
+}
