@@ -227,3 +227,20 @@ levels up for its branch's mean; a move bounded by the branch's earliest
 and latest registers rather than its mean is the next step. The balanced
 tree also needs far less hold repair: the final layouts carry 5,970 and
 6,139 hold cells, against 8,637 and 12,797 in run 9 (``eco.rst``, Run 10).
+
+Run 11: port registers in the second ECO round
+----------------------------------------------
+
+The port register figures in the table above are the pin property
+``arrival_max_rise``. On run 10's routed layouts that property read up to
+30 ps more than the SDC helper's own measure (``::clock_arrival``), which
+gives sign-off's figures to the tenth of a ps, and not by the same amount on
+every pin (27.0 ps on ``u_verdict/verdict_room[3]``, 31.9 ps on
+``u_verdict/verdict_q[120]``): the tree stage's estimate could not place a
+register within a few ps of sign-off's limit. The last step is therefore
+taken on the routed layout, in the second ECO round, with the SDC's
+measure and sign-off's extraction (``eco.rst``, Run 11): early leaves or
+subtrees get a buffer at their driver, and a late register moves to a
+nearby leaf nearer the mean. Full sign-off run 9 read 34.8 ps (base) and
+35.6 ps (narrowed) at SS, against 45.8 and 44.6 ps in run 8, and met at TT
+and FF.

@@ -628,3 +628,99 @@ outline has 3,571 fewer cells and 2,667 fewer hold cells, and the narrowed
 outline 6,481 and 6,658 fewer: the balanced register tree needs far less
 hold repair (hold buffers at the tree stage: 5,608 and 5,565, against 5,414
 and 11,952 in run 8).
+
+Run 11
+------
+
+Run 11 took both outlines from run 10's first-round databases
+(``9_eco.odb`` and sign-off's extraction of it) through the second round
+again, with two changes (commit 199bac6); everything up to the first round
+is run 10's.
+
+- Port register skew. Sign-off holds every register on a port path within
+  44.4 ps (5% of the period) of the mean clock arrival of all the clock's
+  registers, at each corner, and full sign-off run 8 read 45.8 ps (base,
+  31 registers early) and 44.6 ps (narrowed, ``u_ingress/in_valid`` late) at
+  SS. The round now measures each register's arrival with the SDC helper's
+  own measure (``::clock_arrival::at_vertex`` and ``mean_clock_arrival``),
+  which gave sign-off run 8's figures to the tenth of a ps on run 10's
+  layouts; the pin property ``arrival_max_rise``, which the clock tree
+  stage's estimate and the round's macro step use, read up to 30 ps more on
+  the same pins. A port register more than 36 ps late at SS or FF is moved
+  to a leaf of the same tree within 30 um whose registers stand within
+  20 ps of the mean, and kept there where it and the port registers of both
+  leaves then stand within 36 ps. A leaf with port registers more than
+  36 ps early, or the highest net above it whose port registers all stand
+  more than 26 ps early and whose subtree holds no macro clock, gets a
+  buffer at its driver, made weaker one drive at a time until its port
+  registers come within 36 ps (``eco2_port_skew.rpt``). The 8 ps left to
+  the limit is for the routing of the changed nets. A first form moved a
+  late leaf's buffer one level up (``clkbuf_leaf_15`` from
+  ``clknet_2_0_0`` to ``clknet_1_0_1`` in the narrowed outline); the two
+  trunk nets then took placement estimates, the round read
+  ``u_punt/room_used[4]`` 45.4 ps late and setup at -45.6 ps before repair,
+  and that start was stopped before its route. A second trial read the
+  arrivals without a timing update and saw no step change anything.
+- Clock leaf split at 56 ps at SS (was 65 ps). The wire sets most of a long
+  leaf's slew, and one RC set serves every corner, so slew at TT is little
+  below that at SS: run 10's narrowed ``u_punt/answer_bytes[20]`` read
+  60.8 ps at SS and 60.0 ps at TT in sign-off run 8, against the limit of
+  60 ps at TT.
+
+==================================== ================ ==============
+figure, second round                 base             narrowed
+==================================== ================ ==============
+port registers, worst at SS/FF       -46.5 / -42.5    +45.7 / +28.4
+before (round's estimate, ps)
+late registers moved                 0                1
+early leaves or subtrees buffered    7                4
+port registers, worst after (ps)     34.1             38.8
+clock leaves split (over 56 ps)      1                2
+macros clocked later                 10               7
+Vt swaps                             68               446
+side-branch hold cells               38               60
+estimate after repair (ps)           +12.7 / 0        +2.2 / 0
+hold WNS at FF, estimate (ps)        +5.2             +5.0
+cells added, resized                 92, 4            155, 2
+nets routed again                    178              283
+route, markers                       21.8 min, 0      14.4 min, 0
+after the route, flow's report       +11.5 / 0        +5.5 / 0
+hold WNS at FF (ps), failing         -3.0, 7          +1.2, 0
+cells                                61,606           61,922
+==================================== ================ ==============
+
+In the base outline the buffered nets are six leaves under the split
+trunks (``clknet_leaf_0``, ``_17``, ``_26``, ``_27``, ``_30`` and ``_35``
+of ``core_clk_regs``) and ``clknet_leaf_15_core_clk``, the leaf above the
+verdict output gate, whose 112 port registers stood 41.8 to 46.5 ps early:
+the step went up through the gate, since every port register below it was
+early. Every first step (BUFx24) already brought its registers within
+36 ps. In the narrowed outline ``u_ingress/in_valid`` moved 10.5 um to
+``clknet_leaf_19_core_clk_regs`` (+45.7 -> +16.6 ps at SS), and four
+leaves got a buffer. ``u_core_reset_sync/meta`` stays at +38.8 ps
+(estimate): no leaf within 30 um stood near enough the mean.
+
+The base outline's second round ran first on a revision of the step that
+moved late leaves instead of registers; it found no late register there,
+and the committed revision wrote the same ``9_eco2_unrouted.odb``, byte for
+byte, so the route and the later stages stand. In the narrowed outline a
+route process of the stopped first start kept running and wrote its
+``9_eco2.odb`` after the run's own route had finished and ``finish`` had
+read it; ``finish`` had taken the run's own database (61,922 cells against
+the stopped start's 61,972), and the route and later stages were run again
+to make the build folder consistent: that route (14.4 minutes) wrote the
+same database, so ``finish`` found its input unchanged and the signed-off
+layout stands.
+
+The flow's report after the base route read hold at FF -3.0 ps on seven
+``u_ingress/in_data`` registers from ``hdr_data``, where sign-off read
++19.6 ps on the worst of them (``in_data[271]``) and +3.8 ps worst overall
+(a scan hop). The flow's report reads both corners in one session, and
+sign-off one corner a session; the port budgets follow the register that
+``at_mean_arrival`` picks in each, which may differ. That cause was not
+checked further: sign-off's figure is the one that counts, and the round
+had repaired hold on its own estimate (+5.2 ps) before the route.
+
+Full sign-off run 9 (``signoff.rst``) read port skew 34.8 ps base and
+35.6 ps narrowed at SS, met at every corner, and the narrowed clock pin
+slew at 51.2 ps at TT.

@@ -67,6 +67,8 @@ narrow ct10 a705cc4   4       clock tree        -8.1      -12       +2.7      no
 narrow gr10 a705cc4   4       global route      -12.1     -192      +5.0      0        --    9,463
 narrow rt10 a705cc4   4       detailed route    -42.2     -2,079    -17.3     0        0     9,463
 narrow ec10 a705cc4   4       second ECO round  +3.8      0         +1.3      --       0     9,545
+eco 11      a705cc4   4       second ECO round  +11.5     0         -3.0      --       0     9,470
+narrow ec11 a705cc4   4       second ECO round  +5.5      0         +1.2      --       0     9,549
 =========== ========= ======= ================= ========= ========= ========= ======== ===== ==========
 
 The routed rows use OpenRCX parasitics in the flow, without 178 nets whose
@@ -105,3 +107,11 @@ repeater branches joined further up (``clock_tree_closure.rst``, Run 10),
 and the second ECO round's corrected margins (``eco.rst``, Run 10). Its
 route rows are sign-off's extraction of the routed database, as read by
 the first ECO round; its sign-off is full sign-off run 8.
+
+Run 11 takes run 10's first-round databases through the second ECO round
+again, which now brings the port registers within 36 ps of the mean clock
+arrival and splits clock leaves above 56 ps at SS (``eco.rst``, Run 11). Its
+rows are the flow's report after the round's route; the base hold figure
+there (-3.0 ps on seven ``u_ingress/in_data`` inputs) differs from
+sign-off's (+3.8 ps worst), as ``eco.rst`` describes. Its sign-off is full
+sign-off runs 9 and 10.

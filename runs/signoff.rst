@@ -552,3 +552,57 @@ The narrowed outline's clock pin slew miss is new (met in runs 6 and 7)::
 
 The second ECO round splits a leaf whose register pins see more than 65 ps
 at SS, taken as about 50 ps at TT, and split none in this run.
+
+Run 9
+-----
+
+Layouts of run 11 (second ECO round of commit 199bac6 on run 10's
+first-round databases, RTL and netlist of a705cc4): port register skew
+repaired in the second round and clock leaves split above 56 ps at SS
+(``eco.rst``, Run 11). ``signoff run --record`` (signoff 1.6d) ran on both
+outlines side by side, ``-j 8`` base (55 minutes) and ``-j 7`` narrowed
+(48 minutes), from a second checkout of the same commit, where ``lock``
+printed n/a. Both print FAIL for ``clocks`` only because its pending rows
+had nothing left under them: the port skew rows of both outlines and the
+narrowed clock pin slew row are removed. Every other check passes, except
+``macros`` (DR-25), which stays open.
+
+============ ================================ ================================
+check        base                             narrowed
+============ ================================ ================================
+slack        pass: setup +11.5 ps at SS       pass: setup +5.5 ps at SS
+             (run 8: +9.9 ps); hold +3.8 ps   (run 8: +3.8 ps); hold +1.2 ps
+             at FF (run 8: +5.2 ps)           at FF (run 8: +1.3 ps)
+clocks       pass*: port skew 34.8 ps at SS,  pass*: port skew 35.6 ps at SS,
+             27.9 ps TT, 27.6 ps FF (run 8:   34.7 ps TT, 34.8 ps FF (run 8:
+             45.8 ps at SS); clock pin slew   44.6 ps at SS); clock pin slew
+             52.9 ps at TT                    51.2 ps at TT (run 8: 60.02 ps)
+macros       open: 92 pin differences in      same
+             ``fakeram7_2048x39`` (DR-25)
+electrical   pass                             pass
+ir           pass: VDD 0.90%, VSS 0.95%       pass: VDD 1.18%, VSS 0.83%
+power        92.1 mW                          92.5 mW
+others       pass (function, logic, layout,   pass (and ``frozen``)
+             drc, lvs, goals)
+============ ================================ ================================
+
+\* printed FAIL for the pending rows alone, now removed.
+
+The worst port registers and clock pin::
+
+   base     port_skew/func/SS/core_clk: 0.034773 ns (at most 0.0444), u_timebase/u_toggle_sync/meta$_DFF_P_/CLK at 0.4353, mean 0.4701; 0 of 944 port registers over
+   narrowed port_skew/func/SS/core_clk: 0.035566 ns (at most 0.0444), u_punt/punt_drops[17]$_SDFFE_PP0P_/CLK at 0.4422, mean 0.4778; 0 of 944 port registers over
+   narrowed slew/func/TT: 51.237 ps (at most 60), u_punt/answer_status[5]$_DFF_P_/CLK; 0 of 11395 pins over
+
+Run 10
+------
+
+The run 11 layouts again, in this checkout at commit dbb4d7b, after the
+pending rows that run 9 found empty were removed: ``signoff run --record``
+(signoff 1.6d), ``-j 8`` base (55 minutes) and ``-j 7`` narrowed
+(47 minutes), side by side. Both print SIGNOFF OPEN, with ``macros``
+(DR-25) as the only open item and every other check passing; ``lock``
+passes. The figures equal run 9's (``runs/signoff.csv`` unchanged)::
+
+   SIGNOFF OPEN brownbul_pse (not signed off): 27 passed; open: macros; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN brownbul_pse_narrow (not signed off): 28 passed; open: macros; not applicable: antenna, rebuilt, levels, faults, record
