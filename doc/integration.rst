@@ -11,12 +11,13 @@ narrowed one that gives up a strip along the north edge. What is seen at the
 ports is specified in *brownbul_pse interface*. These notes give what the
 chip needs around the block.
 
-The block is not signed off. Full sign-off run 8 (layouts of run 10, flow
-of commit f51510d) meets setup and hold in both outlines, and the misses that
-concern the chip are listed under Known weaknesses. Figures named "run 2" or
-"run 8" below come from those sign-off runs' reports. Figures named "views"
-come from ``make views`` on the run 10 layouts of both outlines, which read
-each outline's run 8 parasitics.
+The block is not signed off. Full sign-off run 10 (layouts of run 11, flow
+of commit 199bac6) passes every check in both outlines except the state
+macro's view (DR-25), which is open, and the items that concern the chip are
+listed under Known weaknesses. Figures named "run 2" or "run 10" below come
+from those sign-off runs' reports. Figures named "views" come from
+``make views`` on the run 11 layouts of both outlines, which read each
+outline's run 10 parasitics.
 
 Hand-off views
 --------------
@@ -78,8 +79,8 @@ clock        period  pin          SS        TT        FF        relation
 ============ ======= ============ ========= ========= ========= =============
 
 With an ideal edge at the pin, as in the timing models, the mean arrival of
-``core_clk`` is 427.6 ps at SS and 295.7 ps at FF in the base outline and
-436.0 ps and 298.1 ps in the narrowed one, and that of ``tref_clk`` 45.3 ps
+``core_clk`` is 428.5 ps at SS and 296.2 ps at FF in the base outline and
+436.2 ps and 298.2 ps in the narrowed one, and that of ``tref_clk`` 45.3 ps
 and 28.4 ps in both (views). The table above and the skew of 382 ps among the
 block's registers are from run 2, with the driver on the pin.
 
@@ -141,7 +142,7 @@ header inputs enter one. ``punt_ready`` ends on flops only (DR-26 of
 The timing models give the same budgets at the pin. Clock to output is at
 a 5 fF load, and setup and hold are relative to the clock edge at the
 block's pin. The tables below were printed by ``scripts/port_arcs.py`` from
-the views of the run 10 layouts (the worse of rise and fall for each pin, the
+the views of the run 11 layouts (the worse of rise and fall for each pin, the
 range over the pins of a group). The models themselves are the reference.
 
 Base outline:
@@ -149,15 +150,15 @@ Base outline:
 ================= ================== =================== ============
 ports             SS                 FF                  arc
 ================= ================== =================== ============
-header in         -225.1 to -63.9 ps -196.3 to -106.8 ps setup
-header in         142.2 to 297.7 ps  146.1 to 229.1 ps   hold
-``hdr_credit``    695.8 ps           454.9 ps            clock to out
-verdict out       612.1 to 761.5 ps  399.9 to 527.9 ps   clock to out
-``verdict_ready`` -123.1 ps          -97.5 ps            setup
+header in         -224.7 to -63.5 ps -195.9 to -106.5 ps setup
+header in         141.8 to 297.3 ps  145.7 to 228.8 ps   hold
+``hdr_credit``    695.9 ps           454.9 ps            clock to out
+verdict out       635.6 to 785.0 ps  414.3 to 542.3 ps   clock to out
+``verdict_ready`` -145.2 ps          -110.7 ps           setup
 ``verdict_ready`` 301.8 ps           220.6 ps            hold
-punt out          547.4 to 649.6 ps  346.8 to 397.8 ps   clock to out
-``punt_ready``    -113.5 ps          -95.9 ps            setup
-``punt_ready``    309.9 ps           214.6 ps            hold
+punt out          547.0 to 674.2 ps  346.5 to 413.3 ps   clock to out
+``punt_ready``    -113.1 ps          -95.9 ps            setup
+``punt_ready``    309.6 ps           214.8 ps            hold
 ================= ================== =================== ============
 
 Narrowed outline:
@@ -166,14 +167,14 @@ Narrowed outline:
 ports             SS                  FF                  arc
 ================= =================== =================== ============
 header in         -246.4 to -113.8 ps -206.2 to -140.1 ps setup
-header in         202.4 to 324.8 ps   180.8 to 240.2 ps   hold
-``hdr_credit``    737.6 ps            490.7 ps            clock to out
+header in         202.4 to 322.9 ps   180.8 to 240.2 ps   hold
+``hdr_credit``    737.7 ps            490.7 ps            clock to out
 verdict out       670.3 to 822.5 ps   447.3 to 573.1 ps   clock to out
 ``verdict_ready`` -143.9 ps           -110.5 ps           setup
 ``verdict_ready`` 332.4 ps            224.7 ps            hold
 punt out          596.2 to 716.9 ps   378.0 to 431.4 ps   clock to out
-``punt_ready``    -115.0 ps           -106.2 ps           setup
-``punt_ready``    323.8 ps            238.3 ps            hold
+``punt_ready``    -115.6 ps           -106.1 ps           setup
+``punt_ready``    323.9 ps            238.3 ps            hold
 ================= =================== =================== ============
 
 The hold figures are large because the clock reaches the input registers
@@ -239,7 +240,7 @@ chains   clock        length     pattern returns
 The shift simulation of the final netlist holds both resets asserted and
 the functional inputs idle, and shifts one bit into every chain on each
 rising edge. Each chain gave its pattern back after its length, in both outlines
-(``make own-checks``, run 10 layouts). In functional operation ``scan_en``
+(``make own-checks``, run 11 layouts). In functional operation ``scan_en``
 must be held low. Only the shift is checked. The block comes with no
 capture patterns.
 
@@ -263,9 +264,9 @@ on M1 and M2.
 ============================================ ======================== ===========
 figure                                       value                    run
 ============================================ ======================== ===========
-power at TT on the sustained workload        92.0 mW, estimate        run 8
-static drop, ``VDD``                         0.91%                    run 8
-static drop, ``VSS``                         0.95%                    run 8
+power at TT on the sustained workload        92.1 mW, estimate        run 10
+static drop, ``VDD``                         0.90%                    run 10
+static drop, ``VSS``                         0.95%                    run 10
 ============================================ ======================== ===========
 
 The SRAM power in that analysis is 3 mW per 256x256, 2 mW per 2048x39 and
@@ -298,7 +299,7 @@ pin keeps its x, so their order and pitch are unchanged. The neighbour to the
 north sees the same pins 18.630 um lower.
 
 ``make compare-pins`` holds the two outlines to these rules pin by pin, on
-their final databases. On the run 10 layouts it passed: 532 west, 130 east
+their final databases. On the run 11 layouts it passed: 532 west, 130 east
 and 23 south pins unmoved and 259 north pins 18.630 um lower, in the same
 order and at the same pitch.
 
@@ -319,15 +320,21 @@ of every other input do not pass through an SRAM.
 Known weaknesses
 ----------------
 
-- Run 8 meets setup and hold at every corner in both modes in both
-  outlines (worst setup +9.9 ps base and +3.8 ps narrowed at SS, worst hold
-  +5.2 ps and +1.3 ps at FF). In the narrowed outline one register clock pin
-  (``u_punt/answer_bytes[20]``) sees 60.02 ps of slew at TT against 60.
-- At SS, 31 of the 944 ``core_clk`` port registers in the base outline are
-  clocked more than 44.4 ps (5% of the period) from the mean, the worst
-  45.8 ps before it (``u_verdict/verdict_room[3]``), and one in the narrowed
-  outline, 44.6 ps after it (``u_ingress/in_valid``); at TT and FF every
-  port register is within 44.4 ps (run 8). A budget counted from the mean is
-  off by that much at these registers.
+- Run 10 meets setup and hold at every corner in both modes in both
+  outlines (worst setup +11.5 ps base and +5.5 ps narrowed at SS, worst hold
+  +3.8 ps and +1.2 ps at FF), and every register clock pin is within the
+  60 ps slew limit at TT (52.9 ps and 51.2 ps).
+- Every ``core_clk`` port register is within 44.4 ps (5% of the period) of
+  the mean at every corner (run 10: at most 34.8 ps base and 35.6 ps
+  narrowed, at SS). A budget counted from the mean is off by up to that much
+  at a given register. The verdict output registers of the base outline
+  carry a clock buffer that the second ECO round added to bring them nearer
+  the mean, so their clock to output is about 23 ps longer than in run 10's
+  views.
+- The state macro ``fakeram7_2048x39`` in the layout has 92 pins lengthened
+  for pin access, which the kit's abstract does not have (DR-25, open in
+  sign-off; the attempts are recorded in the run records' pin access
+  notes). How the lengthened pins appear in each hand-off view was not
+  checked.
 - The timing models cover ``func`` only. Scan shift at the chip is timed
   from ``brownbul_pse_shift.sdc`` and the netlist.
