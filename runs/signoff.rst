@@ -606,3 +606,15 @@ passes. The figures equal run 9's (``runs/signoff.csv`` unchanged)::
 
    SIGNOFF OPEN brownbul_pse (not signed off): 27 passed; open: macros; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF OPEN brownbul_pse_narrow (not signed off): 28 passed; open: macros; not applicable: antenna, rebuilt, levels, faults, record
+
+Release runs
+------------
+
+``signoff run --release`` on the same layouts and commit (370ae04 for the
+documents, the same flow and RTL), ``-j 8`` base and ``-j 7`` narrowed, each
+with its own output folder. Under ``--release`` nothing may stay open, so the
+pending state macro item (DR-25) fails, and it is the only check that fails
+in either level::
+
+   SIGNOFF FAIL brownbul_pse (not signed off): 28 passed; failed: macros; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL brownbul_pse_narrow (not signed off): 29 passed; failed: macros; not applicable: antenna, rebuilt, levels, faults

@@ -34,6 +34,10 @@ Full sign-off run 10 ran on the run 11 layouts of both outlines (flow of commit 
 | mutants | 85% of 30, 70% of 20 control | pass | pass | full sign-off run 10 |
 | coverage | 90% of lines and branches | pass (100% of lines, 98.3% of branches) | pass | full sign-off run 10 |
 
+## Release 1.0
+
+Release 1.0 is commit 370ae04, the commit on which the release runs ran (the commits after it change documents only). It delivers both outlines of one scan-inserted netlist (RTL a705cc4, flow 199bac6) as routed layouts, GDS and the hand-off views of `make views`, with the integration notes in `doc/integration.rst`. It is **not signed off**. Full sign-off run 10 prints SIGNOFF OPEN for both levels, and `signoff run --release` prints SIGNOFF FAIL for both, in each case on the state macro's view alone (DR-25: 92 pins of `fakeram7_2048x39` lengthened in the database for pin access, after three attempts that keep the kit's LEF, `runs/pin_access.rst`). Every other check and every own check passes, and the pin comparison passes. The figures in the table above name their runs: layouts of run 11, full sign-off run 10, own checks, pin comparison and views on the run 11 layouts.
+
 ## RTL freeze
 
 The RTL was frozen at commit 6579902. It has changed once since, for DR-26 (`punt_ready` steers flop inputs only), whose reason is the hold and setup misses from `punt_ready` into the punt macros in full sign-off run 3, with a fresh review and its tests in `doc/design_review.rst`. Every further change needs a reason from a report, a review or a failing test, written in its commit message.
@@ -116,6 +120,6 @@ No constraint file sets a clock-path slew limit, so no own clock-slew check is n
 - `constraints/flow.sdc` gives `scan_en` a nine-cycle setup multicycle to `core_clk` and a false path to the three `tref_clk` flops. The scan shift testbench asserts the protocol that the multicycle relies on; the false path to `tref_clk` rests on its written reason (no common period, timed in shift mode).
 - Both bucket hash polynomials (0x233 and 0x3D9) are divisible by x+1, so a key's two bucket numbers always have equal parity and the table works as two independent halves. Capacity is not lost, but the hashes are less independent than two unrelated polynomials would be.
 - The idle-across-a-wrap run (`make bench-wrap`, 15 M cycles, 85 s) is outside the sign-off run list because of the 40 s budget. Mutants that only a wrap or a longer count reaches are listed in `tb/README.rst`.
-- CI passed on a clean clone with an empty HOME at commit 4623301 in 14.7 minutes (880 s), beside the view generation of run 10 (4924bd1: 40.7 minutes at a lower priority beside the run 10 flows; bc140eb: 15.5 minutes on an idle machine). The later commits change documents only.
+- CI passed on a clean clone with an empty HOME at commit 370ae04 in 15.1 minutes (905 s), on an idle machine after the release runs. The later commits change documents only.
 - The flow's own extraction (OpenRCX) writes the plain slashes of flat names as dividers, so the route and finish stages' reports miss nets (about 1,000 in the narrowed outline). The ECO rounds repair on sign-off's extraction and read their own with `|` as the divider, which has every net.
-- Release 1.0 is not declared, since neither outline is signed off.
+- Release 1.0 is not signed off: `signoff run --release` fails on the state macro's view (DR-25) in both levels, and on nothing else (`runs/signoff.rst`, Release runs).
