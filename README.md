@@ -122,4 +122,5 @@ No constraint file sets a clock-path slew limit, so no own clock-slew check is n
 - The idle-across-a-wrap run (`make bench-wrap`, 15 M cycles, 85 s) is outside the sign-off run list because of the 40 s budget. Mutants that only a wrap or a longer count reaches are listed in `tb/README.rst`.
 - CI passed on a clean clone with an empty HOME at commit 370ae04 in 15.1 minutes (905 s), on an idle machine after the release runs. The later commits change documents only.
 - The flow's own extraction (OpenRCX) writes the plain slashes of flat names as dividers, so the route and finish stages' reports miss nets (about 1,000 in the narrowed outline). The ECO rounds repair on sign-off's extraction and read their own with `|` as the divider, which has every net.
+- The run 11 layouts come from stages run in runs 10 and 11 in one build folder. Every stage's content-hash stamp there matches the committed flow (checked stage by stage with the stage runner's hashes), but `make signoff` from a clean checkout was not run in full for this release (about three hours for both outlines to GDS).
 - Release 1.0 is not signed off: `signoff run --release` fails on the state macro's view (DR-25) in both levels, and on nothing else (`runs/signoff.rst`, Release runs).
