@@ -156,7 +156,7 @@ cts$(2): place$(2)
 	$$(call stage-rule,$(1),cts,cts.tcl,$$(FLOW_BUILD)/$(1)/5_detail_place.odb $$(ROUTE_TCL),6_cts.odb)
 
 global-route$(2): cts$(2)
-	$$(call stage-rule,$(1),global_route,global_route.tcl,$$(FLOW_BUILD)/$(1)/6_cts.odb $$(ROUTE_TCL),7_grt.odb)
+	$$(call stage-rule,$(1),global_route,global_route.tcl,$$(FLOW_BUILD)/$(1)/6_cts.odb flow/state_pin_access.tcl $$(ROUTE_TCL),7_grt.odb)
 
 detail-route$(2): global-route$(2)
 	$$(call stage-rule,$(1),detail_route,detail_route.tcl,$$(FLOW_BUILD)/$(1)/7_grt.odb $$(ROUTE_TCL),8_route.odb)

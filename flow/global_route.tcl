@@ -11,19 +11,10 @@ set_kit_rc
 source [file join [file dirname [info script]] routing.tcl]
 
 # STATE MACRO PINS
-# The 2048x39 SRAM has 24 nm square M4 pins on an edge that the rotated macro
-# turns parallel to M4, so every access needs a via on the pin, and the pin
-# access finds no legal one (DRT-0073 on rd_out[0] of S0 and S1, then on the
-# next pin once that one is widened). Each signal pin is drawn 96 nm longer
-# along the edge, in this database only, so that a via fits on it.
-set state_ram [[ord::get_db] findMaster fakeram7_2048x39]
-foreach mterm [$state_ram getMTerms] {
-  if {[$mterm getSigType] in {POWER GROUND}} continue
-  foreach mpin [$mterm getMPins] {
-    set box [lindex [$mpin getGeometry] 0]
-    odb::dbBox_create $mpin [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMax] + 96}]
-  }
-}
+# The kit's fakeram7_2048x39 abstract stays as it is. Its rotated 24 nm M4
+# pins get two block vias that pin access can use (runs/pin_access.rst,
+# section Best state); the vias stay in the database, the DEF and the GDS.
+source [file join [file dirname [info script]] state_pin_access.tcl]
 
 # ROUTING RESOURCES
 # The platform's own reduction of every layer.
