@@ -4,6 +4,8 @@ FLOW_BUILD   ?= build/flow
 CHECKS_BUILD ?= build/checks
 CHECK_BASE   ?= $(FLOW_BUILD)/base
 NEGATIVE     := $(CHECKS_BUILD)/negative
+CHECK_PYTHON := openroad -python -no_init -no_splash -exit
+STATE_LEF    := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_2048x39.lef
 OUTLINES     := base narrow
 TARGET_base   := 42
 TARGET_narrow := 48
@@ -13,12 +15,12 @@ CELLS_base    := $(FLOW_BUILD)/base/3_scan.odb
 CELLS_narrow  := $(FLOW_BUILD)/base/3_scan.odb
 
 .PHONY: own-checks own-checks-negative check-scan-shift-negative check-vt-share-negative \
-        check-utilization-negative check-xprop-negative \
+        check-utilization-negative check-xprop-negative check-state-pins-negative \
         $(foreach outline,$(OUTLINES),check-scan-shift-$(outline) check-vt-share-$(outline) \
-          check-utilization-$(outline) check-xprop-$(outline))
+          check-utilization-$(outline) check-xprop-$(outline) check-state-pins-$(outline))
 
 own-checks: $(foreach outline,$(OUTLINES),check-scan-shift-$(outline) check-vt-share-$(outline) \
-              check-utilization-$(outline) check-xprop-$(outline))
+              check-utilization-$(outline) check-xprop-$(outline) check-state-pins-$(outline))
 
 # own-check-rules OUTLINE
 define own-check-rules
@@ -44,13 +46,22 @@ check-xprop-$(1):
 	@scripts/xprop_check.sh --netlist $$(FLOW_BUILD)/$(1)/6_final.v --build $$(CHECKS_BUILD)/xprop_$(1) \
 	  > $$(CHECKS_BUILD)/xprop_$(1).log 2>&1; \
 	  status=$$$$?; cat $$(CHECKS_BUILD)/xprop_$(1).log; exit $$$$status
+
+# Sign-off takes the state memories as black boxes with the database's pins,
+# so this check holds each one's wiring to the kit's own pin squares.
+check-state-pins-$(1):
+	@mkdir -p $$(CHECKS_BUILD)
+	@$$(CHECK_PYTHON) scripts/state_pin_contact.py --db $$(FLOW_BUILD)/$(1)/6_final.odb \
+	  > $$(CHECKS_BUILD)/state_pins_$(1).log 2>&1; \
+	  status=$$$$?; cat $$(CHECKS_BUILD)/state_pins_$(1).log; exit $$$$status
 endef
 
 $(foreach outline,$(OUTLINES),$(eval $(call own-check-rules,$(outline))))
 
 # NEGATIVE CHECKS
 # Each check must fail on its bad input, and for the expected reason.
-own-checks-negative: check-scan-shift-negative check-vt-share-negative check-utilization-negative check-xprop-negative
+own-checks-negative: check-scan-shift-negative check-vt-share-negative check-utilization-negative check-xprop-negative \
+                     check-state-pins-negative
 	@echo "own-checks-negative: every check failed its bad input as it must"
 
 # Two SI connections of chain 0 are swapped, so the chain is 800 flops short.
@@ -103,3 +114,36 @@ check-xprop-negative:
 	  echo "xprop_check passed the RTL with its reset fault"; exit 1; fi
 	@tail -1 $(NEGATIVE)/xprop.log
 	@grep -q "^XPROP FAIL" $(NEGATIVE)/xprop.log
+
+# One state memory net's wire destroyed, and the kit's pins moved 48 nm along
+# the pin edge in a copy of its LEF, so that every access lies beside its pin.
+check-state-pins-negative:
+	@mkdir -p $(NEGATIVE)
+	$(CHECK_PYTHON) tests/faults/state_pin_cut.py $(CHECK_BASE)/6_final.odb $(NEGATIVE)/state_pin_cut.odb
+	@if $(CHECK_PYTHON) scripts/state_pin_contact.py --db $(NEGATIVE)/state_pin_cut.odb \
+	    > $(NEGATIVE)/state_pin_cut.log 2>&1; then \
+	  echo "state_pin_contact passed a layout with a state memory net's wire destroyed"; exit 1; fi
+	@tail -1 $(NEGATIVE)/state_pin_cut.log
+	@grep -q "^FAIL state pin contact: 1 of 368 pins missed, 0 with M4 inside" $(NEGATIVE)/state_pin_cut.log
+	python3 tests/faults/state_pin_shift.py $(STATE_LEF) $(NEGATIVE)/state_pin_shift.lef
+	@if $(CHECK_PYTHON) scripts/state_pin_contact.py --db $(CHECK_BASE)/6_final.odb --lef $(NEGATIVE)/state_pin_shift.lef \
+	    > $(NEGATIVE)/state_pin_shift.log 2>&1; then \
+	  echo "state_pin_contact passed a layout against pins moved 48 nm"; exit 1; fi
+	@tail -1 $(NEGATIVE)/state_pin_shift.log
+	@grep -q "^FAIL state pin contact: 368 of 368 pins missed" $(NEGATIVE)/state_pin_shift.log
+
+# STATE MEMORY PATHS (a report, not a check)
+# Worst write and read slack of each state memory in func mode, setup at SS
+# and hold at FF, from each outline's sign-off run.
+SIGNOFF_RUN_base   ?= build/signoff/full
+SIGNOFF_RUN_narrow ?= build/signoff/narrow
+.PHONY: state-ram-paths
+state-ram-paths:
+	@mkdir -p $(CHECKS_BUILD)
+	@for outline in $(OUTLINES); do for corner in SS FF; do \
+	  case $$outline in base) run=$(SIGNOFF_RUN_base);; narrow) run=$(SIGNOFF_RUN_narrow);; esac; \
+	  env SIGNOFF_STA=$$run/timing/func/$$corner/sta.tcl \
+	    REPORT=$(CURDIR)/$(CHECKS_BUILD)/state_ram_paths_$${outline}_$$corner.rpt \
+	    openroad -no_splash -no_init -threads 1 -exit scripts/state_ram_paths.tcl \
+	    > $(CHECKS_BUILD)/state_ram_paths_$${outline}_$$corner.log 2>&1 || exit 1; \
+	  sed -n '1,9p' $(CHECKS_BUILD)/state_ram_paths_$${outline}_$$corner.rpt; done; done
