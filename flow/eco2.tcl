@@ -163,9 +163,32 @@ write_electrical_figures $output_dir/eco2_repaired.rpt
 
 legalize_changed_cells $block $cells_before
 
+# NETS WITH ROUTE MARKERS
+# A marker that the first round's route left names its nets, which lose their
+# wires here and are routed again with this round's changes. Release 1.1's
+# clean build (run 12) left one in the base outline through all 64 passes: a
+# Lef58EolKeepOut on M4 between the end of a state memory pin via's bar and
+# another address net's wire just beyond it, on S2's pin row. A source that
+# names no net of the database stops the stage.
+set marked_nets {}
+set drc_file [open $output_dir/eco_drc.rpt]
+while {[gets $drc_file line] >= 0} {
+  if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
+  foreach source [split [string trim $sources] " "] {
+    if {![regexp {^net:(.+)$} $source -> name]} continue
+    if {[$block findNet $name] eq "NULL"} {
+      error "eco_drc.rpt names net $name, which is not in the database"
+    }
+    dict set marked_nets $name 1
+  }
+}
+close $drc_file
+puts "eco2: [dict size $marked_nets] nets named by the first round's route markers"
+
 # CHANGED CELLS AND NETS
 # A net whose pins changed, or that touches a new, moved or resized cell,
-# loses its wires and is routed again. A Vt swap keeps every pin shape.
+# loses its wires and is routed again. A Vt swap keeps every pin shape. So
+# does a net that a route marker names (above).
 set changed_cells {}
 set added 0
 set resized 0
@@ -189,7 +212,8 @@ set removed [llength [lmap name [dict keys $cells_before] {
 set rerouted {}
 foreach net [signal_nets $block] {
   set name [$net getName]
-  set changed [expr {![dict exists $nets_before $name] || [net_pins $net] ne [dict get $nets_before $name]}]
+  set changed [expr {![dict exists $nets_before $name] || [net_pins $net] ne [dict get $nets_before $name]
+                      || [dict exists $marked_nets $name]}]
   foreach iterm [$net getITerms] {
     if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
       set changed 1
@@ -213,6 +237,7 @@ puts $report "cells_added $added"
 puts $report "cells_resized $resized"
 puts $report "cells_vt_swapped $swapped"
 puts $report "nets_rerouted [llength $rerouted]"
+puts $report "nets_with_route_markers [dict size $marked_nets]"
 foreach name [lsort [dict keys $changed_cells]] {
   puts $report "cell $name [[[$block findInst $name] getMaster] getName]"
 }

@@ -72,5 +72,33 @@ if {$failed} {
   exit 3
 }
 
+# NETS WITH MARKERS AFTER THE ROUTE
+# A marker that the route leaves names its nets. If any of them was not yet
+# cleared, they are listed like a stopped route's net and the route starts
+# again; once every named net has been cleared, the markers stand and the
+# reports count them.
+set marked {}
+if {[file exists $output_dir/eco2_drc.rpt]} {
+  set drc_file [open $output_dir/eco2_drc.rpt]
+  while {[gets $drc_file line] >= 0} {
+    if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
+    foreach source [split [string trim $sources] " "] {
+      if {[regexp {^net:(.+)$} $source -> name] && $name ni $cleared && $name ni $marked} {
+        lappend marked $name
+      }
+    }
+  }
+  close $drc_file
+}
+if {[llength $marked]} {
+  set retry_file [open $retry_path a]
+  foreach name $marked {
+    puts $retry_file $name
+  }
+  close $retry_file
+  puts "eco2_route: markers on [llength $marked] nets not yet cleared ([join $marked { }]); they are cleared in the next attempt"
+  exit 3
+}
+
 routed_checks_and_reports $block $output_dir 9_eco2 eco2 \
   [dict merge $eco2_counts [dict create nets_cleared_after_stops [llength $cleared]]]

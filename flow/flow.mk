@@ -178,9 +178,11 @@ eco-route$(2): eco$(2)
 	  flow/eco_procs.tcl $$(ROUTE_TCL),9_eco.odb)
 
 # The second ECO round reads sign-off's extraction of the first round's
-# final wiring and routes only the nets that it changes. A route that stops
-# on a pin without access (DRT-1231) names that pin's net, which is cleared
-# too, and the route starts again, up to five times.
+# final wiring and routes only the nets that it changes, and the nets that
+# the first round's route markers name. A route that stops on a pin without
+# access (DRT-1231) names that pin's net, and a route that leaves markers
+# names their nets; those are cleared too, and the route starts again, up to
+# five times.
 eco2-parasitics$(2): eco-route$(2)
 	@$$(STAGE) $$(FLOW_BUILD)/$(1)/eco2_parasitics.stamp --log $$(FLOW_BUILD)/$(1)/eco2_parasitics.log \
 	  --inputs $$(FLOW_BUILD)/$(1)/9_eco.odb $$(SIGNOFF_CONFIG_$(1)) signoff/brownbul_pse.limits.toml \
@@ -189,7 +191,8 @@ eco2-parasitics$(2): eco-route$(2)
 	    --out $$(FLOW_BUILD)/$(1)/eco2_parasitics
 
 eco2$(2): eco2-parasitics$(2)
-	$$(call stage-rule,$(1),eco2,eco2.tcl,$$(FLOW_BUILD)/$(1)/9_eco.odb $$(FLOW_BUILD)/$(1)/eco2_parasitics/parasitics/SS.spef \
+	$$(call stage-rule,$(1),eco2,eco2.tcl,$$(FLOW_BUILD)/$(1)/9_eco.odb $$(FLOW_BUILD)/$(1)/eco_drc.rpt \
+	  $$(FLOW_BUILD)/$(1)/eco2_parasitics/parasitics/SS.spef \
 	  $$(FLOW_BUILD)/$(1)/eco2_parasitics/parasitics/FF.spef flow/eco_procs.tcl flow/eco2_procs.tcl $$(ROUTE_TCL),9_eco2_unrouted.odb)
 
 eco2-route$(2): eco2$(2)
@@ -198,7 +201,7 @@ eco2-route$(2): eco2$(2)
 	    flow/eco_procs.tcl $$(ROUTE_TCL) --outputs $$(FLOW_BUILD)/$(1)/9_eco2.odb -- \
 	  sh -c 'rm -f $$(FLOW_BUILD)/$(1)/eco2_retry_nets.txt; for attempt in 1 2 3 4 5; do \
 	    env FLOW_VARIANT=$(1) OUTPUT_DIR=$$(FLOW_BUILD)/$(1) FLOW_SDC=$$(FLOW_SDC) $$(OPENROAD) flow/eco2_route.tcl; \
-	    status=$$$$?; [ $$$$status -eq 3 ] || exit $$$$status; done; echo "eco2_route: five stops on DRT-1231"; exit 1'
+	    status=$$$$?; [ $$$$status -eq 3 ] || exit $$$$status; done; echo "eco2_route: five stops on DRT-1231 or route markers"; exit 1'
 
 finish$(2): eco2-route$(2)
 	$$(call stage-rule,$(1),finish,finish.tcl,$$(FLOW_BUILD)/$(1)/9_eco2.odb $$(ROUTE_TCL),6_final.odb)
