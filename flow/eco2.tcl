@@ -165,25 +165,51 @@ legalize_changed_cells $block $cells_before
 
 # NETS WITH ROUTE MARKERS
 # A marker that the first round's route left names its nets, which lose their
-# wires here and are routed again with this round's changes. Release 1.1's
-# clean build (run 12) left one in the base outline through all 64 passes: a
-# Lef58EolKeepOut on M4 between the end of a state memory pin via's bar and
-# another address net's wire just beyond it, on S2's pin row. A source that
-# names no net of the database stops the stage.
+# wires here and are routed again with this round's changes, and so do the
+# signal nets whose global-route guides reach within 0.5 um of it, clock nets
+# aside. Release 1.1's clean build (run 12) left one in the base outline
+# through all 64 passes: a Lef58EolKeepOut on M4 between the end of a state
+# memory pin via's bar and another address net's via just beyond it, on S2's
+# pin row, and it came back between the same two nets when only they were
+# cleared. A source that names no net of the database stops the stage.
 set marked_nets {}
+set marker_boxes {}
+set dbu [$block getDbUnitsPerMicron]
 set drc_file [open $output_dir/eco_drc.rpt]
 while {[gets $drc_file line] >= 0} {
-  if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
-  foreach source [split [string trim $sources] " "] {
-    if {![regexp {^net:(.+)$} $source -> name]} continue
-    if {[$block findNet $name] eq "NULL"} {
-      error "eco_drc.rpt names net $name, which is not in the database"
+  if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+    foreach source [split [string trim $sources] " "] {
+      if {![regexp {^net:(.+)$} $source -> name]} continue
+      if {[$block findNet $name] eq "NULL"} {
+        error "eco_drc.rpt names net $name, which is not in the database"
+      }
+      dict set marked_nets $name 1
     }
-    dict set marked_nets $name 1
+  } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+    lappend marker_boxes [lmap value [list [expr {$x0 - 0.5}] [expr {$y0 - 0.5}] [expr {$x1 + 0.5}] [expr {$y1 + 0.5}]] {
+      expr {round($value * $dbu)}
+    }]
   }
 }
 close $drc_file
-puts "eco2: [dict size $marked_nets] nets named by the first round's route markers"
+set named [dict size $marked_nets]
+if {[llength $marker_boxes]} {
+  foreach net [signal_nets $block] {
+    if {[$net getSigType] eq "CLOCK" || [dict exists $marked_nets [$net getName]]} continue
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      foreach window $marker_boxes {
+        lassign $window x0 y0 x1 y1
+        if {[$box xMin] <= $x1 && [$box xMax] >= $x0 && [$box yMin] <= $y1 && [$box yMax] >= $y0} {
+          dict set marked_nets [$net getName] 1
+          break
+        }
+      }
+      if {[dict exists $marked_nets [$net getName]]} break
+    }
+  }
+}
+puts "eco2: [llength $marker_boxes] first-round route markers; $named nets named, [dict size $marked_nets] cleared with those near them"
 
 # CHANGED CELLS AND NETS
 # A net whose pins changed, or that touches a new, moved or resized cell,

@@ -73,22 +73,55 @@ if {$failed} {
 }
 
 # NETS WITH MARKERS AFTER THE ROUTE
-# A marker that the route leaves names its nets. If any of them was not yet
-# cleared, they are listed like a stopped route's net and the route starts
-# again; once every named net has been cleared, the markers stand and the
-# reports count them.
+# A marker that the route leaves names its nets, and the signal nets whose
+# global-route guides reach within 0.5 um of it share its place. If any of
+# them was not yet cleared, they are listed like a stopped route's net and
+# the route starts again. In release 1.1's clean build (run 12) one marker at
+# S2's pin row came back between the same two nets when only they were
+# cleared, so the nets around it are cleared too, clock nets aside. Once
+# every such net has been cleared, the markers stand and the reports count
+# them.
 set marked {}
+set dbu [$block getDbUnitsPerMicron]
+set marker_boxes {}
 if {[file exists $output_dir/eco2_drc.rpt]} {
   set drc_file [open $output_dir/eco2_drc.rpt]
   while {[gets $drc_file line] >= 0} {
-    if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
-    foreach source [split [string trim $sources] " "] {
-      if {[regexp {^net:(.+)$} $source -> name] && $name ni $cleared && $name ni $marked} {
-        lappend marked $name
+    if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+      foreach source [split [string trim $sources] " "] {
+        if {[regexp {^net:(.+)$} $source -> name] && $name ni $cleared && $name ni $marked} {
+          lappend marked $name
+        }
       }
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend marker_boxes [lmap value [list [expr {$x0 - 0.5}] [expr {$y0 - 0.5}] [expr {$x1 + 0.5}] [expr {$y1 + 0.5}]] {
+        expr {round($value * $dbu)}
+      }]
     }
   }
   close $drc_file
+}
+if {[llength $marker_boxes]} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set name [$net getName]
+    if {$name in $cleared || $name in $marked} continue
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set near 0
+      foreach window $marker_boxes {
+        lassign $window x0 y0 x1 y1
+        if {[$box xMin] <= $x1 && [$box xMax] >= $x0 && [$box yMin] <= $y1 && [$box yMax] >= $y0} {
+          set near 1
+          break
+        }
+      }
+      if {$near} {
+        lappend marked $name
+        break
+      }
+    }
+  }
 }
 if {[llength $marked]} {
   set retry_file [open $retry_path a]
@@ -96,7 +129,7 @@ if {[llength $marked]} {
     puts $retry_file $name
   }
   close $retry_file
-  puts "eco2_route: markers on [llength $marked] nets not yet cleared ([join $marked { }]); they are cleared in the next attempt"
+  puts "eco2_route: [llength $marker_boxes] markers; [llength $marked] nets at them not yet cleared ([join $marked { }]); they are cleared in the next attempt"
   exit 3
 }
 
