@@ -37,6 +37,45 @@ foreach name $cleared {
 }
 puts "eco2_route: [llength $cleared] nets cleared after earlier stops"
 
+# PIN VIA BAR ENDS
+# The M4 bar of a state memory pin via (flow/state_pin_access.tcl) is 24 nm
+# wide, so its outer end is an end of line, and M4's LEF58_EOLKEEPOUT
+# (CORNERONLY, 24.25 nm to the side) keeps other M4 out of its corners. In
+# release 1.1's clean build (run 12) both ECO routes placed another address
+# net's VIA45 on the next M5 track and the next M4 track beyond the end of
+# S2's addr_in[0] bar, 13 nm from its corner, and kept the marker through 64
+# passes, however many nets around it were cleared. While this route runs, V3
+# and V4 are blocked at each bar end's corners, over the cuts of the vias on
+# the M5 tracks one pitch to each side and on the M4 tracks from one pitch
+# behind the end to one beyond it (72 x 36 nm boxes, 18 nm or more from any
+# cut of the pin via). Only via landings are kept out; wires may pass. The
+# blockages are removed before the database is written.
+set tech [$block getTech]
+set keepouts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram7_2048x39"} continue
+  set outline [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+    set pin [$iterm getBBox]
+    set xc [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set yc [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    if {[$pin yMax] == [$outline yMax]} {
+      set y0 [expr {$yc + 84}]
+      set y1 [expr {$yc + 156}]
+    } else {
+      set y0 [expr {$yc - 156}]
+      set y1 [expr {$yc - 84}]
+    }
+    foreach layer {V3 V4} {
+      foreach {x0 x1} [list [expr {$xc - 66}] [expr {$xc - 30}] [expr {$xc + 30}] [expr {$xc + 66}]] {
+        lappend keepouts [odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+}
+puts "eco2_route: [llength $keepouts] via blockages at the state memory pin via bar ends"
+
 # DETAILED ROUTE
 # Nets that kept their wires stay as they are; the router routes the rest.
 # The error names only its code, so the pin is read from the router's log.
@@ -70,6 +109,10 @@ if {$failed} {
   close $retry_file
   puts "eco2_route: DRT-1231 on $pin_name; net $name is cleared in the next attempt"
   exit 3
+}
+
+foreach obstruction $keepouts {
+  odb::dbObstruction_destroy $obstruction
 }
 
 # NETS WITH MARKERS AFTER THE ROUTE
