@@ -18,14 +18,15 @@ MODE_SDCS      := constraints/func.sdc constraints/shift.sdc constraints/clocks.
 VIEWS_SIGNOFF_base   ?= build/signoff/full
 VIEWS_SIGNOFF_narrow ?= build/signoff/narrow
 
-.PHONY: views views-base views-narrow views-sdc views-pins-base views-pins-narrow compare-pins compare-pins-negative
+.PHONY: views views-base views-narrow views-sdc views-pins-base views-pins-narrow compare-pins compare-pins-negative \
+        views-state-bars-base views-state-bars-narrow
 
 views: views-base views-narrow
 
-views-base: views-sdc views-pins-base
+views-base: views-sdc views-pins-base views-state-bars-base
 	$(call views-rule,base)
 
-views-narrow: views-sdc views-pins-narrow
+views-narrow: views-sdc views-pins-narrow views-state-bars-narrow
 	$(call views-rule,narrow)
 
 # The functional constraints without set_driving_cell, for the timing models.
@@ -41,6 +42,24 @@ views-pins-base:
 
 views-pins-narrow:
 	$(call pins-rule,narrow)
+
+views-state-bars-base:
+	$(call state-bars-rule,base)
+
+views-state-bars-narrow:
+	$(call state-bars-rule,narrow)
+
+# The M4 bar of every state memory pin via (deck rule M4.W.5), one row a pin,
+# written by the contact check, which must pass.
+# state-bars-rule VARIANT
+define state-bars-rule
+	@mkdir -p $(VIEWS_BUILD)/$(1)
+	@$(STAGE) $(VIEWS_BUILD)/$(1)/state_bars.stamp --log $(VIEWS_BUILD)/$(1)/state_bars.log \
+	  --inputs scripts/state_pin_contact.py $(FLOW_BUILD)/$(1)/6_final.odb \
+	  --outputs $(VIEWS_BUILD)/$(1)/brownbul_pse_state_pin_bars.csv -- \
+	  $(VIEWS_PYTHON) scripts/state_pin_contact.py --db $(FLOW_BUILD)/$(1)/6_final.odb \
+	    --csv $(VIEWS_BUILD)/$(1)/brownbul_pse_state_pin_bars.csv
+endef
 
 # pins-rule VARIANT
 define pins-rule

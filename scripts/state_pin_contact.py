@@ -123,6 +123,7 @@ def main():
     parser.add_argument("--master", default="fakeram7_2048x39")
     parser.add_argument("--lef", default=None, help="the kit's LEF of the master")
     parser.add_argument("--examples", type=int, default=5)
+    parser.add_argument("--csv", default=None, help="writes each pin via's M4 bar: memory, pin, via, x0, y0, x1, y1 in um")
     args = parser.parse_args()
     lef = args.lef or os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                    "platforms/asap7/lef", f"{args.master}.lef")
@@ -150,6 +151,7 @@ def main():
     inside = []
     unconnected = []
     rows = []
+    bars = []
     for inst in sorted(instances, key=lambda item: item.getName()):
         transform = inst.getTransform()
         outline = inst.getBBox()
@@ -172,6 +174,11 @@ def main():
             for via, x, y in vias:
                 if any(square[0] < x < square[2] and square[1] < y < square[3] for square in squares):
                     row.setdefault(via, []).append((x, y))
+                    if via.startswith("state_pin_"):
+                        for box in block.findVia(via).getBoxes():
+                            if box.getTechLayer().getName() == "M4":
+                                bars.append((inst.getName().replace("\\", ""), name, via, x + box.xMin(), y + box.yMin(),
+                                             x + box.xMax(), y + box.yMax()))
             if not any(overlap(shape, square) for shape in shapes for square in squares):
                 missed.append(f"{inst.getName()}/{name} net {net.getName()} square {squares[0]}")
             for shape in shapes:
@@ -188,6 +195,11 @@ def main():
             rows.append(f"{inst.getName()} {inst.getOrient()}: {len(points)} pins with via {via}, "
                         f"y {'/'.join(f'{y / 1000:.3f}' for y in ys)} um, x {min(xs) / 1000:.3f} to {max(xs) / 1000:.3f} um")
 
+    if args.csv:
+        with open(args.csv, "w") as output:
+            output.write("memory,pin,via,x0_um,y0_um,x1_um,y1_um\n")
+            for bar in sorted(set(bars)):
+                output.write(",".join(list(bar[:3]) + [f"{value / 1000:.3f}" for value in bar[3:]]) + "\n")
     print(f"state pin contact: {len(instances)} instances of {args.master}, {judged} signal pins with a net, "
           f"{len(unconnected)} without a net")
     print(f"pins whose net's M4 overlaps the kit's pin square: {judged - len(missed)} of {judged}")
