@@ -274,17 +274,28 @@ the ports into *brownbul_pse interface*.
      - The 2048x39 state macros are 166.6 um long and the core is 149.0 um
        high (130.4 um narrowed), so they stand rotated. Their 24 nm M4 pins
        then lie on an edge parallel to M4, and the router finds no legal
-       access point (DRT-0073 on ``rd_out[0]`` of S0 and S1).
-     - Open. The macro's M4 obstruction covers its whole outline, pins
-       included, and each pin (24 x 24 nm) is below M4's minimum area of
-       0.002 um2, so every access adds M4 beyond the pin. Upright, that M4
-       runs out of the macro along the track. Rotated, it lies either inside
-       the obstruction or as a wrong-way M4 stub outside. Widening one pin
-       and all four rotated orientations were tried. Lengthening the pins in
-       the database passes the router but changes the macro's view, which
-       sign-off holds to its LEF (check ``macros``, full sign-off runs 1
-       and 2). A fix that keeps the LEF is needed.
-     - first clock tree and global route run (``runs/clock_tree.rst``)
+       access point (DRT-0073 on ``rd_out[0]`` of S0 and S1). Release 1.0
+       lengthened each pin by 96 nm in the database so that a via fitted;
+       on its layouts (run 11) no state memory signal reaches the kit's pin:
+       of the 368 signal pins of the four state macros in each outline, 0
+       have M4 of their net on the kit's 24 nm pin square, and all 368 have
+       their access via's M4 13 nm beside it, inside the macro outline,
+       where the kit's abstract has its M4 obstruction
+       (``scripts/state_pin_contact.py``; ``runs/state_pin_vias.rst``,
+       section State before). Sign-off's LVS passed on release 1.0 with the
+       black box's pins as the database held them.
+     - The kit's abstract stays unchanged in the database. Each pin gets a
+       block via of ``flow/state_pin_access.tcl`` (a 24 nm M4 bar from the
+       pin out of the macro, its cut 24 nm outside the edge, its M5 back to
+       the pin's centre), which pin access takes in place of the blocked
+       ``VIA45`` (``runs/pin_access.rst``, section Best state). The bar breaks
+       the deck's M4.W.5 (44 nm), which no access on the kit's abstract
+       avoids; it stays open in ``signoff/pending``.
+     - full sign-off run 11 on the run 12 layouts: ``macros`` (the
+       database's macro against the kit's LEF) and ``lvs`` (the GDS's metal
+       traced to the kit's LEF pins) pass in both levels; the own check
+       ``state_pin_contact`` in ``make own-checks`` finds 368 of 368 pins
+       reached in both outlines (``runs/state_pin_vias.rst``)
    * - DR-26
      - high
      - In full sign-off run 3, ``punt_ready`` reached the punt macros' address

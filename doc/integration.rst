@@ -11,13 +11,14 @@ narrowed one that gives up a strip along the north edge. What is seen at the
 ports is specified in *brownbul_pse interface*. These notes give what the
 chip needs around the block.
 
-The block is not signed off. Full sign-off run 10 (layouts of run 11, flow
-of commit 199bac6) passes every check in both outlines except the state
-macro's view (DR-25), which is open, and the items that concern the chip are
-listed under Known weaknesses. Figures named "run 2" or "run 10" below come
-from those sign-off runs' reports. Figures named "views" come from
-``make views`` on the run 11 layouts of both outlines, which read each
-outline's run 10 parasitics.
+The block is not signed off. Full sign-off run 11 (layouts of run 12, flow
+of commit b2a9cd2), the first on the kit's unchanged state memory abstract,
+passes every check in the base outline except deck rule M4.W.5 at the state
+memory pin vias (DR-25; see State memory pins), and in the narrowed outline
+it misses setup by 12.5 ps at the punt macros. The items that concern the
+chip are listed under Known weaknesses. Figures named "run 2", "run 10" or
+"run 11" below come from those sign-off runs' reports. Figures named "views"
+come from ``make views`` on the layouts that they name.
 
 Hand-off views
 --------------
@@ -25,24 +26,26 @@ Hand-off views
 ``make views`` writes the views of each outline into ``build/views/base``
 and ``build/views/narrow``.
 
-========================== ===================================================
-file                       contents
-========================== ===================================================
-``brownbul_pse.gds``       layout, with the 14 SRAMs as empty cells because
-                           the kit has no layout for them
-``brownbul_pse.lef``       abstract with every pin, and M1 to M9 blocked over
-                           the whole block
-``brownbul_pse_*_SS.lib``  timing model at SS (0.63 V, 100 C), mode ``func``
-``brownbul_pse_*_FF.lib``  timing model at FF, mode ``func``
-``brownbul_pse.v``         final flat netlist, with taps and fill
-``brownbul_pse_SS.spef``   parasitics of the final layout, SS
-``brownbul_pse_FF.spef``   the same extraction, since the kit has one set of
-                           RC rules
-``brownbul_pse_func.sdc``  constraints of the functional mode
-``brownbul_pse_shift.sdc`` constraints of scan shift
-``brownbul_pse_pins.csv``  pin name, direction, layer, x and y of the pin
-                           centre and edge, in um
-========================== ===================================================
+=================================== ===================================================
+file                                contents
+=================================== ===================================================
+``brownbul_pse.gds``                layout, with the 14 SRAMs as empty cells because
+                                    the kit has no layout for them
+``brownbul_pse.lef``                abstract with every pin, and M1 to M9 blocked over
+                                    the whole block
+``brownbul_pse_*_SS.lib``           timing model at SS (0.63 V, 100 C), mode ``func``
+``brownbul_pse_*_FF.lib``           timing model at FF, mode ``func``
+``brownbul_pse.v``                  final flat netlist, with taps and fill
+``brownbul_pse_SS.spef``            parasitics of the final layout, SS
+``brownbul_pse_FF.spef``            the same extraction, since the kit has one set of
+                                    RC rules
+``brownbul_pse_func.sdc``           constraints of the functional mode
+``brownbul_pse_shift.sdc``          constraints of scan shift
+``brownbul_pse_pins.csv``           pin name, direction, layer, x and y of the pin
+                                    centre and edge, in um
+``brownbul_pse_state_pin_bars.csv`` the M4 bar of each state memory pin via
+                                    (see State memory pins), in um
+=================================== ===================================================
 
 The timing models were written with one corner loaded in each session and
 from the functional constraints without their driving cell, so that no port
@@ -79,9 +82,9 @@ clock        period  pin          SS        TT        FF        relation
 ============ ======= ============ ========= ========= ========= =============
 
 With an ideal edge at the pin, as in the timing models, the mean arrival of
-``core_clk`` is 428.5 ps at SS and 296.2 ps at FF in the base outline and
-436.2 ps and 298.2 ps in the narrowed one, and that of ``tref_clk`` 45.3 ps
-and 28.4 ps in both (views). The table above and the skew of 382 ps among the
+``core_clk`` is 427.6 ps at SS and 295.6 ps at FF in the base outline and
+436.3 ps and 298.2 ps in the narrowed one, and that of ``tref_clk`` 45.3 ps
+and 28.4 ps in both (views of the run 12 layouts). The table above and the skew of 382 ps among the
 block's registers are from run 2, with the driver on the pin.
 
 Every port budget below counts from the mean arrival. The chip's tree must
@@ -142,39 +145,39 @@ header inputs enter one. ``punt_ready`` ends on flops only (DR-26 of
 The timing models give the same budgets at the pin. Clock to output is at
 a 5 fF load, and setup and hold are relative to the clock edge at the
 block's pin. The tables below were printed by ``scripts/port_arcs.py`` from
-the views of the run 11 layouts (the worse of rise and fall for each pin, the
+the views of the run 12 layouts (the worse of rise and fall for each pin, the
 range over the pins of a group). The models themselves are the reference.
 
 Base outline:
 
-================= ================== =================== ============
-ports             SS                 FF                  arc
-================= ================== =================== ============
-header in         -224.7 to -63.5 ps -195.9 to -106.5 ps setup
-header in         141.8 to 297.3 ps  145.7 to 228.8 ps   hold
-``hdr_credit``    695.9 ps           454.9 ps            clock to out
-verdict out       635.6 to 785.0 ps  414.3 to 542.3 ps   clock to out
-``verdict_ready`` -145.2 ps          -110.7 ps           setup
-``verdict_ready`` 301.8 ps           220.6 ps            hold
-punt out          547.0 to 674.2 ps  346.5 to 413.3 ps   clock to out
-``punt_ready``    -113.1 ps          -95.9 ps            setup
-``punt_ready``    309.6 ps           214.8 ps            hold
-================= ================== =================== ============
+================= ================== ================== ============
+ports             SS                 FF                 arc
+================= ================== ================== ============
+header in         -219.3 to -47.9 ps -192.5 to -95.5 ps setup
+header in         123.5 to 291.5 ps  135.6 to 225.4 ps  hold
+``hdr_credit``    694.3 ps           453.4 ps           clock to out
+verdict out       635.7 to 788.9 ps  414.7 to 546.1 ps  clock to out
+``verdict_ready`` -143.4 ps          -109.5 ps          setup
+``verdict_ready`` 320.5 ps           230.4 ps           hold
+punt out          546.1 to 675.4 ps  346.0 to 413.9 ps  clock to out
+``punt_ready``    -112.1 ps          -95.3 ps           setup
+``punt_ready``    308.2 ps           214.6 ps           hold
+================= ================== ================== ============
 
 Narrowed outline:
 
 ================= =================== =================== ============
 ports             SS                  FF                  arc
 ================= =================== =================== ============
-header in         -246.4 to -113.8 ps -206.2 to -140.1 ps setup
-header in         202.4 to 322.9 ps   180.8 to 240.2 ps   hold
-``hdr_credit``    737.7 ps            490.7 ps            clock to out
-verdict out       670.3 to 822.5 ps   447.3 to 573.1 ps   clock to out
-``verdict_ready`` -143.9 ps           -110.5 ps           setup
-``verdict_ready`` 332.4 ps            224.7 ps            hold
-punt out          596.2 to 716.9 ps   378.0 to 431.4 ps   clock to out
-``punt_ready``    -115.6 ps           -106.1 ps           setup
-``punt_ready``    323.9 ps            238.3 ps            hold
+header in         -244.7 to -110.2 ps -204.2 to -137.4 ps setup
+header in         198.5 to 321.0 ps   177.8 to 237.8 ps   hold
+``hdr_credit``    739.2 ps            491.2 ps            clock to out
+verdict out       685.2 to 831.3 ps   448.2 to 576.4 ps   clock to out
+``verdict_ready`` -155.7 ps           -103.4 ps           setup
+``verdict_ready`` 315.4 ps            208.2 ps            hold
+punt out          596.2 to 719.2 ps   378.9 to 434.3 ps   clock to out
+``punt_ready``    -97.7 ps            -106.2 ps           setup
+``punt_ready``    323.8 ps            238.1 ps            hold
 ================= =================== =================== ============
 
 The hold figures are large because the clock reaches the input registers
@@ -240,7 +243,7 @@ chains   clock        length     pattern returns
 The shift simulation of the final netlist holds both resets asserted and
 the functional inputs idle, and shifts one bit into every chain on each
 rising edge. Each chain gave its pattern back after its length, in both outlines
-(``make own-checks``, run 11 layouts). In functional operation ``scan_en``
+(``make own-checks``, run 12 layouts). In functional operation ``scan_en``
 must be held low. Only the shift is checked. The block comes with no
 capture patterns.
 
@@ -264,9 +267,9 @@ on M1 and M2.
 ============================================ ======================== ===========
 figure                                       value                    run
 ============================================ ======================== ===========
-power at TT on the sustained workload        92.1 mW, estimate        run 10
-static drop, ``VDD``                         0.90%                    run 10
-static drop, ``VSS``                         0.95%                    run 10
+power at TT on the sustained workload        92.2 mW, estimate        run 11
+static drop, ``VDD``                         0.90%                    run 11
+static drop, ``VSS``                         0.94%                    run 11
 ============================================ ======================== ===========
 
 The SRAM power in that analysis is 3 mW per 256x256, 2 mW per 2048x39 and
@@ -299,7 +302,7 @@ pin keeps its x, so their order and pitch are unchanged. The neighbour to the
 north sees the same pins 18.630 um lower.
 
 ``make compare-pins`` holds the two outlines to these rules pin by pin, on
-their final databases. On the run 11 layouts it passed: 532 west, 130 east
+their final databases. On the run 12 layouts it passed: 532 west, 130 east
 and 23 south pins unmoved and 259 north pins 18.630 um lower, in the same
 order and at the same pitch.
 
@@ -317,24 +320,70 @@ every corner. These figures are therefore estimates:
 Insertion delay, the clock to output of every output, and the setup and hold
 of every other input do not pass through an SRAM.
 
+State memory pins
+-----------------
+
+The four state memories (``fakeram7_2048x39``, S0 to S3 in
+``u_session/g_state[0..3].u_state/u_ram``) stand rotated, so their 24 nm
+square M4 pins lie on the edge that faces the channel between them. Release
+1.1 keeps the kit's abstract unchanged and reaches every signal pin with a
+block via of its own at the pin's centre: a 24 x 120 nm M4 bar from the pin
+out of the macro, which with the pin meets M4's minimum area, a V4 cut
+24 nm outside the edge, and M5 back to the pin's centre (``state_pin_north``
+on a north edge, ``state_pin_south`` on a south edge). The memory's M4 within
+its outline is touched only on the pin square. ``make own-checks`` holds
+every one of the 368 signal pins of each outline to this
+(``state_pin_contact``).
+
+The bar is narrower than the flow's KLayout deck allows for M4 (rule M4.W.5,
+44 nm), and the deck marks both of its long edges. No access on the kit's
+abstract avoids it: the technology LEF's ``RECTONLY`` and the macro's M4
+obstruction leave a 24 nm bar on the pin's face as the only M4 that meets the
+pin. The memory's supplier and the foundry need to accept or replace these
+bars. They stand at these places, in the block's coordinates (um), one bar
+per signal pin, 92 per memory, the bars spanning 120 nm in y from the pin
+row outwards:
+
+====== ========= ======== =================== ================== ==================
+memory placement pin edge via                 bars, y            pin centres, x
+====== ========= ======== =================== ================== ==================
+S0     R270      north    ``state_pin_north`` 21.408 to 21.528   563.148 to 727.788
+S1     R90       south    ``state_pin_south`` 41.328 to 41.448   564.972 to 729.612
+S2     R270      north    ``state_pin_north`` 84.048 to 84.168   563.148 to 727.788
+S3     R90       south    ``state_pin_south`` 104.016 to 104.136 564.972 to 729.612
+====== ========= ======== =================== ================== ==================
+
+The places are the same in both outlines (``state_pin_contact`` on the
+run 12 layouts). Each bar is 24 nm wide, centred on its pin's x.
+``make views`` lists every bar with its pin in
+``brownbul_pse_state_pin_bars.csv``. The flow's deck, run by sign-off on a
+sample of the die's 10 um windows, found the bars in the windows that it drew
+and no other M4.W.5 marker (``runs/state_pin_vias.rst``).
+
+Release 1.0's layouts do not connect the state memories: their route stage
+lengthened each pin by 96 nm in the database, and the access vias of all 368
+pins of each outline lie 13 nm beside the kit's pin square, inside the
+memory's outline. They must not be used.
+
 Known weaknesses
 ----------------
 
-- Run 10 meets setup and hold at every corner in both modes in both
-  outlines (worst setup +11.5 ps base and +5.5 ps narrowed at SS, worst hold
-  +3.8 ps and +1.2 ps at FF), and every register clock pin is within the
-  60 ps slew limit at TT (52.9 ps and 51.2 ps).
+- Run 11 meets setup and hold at every corner in both modes in the base
+  outline (worst setup +12.1 ps at SS, worst hold +3.2 ps at FF). The
+  narrowed outline meets hold (+1.5 ps at FF) and misses setup at SS by
+  12.5 ps on six paths into the punt macros' ``wd_in[39]``, inside the
+  block; no port budget is involved. Every register clock pin is within the
+  60 ps slew limit at TT (52.7 ps and 50.4 ps).
 - Every ``core_clk`` port register is within 44.4 ps (5% of the period) of
-  the mean at every corner (run 10: at most 34.8 ps base and 35.6 ps
+  the mean at every corner (run 11: at most 29.9 ps base and 36.2 ps
   narrowed, at SS). A budget counted from the mean is off by up to that much
   at a given register. The verdict output registers of the base outline
   carry a clock buffer that the second ECO round added to bring them nearer
-  the mean, so their clock to output is about 23 ps longer than in run 10's
-  views.
-- The state macro ``fakeram7_2048x39`` in the layout has 92 pins lengthened
-  for pin access, which the kit's abstract does not have (DR-25, open in
-  sign-off; the attempts are recorded in the run records' pin access
-  notes). How the lengthened pins appear in each hand-off view was not
-  checked.
+  the mean (run 12: ten such buffers in the base outline), so their clock to
+  output is about 23 ps longer than in run 10's views.
+- The state memory pin vias break deck rule M4.W.5 at every state memory
+  signal pin (DR-25; see State memory pins), which keeps the block from
+  sign-off. How the pin vias appear in each hand-off view other than the
+  GDS and the DEF was not checked.
 - The timing models cover ``func`` only. Scan shift at the chip is timed
   from ``brownbul_pse_shift.sdc`` and the netlist.

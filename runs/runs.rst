@@ -69,6 +69,14 @@ narrow rt10 a705cc4   4       detailed route    -42.2     -2,079    -17.3     0 
 narrow ec10 a705cc4   4       second ECO round  +3.8      0         +1.3      --       0     9,545
 eco 11      a705cc4   4       second ECO round  +11.5     0         -3.0      --       0     9,470
 narrow ec11 a705cc4   4       second ECO round  +5.5      0         +1.2      --       0     9,549
+cts 12      a705cc4   4       clock tree        -4.3      -4        -1.4      not run  --    9,373
+grt 12      a705cc4   4       global route      -29.5     -1,400    +5.1      0        --    9,412
+route 12    a705cc4   4       detailed route    -50.9     -11,447   -21.1     0        0     9,412
+eco 12      a705cc4   4       second ECO round  +12.1     0         +3.2      --       0     9,475
+narrow ct12 a705cc4   4       clock tree        -8.1      -12       +2.7      not run  --    9,409
+narrow gr12 a705cc4   4       global route      -31.5     -259      +4.4      0        --    9,463
+narrow rt12 a705cc4   4       detailed route    --        --        --        0        0     9,463
+narrow ec12 a705cc4   4       second ECO round  -12.5     -47       +1.5      --       0     9,544
 =========== ========= ======= ================= ========= ========= ========= ======== ===== ==========
 
 The routed rows use OpenRCX parasitics in the flow, without 178 nets whose
@@ -115,3 +123,9 @@ rows are the flow's report after the round's route; the base hold figure
 there (-3.0 ps on seven ``u_ingress/in_data`` inputs) differs from
 sign-off's (+3.8 ps worst), as ``eco.rst`` describes. Its sign-off is full
 sign-off runs 9 and 10.
+
+Run 12 is the build of release 1.1's flow, with the state memories on the
+kit's abstract and the pin vias of ``flow/state_pin_access.tcl``, from an
+empty build folder (``state_pin_vias.rst``). Its eco rows are full sign-off
+run 11's figures; the route stage's own report of narrow rt12 read +62.7 ps
+setup and -102.1 ps hold and is left out, as for narrow rt7.

@@ -6,37 +6,41 @@ brownbul_pse is one slice of the PPPoE session termination engine of a BNG line 
 
 ## Targets and results
 
-The block is **not signed off** in either outline: one item stays open in both, the state macro's view (DR-25, `signoff/pending`, after three attempts recorded in `runs/pin_access.rst`). Every other check of full sign-off run 10 passes in both outlines, and every own check passes: setup, hold, port register skew, clock pin slew, slew and capacitance, IR drop, DRC, LVS and the rest. Both outlines are built from one scan-inserted netlist, routed, repaired by two post-route ECO rounds and streamed to GDS (run 11). Each figure below names its run (records in `runs/`). Figures that depend on the SRAMs rest on the typical-only fakeram views and are estimates.
+The block is **not signed off**. Run 12 routes both outlines on the kit's unchanged state memory abstract, with every one of the 368 state memory signal pins of each outline reached on the kit's own pin square (`state_pin_contact`; release 1.0's layouts reached none of them, see Releases). Full sign-off run 11 on the run 12 layouts printed SIGNOFF OPEN for the base outline, with one open item, deck rule M4.W.5 at the 24 nm M4 bars of the state memory pin vias (DR-25, `signoff/pending`), and SIGNOFF FAIL for the narrowed outline, on setup (-12.5 ps at the punt macros, now a pending row) and on its M4.W.5 pending row, under which nothing failed because the deck's sample of windows held no pin row (the row is removed). `macros`, `lvs` and `routing` pass in both outlines. Each figure below names its run (records in `runs/`; this change in `runs/state_pin_vias.rst`). Figures that depend on the SRAMs rest on the typical-only fakeram views and are estimates.
 
-Full sign-off run 10 ran on the run 11 layouts of both outlines (flow of commit 199bac6, RTL of the DR-26 merge a705cc4), with `--record` (`runs/signoff.csv`), in this checkout at commit dbb4d7b.
+Full sign-off run 11 ran on the run 12 layouts of both outlines (RTL of the DR-26 merge a705cc4, flow of commit b2a9cd2), side by side with `--record` (`runs/signoff.csv`), in the build's own checkout, where `lock` printed N/A because the specification's lock is not beside it.
 
 | target | specification | base outline | narrowed outline | run |
 |---|---|---|---|---|
-| throughput | at least 562 Mpps (`bench_mpps`) | 562.8 Mpps at 0.888 ns | same | full sign-off run 10 |
+| throughput | at least 562 Mpps (`bench_mpps`) | 562.8 Mpps at 0.888 ns | same | full sign-off run 11 |
 | latency, no contention | at most 13 cycles | 12 cycles | same | same run |
-| setup, func, SS with 5% OCV | no negative slack | met, +11.5 ps (+9.9 ps in run 8, -9.7 ps in run 6) | met, +5.5 ps (+3.8 ps in run 8, -25.7 ps in run 6) | same run |
-| hold, func and shift, SS to FF | no negative slack | met, worst +3.8 ps at FF (-12.4 ps in run 5) | met, worst +1.2 ps at FF (-13.8 ps in run 5) | same run |
-| hold buffers | small repair at the 2,864 macro inputs (plan) | 5,970 hold cells, 156 of them ending on an SRAM pin (run 9: 8,637) | 6,139, 5 on an SRAM pin (run 9: 12,797) | second ECO round of run 11 |
-| slew, capacitance | Liberty's limits | met (2 pins over in run 5) | met (13 pins over in run 5) | full sign-off run 10 |
-| clock pin slew | 60 ps at TT | met, 52.9 ps | met, 51.2 ps (60.02 ps in run 8) | same run |
-| port register skew | 5% of the period (44.4 ps) | met, 34.8 ps at SS, 27.9 ps TT, 27.6 ps FF (45.8 ps at SS in run 8) | met, 35.6 ps at SS, 34.7 ps TT, 34.8 ps FF (44.6 ps at SS in run 8) | same run |
-| static IR drop | at most 3% per rail | VDD 0.90%, VSS 0.95% | VDD 1.18%, VSS 0.83% | same run; `runs/ir_drop.rst` |
-| DRC, LVS, grid | no class of error beyond a stock block's | `drc`, `lvs`, `grid`, `placement` and `routing` pass; 0 detailed-route markers after both ECO rounds | same | same run |
-| SRAM views | the kit's LEF | open: `fakeram7_2048x39` differs in 92 pins, lengthened in the database for pin access (DR-25; three attempts that keep the LEF failed, `runs/pin_access.rst`) | same | same run |
-| SLVT share | at most 25% of cells | 11.39% of 61,606 cells | 11.93% of 61,922 cells | `make own-checks`, run 11 |
-| scan chains | nine chains, full scan | nine chains of 3 to 1,424 flops (11,395 scan flops), each pattern back after its length, with the scan_en protocol asserted | same chains | `make own-checks`, run 11 |
-| no unknown control output after reset | four-state simulation | none in 1,194 cycles of the final netlist | same | `make own-checks`, run 11 |
-| utilization | 42% base, 48% narrowed | 42.02% | 48.03% | `make own-checks`, run 11 |
-| die area | at most 113,000 um2 (base) | 112,936 um2 | 99,020 um2 | full sign-off run 10 |
-| kept pins in the narrowed outline | west, east, south equal; north order and pitch | -- | 532 west, 130 east and 23 south pins equal, 259 north pins 18.630 um lower in order and pitch | `make compare-pins`, run 11 |
-| power at TT | -- | 92.1 mW | 92.5 mW | full sign-off run 10 |
-| size | about 47,000 cells | 48,605 synthesized, 61,606 after the ECO rounds | 61,922 | run 11 |
-| mutants | 85% of 30, 70% of 20 control | pass | pass | full sign-off run 10 |
-| coverage | 90% of lines and branches | pass (100% of lines, 98.3% of branches) | pass | full sign-off run 10 |
+| setup, func, SS with 5% OCV | no negative slack | met, +12.1 ps (+11.5 ps in run 10) | **missed, -12.5 ps** on 6 endpoints at the punt macros' `wd_in[39]` (+5.5 ps in run 10, on release 1.0's layout) | same run |
+| hold, func and shift, SS to FF | no negative slack | met, worst +3.2 ps at FF | met, worst +1.5 ps at FF | same run |
+| hold buffers | small repair at the 2,864 macro inputs (plan) | 5,993 hold cells, 156 of them ending on an SRAM pin | 6,120, 5 on an SRAM pin | second ECO round of run 12 |
+| state memory paths | no negative slack | write +12.9 / read +27.2 ps at SS, +8.1 / +174.7 ps hold at FF | +19.0 / +15.3 ps, +5.2 / +201.4 ps | full sign-off run 11, `make state-ram-paths` |
+| slew, capacitance | Liberty's limits | met | met | same run |
+| clock pin slew | 60 ps at TT | met, 52.7 ps | met, 50.4 ps | same run |
+| port register skew | 5% of the period (44.4 ps) | met, 29.9 ps at SS, 27.3 ps TT, 27.2 ps FF | met, 36.2 ps at SS, 34.6 ps TT, 34.7 ps FF | same run |
+| static IR drop | at most 3% per rail | VDD 0.90%, VSS 0.94% | VDD 1.18%, VSS 0.84% | same run; `runs/ir_drop.rst` |
+| SRAM views | the kit's LEF | met: `macros` passes, the database holds the kit's `fakeram7_2048x39` | same | same run |
+| state memory pins | every signal on the memory's own pin | 368 of 368 pins reached on the kit's squares, no M4 inside the memory beyond them | same | `make own-checks`, run 12 |
+| DRC, LVS, grid | no class of error beyond a stock block's | `lvs`, `grid`, `placement` and `routing` pass; `drc` open on M4.W.5 (22 markers, 11 pin via bars, in the 240 of 1,200 windows drawn) | `lvs`, `grid`, `placement`, `routing` pass; `drc` drew 210 of 1,050 windows, none at a pin row, and found nothing: no evidence that the bars are absent; `--seed 2` drew 210 others and found M4.W.5 at 21 bars (42 markers) | full sign-off run 11; `--only drc --seed 2` |
+| SLVT share | at most 25% of cells | 11.35% of 61,650 cells | 11.83% of 61,881 cells | `make own-checks`, run 12 |
+| scan chains | nine chains, full scan | nine chains of 3 to 1,424 flops (11,395 scan flops), each pattern back after its length, with the scan_en protocol asserted | same chains | `make own-checks`, run 12 |
+| no unknown control output after reset | four-state simulation | none in 1,194 cycles of the final netlist | same | `make own-checks`, run 12 |
+| utilization | 42% base, 48% narrowed | 42.02% | 48.03% | `make own-checks`, run 12 |
+| die area | at most 113,000 um2 (base) | 112,936 um2 | 99,020 um2 | full sign-off run 11 |
+| kept pins in the narrowed outline | west, east, south equal; north order and pitch | -- | 532 west, 130 east and 23 south pins equal, 259 north pins 18.630 um lower in order and pitch | `make compare-pins`, run 12 |
+| power at TT | -- | 92.2 mW | 92.5 mW | full sign-off run 11 |
+| size | about 47,000 cells | 48,605 synthesized, 61,650 after the ECO rounds | 61,881 | run 12 |
+| mutants | 85% of 30, 70% of 20 control | pass | pass | full sign-off run 11 |
+| coverage | 90% of lines and branches | pass (100% of lines, 98.3% of branches) | pass | full sign-off run 11 |
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 370ae04, the commit on which the release runs ran (the commits after it change documents only). It delivers both outlines of one scan-inserted netlist (RTL a705cc4, flow 199bac6) as routed layouts, GDS and the hand-off views of `make views`, with the integration notes in `doc/integration.rst`. It is **not signed off**. Full sign-off run 10 prints SIGNOFF OPEN for both levels, and `signoff run --release` prints SIGNOFF FAIL for both, in each case on the state macro's view alone (DR-25: 92 pins of `fakeram7_2048x39` lengthened in the database for pin access, after three attempts that keep the kit's LEF, `runs/pin_access.rst`). Every other check and every own check passes, and the pin comparison passes. The figures in the table above name their runs: layouts of run 11, full sign-off run 10, own checks, pin comparison and views on the run 11 layouts.
+**Release 1.1 is not declared.** It is to deliver both outlines on the kit's unchanged state memory abstract. Its build of one commit from an empty folder (`make signoff`, `make views`, `make signoff-release`) has not been run on the final flow: run 12 started from an empty folder at commit 7d6c907, and its ECO stages ran again after the fixes of commits ece70a9, c56dbe0 and b2a9cd2 (the stages before them kept their content-hash stamps). The narrowed outline's setup miss is open.
+
+**Release 1.0 (commit 370ae04) must not be used.** Its route stage lengthened each state memory pin by 96 nm in the database, and in both outlines the access vias of all 368 state memory signal pins lie 13 nm beside the kit's pin square, inside the memory's outline: with the memory's own layout every state memory signal would be open (`runs/state_pin_vias.rst`, State before). Sign-off's `lvs` passed on it because it takes a black box's pins as the database holds them, and `macros` failed on the 92 changed pins.
 
 ## RTL freeze
 
@@ -81,9 +85,11 @@ The project needs the tools of this machine image: the `signoff` command (the pr
 | `make signoff-mutants` | the mutant and coverage checks |
 | `make signoff-early` | the early sign-off run on the placed base outline |
 | `make gds`, `make gds-narrow` | an outline through clock tree, routing, both post-route ECO rounds, fill and GDS (`build/flow/VARIANT/6_final.gds`) |
-| `make signoff` | both outlines from synthesis to GDS, `signoff run --record` on each, the own checks on both with their negative runs, and the pin comparison with its negative run |
-| `make own-checks` | the own checks on the final results of both outlines: scan shift through every chain, four-state simulation, SLVT share, utilization |
-| `make views` | hand-off views of both outlines in `build/views/` (GDS, abstract LEF, SS and FF timing models, netlist, SPEF, SDC by mode, pin table) |
+| `make signoff` | both outlines from synthesis to GDS, `signoff run --record` on each (side by side, logs in `build/signoff/full.log` and `narrow.log`), the own checks on both with their negative runs, and the pin comparison with its negative run |
+| `make signoff-release` | `signoff run --release` on both outlines' current layouts, side by side, in `build/signoff/release_full` and `release_narrow` |
+| `make state-ram-paths` | worst write and read slack of each state memory, setup at SS and hold at FF, from each outline's sign-off run (a report) |
+| `make own-checks` | the own checks on the final results of both outlines: scan shift through every chain, four-state simulation, SLVT share, utilization, state memory pin contact |
+| `make views` | hand-off views of both outlines in `build/views/` (GDS, abstract LEF, SS and FF timing models, netlist, SPEF, SDC by mode, pin table, the state memory pin via bars) |
 | `make compare-pins` | the two outlines' pin placements, coordinate by coordinate |
 | `make own-checks-negative` | each own check on a bad input, passing only if every one of them fails |
 | `bash .ci/run` | what CI runs on every landing |
@@ -100,21 +106,24 @@ Each flow stage is re-run only when the content of its inputs changes. `build/` 
 | no control output unknown after reset, four-state Icarus simulation of the final netlist | `scripts/xprop_check.sh` | the RTL with the reset fault of `tests/faults/` |
 | SLVT share of the standard cells, at most 25% | `scripts/vt_share.py` | a made-up netlist with half of its cells in SLVT |
 | utilization as the plan defines it, 42% base and 48% narrowed within 0.1 points, both counting the base outline's scan-stage cells | `scripts/utilization.py` | the base outline against 48%; a truncated database |
+| every state memory signal pin's net has M4 on the kit's own pin square, and no M4 inside the memory's outline beyond it (sign-off takes a black box's pins from the database) | `scripts/state_pin_contact.py` | a layout with one state memory net's wire destroyed; the kit's LEF with every pin moved 48 nm along its edge |
 | pin placement of the narrowed outline against the base one | `scripts/compare_pins.py` | a pin table with one south pin moved by a track and two north pins swapped |
 
-No constraint file sets a clock-path slew limit, so no own clock-slew check is needed. The sign-off command's `clocks` check holds clock pins to 60 ps at the typical corner. `tests/cases/pin_access/run.sh` is the small routed case of the state macro pin access (DR-25); it fails today on every method tried and is not part of `make signoff`.
+No constraint file sets a clock-path slew limit, so no own clock-slew check is needed. The sign-off command's `clocks` check holds clock pins to 60 ps at the typical corner. `tests/cases/pin_access/run.sh` is the small routed case of the state macro pin access (DR-25); it fails on every method tried, the pin vias included (on deck rule M4.W.5), and is not part of `make signoff`.
 
 ## Open items and known weaknesses
 
-- Full sign-off run 9 (run 11 layouts, from a second checkout of the same flow, where `lock` printed n/a) printed FAIL for `clocks` in both outlines only because its pending port skew and clock pin slew rows had nothing left under them; the rows are removed. Full sign-off run 10 ran in this checkout on the same layouts after that and printed SIGNOFF OPEN for both levels, with `macros` (DR-25) as the only open item; `lock` passes.
-- Setup and hold are met in both outlines (full sign-off run 10). The second ECO round clocks a macro later where its write side misses (a buffer between the macro's own clock buffer and its pin, `runs/eco.rst`, Runs 9 and 10), swaps Vt on paths within 15 ps, and repairs hold on side branches. Until run 10 its hold and Vt steps gave their margins to `find_timing_paths` in seconds instead of ps, so they saw only negative slack. Moving a launching flop's clock pin on the routed database lost setup in two trials (`runs/eco.rst`, Run 8).
+- The state memory pin vias' 24 nm M4 bars break deck rule M4.W.5 at all 368 state memory signal pins of each outline (DR-25): S0 and S2 (R270, north edge) with bars at y 21.408 to 21.528 and 84.048 to 84.168 um, x 563.148 to 727.788 um; S1 and S3 (R90, south edge) at y 41.328 to 41.448 and 104.016 to 104.136 um, x 564.972 to 729.612 um; the same in both outlines (`doc/integration.rst`, State memory pins; every bar in `brownbul_pse_state_pin_bars.csv` of `make views`). No access on the kit's abstract avoids them (`runs/pin_access.rst`, three attempts). Sign-off's deck runs on a sample of windows: in full sign-off run 11 the base outline's drew 11 of the bars (22 markers), and the narrowed outline's drew none, so its passing `drc` is no evidence that the bars are absent there; with `--seed 2` it drew 21 of them (42 markers on S1's and S3's pin rows).
+- The narrowed outline misses setup by 12.5 ps (full sign-off run 11, 6 endpoints at the punt macros' `wd_in[39]`): two long nets on the path, every cell already SLVT, and the punt macros' late clock at its slew limit. Release 1.0's narrowed layout met it (+5.5 ps); in this build the first ECO round ended 20 ps further behind. Two trials of repeaters at slow far loads reached -4.1 ps at the second round's estimate, once with hold then at -7.7 ps; neither is in the flow (`runs/state_pin_vias.rst`).
+- Both ECO routes of run 12 put an address net's via inside the end-of-line keepout of a pin via bar's corner at S2 and kept that marker through 64 passes, however many nets around it were cleared. The second round now blocks V3 and V4 at every bar end's corners while its route runs; the first round's route has no such blockage, and its marker's nets and their neighbours are cleared and routed again by the second round (`runs/state_pin_vias.rst`).
+- Full sign-off run 11 ran in the build's own checkout, beside which the specification's lock is not, so `lock` printed N/A there; in this checkout `lock` passed in run 10 and in every earlier run. The narrowed outline's verdict with the changed pending rows was not printed by a full run (see `runs/state_pin_vias.rst`).
+- Setup and hold were met in both outlines in full sign-off run 10 (release 1.0's layouts); in full sign-off run 11 hold is met in both and setup in the base outline only (above). The second ECO round clocks a macro later where its write side misses (a buffer between the macro's own clock buffer and its pin, `runs/eco.rst`, Runs 9 and 10), swaps Vt on paths within 15 ps, and repairs hold on side branches. Until run 10 its hold and Vt steps gave their margins to `find_timing_paths` in seconds instead of ps, so they saw only negative slack. Moving a launching flop's clock pin on the routed database lost setup in two trials (`runs/eco.rst`, Run 8).
 - The ECO stage runs in two rounds (`runs/eco.rst`). The first routes every net again from its guides, since incremental routes stopped on DRT-1231 in run 6. The second works on sign-off's extraction of that wiring and routes only what it changed, clearing a net and starting again when the router stops on DRT-1231 (no stop in runs 7 to 11). It repairs setup by Vt swaps only, since repair_timing -setup there judged resized cells on estimated wires and lost setup in trials. Its estimate and the routed result differ by a few ps (run 11: +12.7 and +2.2 ps estimated, +11.5 and +5.5 ps routed; run 8's narrowed outline: -10.3 and -25.7 ps on one path). After run 11's base route the flow's own report read hold -3.0 ps at FF on seven `u_ingress/in_data` inputs where sign-off read +19.6 ps on the worst of them; the flow's report reads both corners in one session and sign-off one corner a session, and that difference was not traced further (`runs/eco.rst`, Run 11). The first round and the route stages' own reports still read the SDC before the extraction, so their port budgets use a mean clock arrival measured without wires.
-- Slew: the second round resizes the drivers of far loads over 300 ps and puts a repeater halfway to the far loads where that is not enough (run 11: 8 changes in the base outline, 10 in the narrowed one); both outlines meet the slew limit in full sign-off run 10.
+- Slew: the second round resizes the drivers of far loads over 300 ps and puts a repeater halfway to the far loads where that is not enough (run 11: 8 changes in the base outline, 10 in the narrowed one); both outlines meet the slew limit in full sign-off runs 10 and 11.
 - The ECO rounds' leaf split groups a slow leaf's sinks by place (at most six within 40 um); in run 8 it split 2 leaves in the base outline and 8 in the narrowed one, widest group 6.9 um. The second round splits leaves above 56 ps at SS since run 11 (65 ps before: the wire sets most of a long leaf's slew, so TT reads little below SS, and run 10's narrowed outline missed the 60 ps limit at TT on one pin with nothing split); run 11 split 1 and 2.
-- Port register skew is met in both outlines (full sign-off run 10: 34.8 and 35.6 ps at SS against 44.4 ps; 45.8 and 44.6 ps in run 8). The clock tree stage splits the register tree's long trunk nets and joins late repeater branches one level up (`runs/clock_tree_closure.rst`, Run 10), but its estimate used a pin arrival property that read up to 30 ps more than the SDC's own measure. The last step is taken in the second ECO round with the SDC's measure on sign-off's extraction: early leaves or subtrees get a buffer at their driver, and a late register moves to a nearby leaf (`runs/eco.rst`, Run 11). In the narrowed outline `u_core_reset_sync/meta` stays the latest port register (+38.8 ps at the round's estimate), with no leaf near enough the mean within 30 um. The clock network still holds delay cells: HB4 cells in front of the cloned parser gate, BUFx2 pads in front of some macro clock buffers, one buffer in front of each macro that the second ECO round clocks later, and the port register buffers (seven in the base outline, four in the narrowed one).
+- Port register skew is met in both outlines (full sign-off run 11: 29.9 and 36.2 ps at SS against 44.4 ps; run 10: 34.8 and 35.6 ps; run 8: 45.8 and 44.6 ps). The clock tree stage splits the register tree's long trunk nets and joins late repeater branches one level up (`runs/clock_tree_closure.rst`, Run 10), but its estimate used a pin arrival property that read up to 30 ps more than the SDC's own measure. The last step is taken in the second ECO round with the SDC's measure on sign-off's extraction: early leaves or subtrees get a buffer at their driver, and a late register moves to a nearby leaf (`runs/eco.rst`, Run 11). In the narrowed outline `u_core_reset_sync/meta` stays the latest port register (+38.8 ps at the round's estimate), with no leaf near enough the mean within 30 um. The clock network still holds delay cells: HB4 cells in front of the cloned parser gate, BUFx2 pads in front of some macro clock buffers, one buffer in front of each macro that the second ECO round clocks later, and the port register buffers (seven in the base outline, four in the narrowed one).
 - The stage reports counted hold buffers by top-level name only until commit 5fc9b86, and every earlier hold buffer figure in `runs/` is such a count (run 6's final base layout held 12,820 hold cells, not 2,513). The stage report now counts at every level; run 7's counts come from its finish stage, which counted the same way. The layouts do not depend on the count.
 - The punt read side of DR-26 reads the punt macros up to twice as often as needed (every cycle of a stall), and the read pointer's adder and compare still drive the macro pins (low findings of its review). Setup from `punt_ready` into `read_ptr[7]` is met in full sign-off run 6 (+38.3 ps; -10.9 ps in run 5), after the Vt swaps of the second ECO round.
-- The rotated state macros' pins have no legal access with the kit's abstract (DR-25). Three attempts that keep the LEF are recorded in `runs/pin_access.rst`; the best one routes cleanly but breaks deck rule M4.W.5, so the route stage still lengthens the pins in the database, which sign-off's `macros` check finds.
 - The narrowed outline carries the base outline's chains, which its placement spreads out; with the balanced register tree it needs 6,139 hold cells against 5,970 in the base outline (runs 10 and 11; 12,797 and 8,637 in run 9). Its hold from the `scan_in` ports, which missed in run 5, is met since the second ECO round reads the SDC after the extraction.
 - The finish stage renames a net that carries a port's name without being the port's net (the narrowed outline's flop behind `scan_out[0]` once shorted its output buffer in the netlist).
 - `constraints/flow.sdc` gives `scan_en` a nine-cycle setup multicycle to `core_clk` and a false path to the three `tref_clk` flops. The scan shift testbench asserts the protocol that the multicycle relies on; the false path to `tref_clk` rests on its written reason (no common period, timed in shift mode).
@@ -122,5 +131,3 @@ No constraint file sets a clock-path slew limit, so no own clock-slew check is n
 - The idle-across-a-wrap run (`make bench-wrap`, 15 M cycles, 85 s) is outside the sign-off run list because of the 40 s budget. Mutants that only a wrap or a longer count reaches are listed in `tb/README.rst`.
 - CI passed on a clean clone with an empty HOME at commit 370ae04 in 15.1 minutes (905 s), on an idle machine after the release runs. The later commits change documents only.
 - The flow's own extraction (OpenRCX) writes the plain slashes of flat names as dividers, so the route and finish stages' reports miss nets (about 1,000 in the narrowed outline). The ECO rounds repair on sign-off's extraction and read their own with `|` as the divider, which has every net.
-- The run 11 layouts come from stages run in runs 10 and 11 in one build folder. Every stage's content-hash stamp there matches the committed flow (checked stage by stage with the stage runner's hashes), but `make signoff` from a clean checkout was not run in full for this release (about three hours for both outlines to GDS).
-- Release 1.0 is not signed off: `signoff run --release` fails on the state macro's view (DR-25) in both levels, and on nothing else (`runs/signoff.rst`, Release runs).
