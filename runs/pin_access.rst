@@ -213,3 +213,13 @@ Not run or open
   with pins at least 44 nm along the edge (what the lengthening draws), an
   upright placement with a taller outline, or a waiver of M4.W.5 at these
   pins.
+
+Since then
+----------
+
+The pin vias went into the route stage of both outlines (run 12), and
+sign-off ran on them (full sign-off run 11): ``macros``, ``lvs`` and
+``routing`` pass, and ``drc`` finds rule M4.W.5 at the bars, as expected
+above. The pin rows of S0 and S2 held no marker against the strap via stacks
+in the detailed route. The ECO routes needed a via blockage at the bar
+ends' corners (``state_pin_vias.rst``).

@@ -618,3 +618,31 @@ in either level::
 
    SIGNOFF FAIL brownbul_pse (not signed off): 28 passed; failed: macros; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF FAIL brownbul_pse_narrow (not signed off): 29 passed; failed: macros; not applicable: antenna, rebuilt, levels, faults
+
+Run 11
+------
+
+The run 12 layouts, the first on the kit's unchanged state memory abstract
+(``state_pin_vias.rst``), from ``make signoff`` in the build's own checkout
+(signoff 1.6d, ``--record``, ``-j 8`` base and ``-j 7`` narrowed side by
+side, about 56 and 46 minutes). That checkout is not beside the
+specification's lock, so ``lock`` printed N/A. ``macros``, ``lvs`` and
+``routing`` pass in both levels::
+
+   SIGNOFF OPEN brownbul_pse (not signed off): 26 passed; open: drc; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL brownbul_pse_narrow (not signed off): 26 passed; failed: drc, slack; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The base level's ``drc`` found rule M4.W.5 at 11 state memory pin via bars
+(22 markers) in the 240 windows that it drew, under its pending row. The
+narrowed level's drew 210 windows, none at a pin row, so nothing failed
+under its M4.W.5 row, and it failed for that; it also missed setup by
+12.5 ps (``setup/func/SS``, 6 endpoints at the punt macros). Its M4.W.5 row
+is removed and the setup miss is a row of its own. A second full run of the
+narrowed level on the same layout with those rows (``-j 6``, its own output
+folder, without ``--record``) printed::
+
+   SIGNOFF OPEN brownbul_pse_narrow (not signed off): 28 passed; open: slack; not applicable: lock, antenna, rebuilt, levels, faults
+
+Its ``drc`` drew the same 210 windows and passed. ``signoff run --only drc
+--seed 2`` on the same layout drew 210 others and found M4.W.5 at 21 bars
+(42 markers) on S1's and S3's pin rows.

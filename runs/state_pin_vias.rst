@@ -4,8 +4,9 @@ State memory pins on the kit's abstract (release 1.1)
 Release 1.0 lengthened the rotated state macros' pins in the database so
 that the router found an access (*brownbul_pse design review*, item DR-25).
 This record covers the change to the pin vias of ``flow/state_pin_access.tcl``
-(``pin_access.rst``, section Best state), a trial route on a copy, the clean
-build of release 1.1 (run 12) and its sign-off.
+(``pin_access.rst``, section Best state), a trial route on a copy, run 12
+(both outlines from an empty build folder, with three fixes to the second
+ECO round on the way) and its sign-off, full sign-off run 11.
 
 State before
 ------------
@@ -82,8 +83,8 @@ ran on it at four threads.
 That made the pending list: the ``macros`` rows are gone and rule M4.W.5
 is pending for both levels.
 
-Clean build (run 12)
---------------------
+Run 12, from an empty build folder
+----------------------------------
 
 A clone of commit 7d6c907 with an empty build folder ran ``make -j2
 signoff``. Synthesis to clock tree took 36 minutes for both outlines; the
@@ -196,7 +197,9 @@ The tool's lines, run 11::
 The narrowed outline's draw held no pin row, so its ``drc`` verdict is no
 evidence that the bars are gone there: they stand at the same places as in
 the base outline (``state_pin_contact``). Its M4.W.5 row is removed, and its
-setup miss stands as a row of its own.
+setup miss stands as a row of its own. Run again on the same layout with
+those rows, the narrowed level printed ``SIGNOFF OPEN brownbul_pse_narrow
+(not signed off): 28 passed; open: slack``.
 
 State memory paths
 ------------------

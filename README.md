@@ -6,7 +6,7 @@ brownbul_pse is one slice of the PPPoE session termination engine of a BNG line 
 
 ## Targets and results
 
-The block is **not signed off**. Run 12 routes both outlines on the kit's unchanged state memory abstract, with every one of the 368 state memory signal pins of each outline reached on the kit's own pin square (`state_pin_contact`; release 1.0's layouts reached none of them, see Releases). Full sign-off run 11 on the run 12 layouts printed SIGNOFF OPEN for the base outline, with one open item, deck rule M4.W.5 at the 24 nm M4 bars of the state memory pin vias (DR-25, `signoff/pending`), and SIGNOFF FAIL for the narrowed outline, on setup (-12.5 ps at the punt macros, now a pending row) and on its M4.W.5 pending row, under which nothing failed because the deck's sample of windows held no pin row (the row is removed). `macros`, `lvs` and `routing` pass in both outlines. Each figure below names its run (records in `runs/`; this change in `runs/state_pin_vias.rst`). Figures that depend on the SRAMs rest on the typical-only fakeram views and are estimates.
+The block is **not signed off**. Run 12 routes both outlines on the kit's unchanged state memory abstract, with every one of the 368 state memory signal pins of each outline reached on the kit's own pin square (`state_pin_contact`; release 1.0's layouts reached none of them, see Releases). Full sign-off run 11 on the run 12 layouts printed SIGNOFF OPEN for the base outline, with one open item, deck rule M4.W.5 at the 24 nm M4 bars of the state memory pin vias (DR-25, `signoff/pending`), and SIGNOFF FAIL for the narrowed outline, on setup (-12.5 ps at the punt macros, now a pending row) and on its M4.W.5 pending row, under which nothing failed because the deck's sample of windows held no pin row (the row is removed); run again with those rows, the narrowed level printed SIGNOFF OPEN with setup as its only open item. `macros`, `lvs` and `routing` pass in both outlines. Each figure below names its run (records in `runs/`; this change in `runs/state_pin_vias.rst`). Figures that depend on the SRAMs rest on the typical-only fakeram views and are estimates.
 
 Full sign-off run 11 ran on the run 12 layouts of both outlines (RTL of the DR-26 merge a705cc4, flow of commit b2a9cd2), side by side with `--record` (`runs/signoff.csv`), in the build's own checkout, where `lock` printed N/A because the specification's lock is not beside it.
 
@@ -116,7 +116,7 @@ No constraint file sets a clock-path slew limit, so no own clock-slew check is n
 - The state memory pin vias' 24 nm M4 bars break deck rule M4.W.5 at all 368 state memory signal pins of each outline (DR-25): S0 and S2 (R270, north edge) with bars at y 21.408 to 21.528 and 84.048 to 84.168 um, x 563.148 to 727.788 um; S1 and S3 (R90, south edge) at y 41.328 to 41.448 and 104.016 to 104.136 um, x 564.972 to 729.612 um; the same in both outlines (`doc/integration.rst`, State memory pins; every bar in `brownbul_pse_state_pin_bars.csv` of `make views`). No access on the kit's abstract avoids them (`runs/pin_access.rst`, three attempts). Sign-off's deck runs on a sample of windows: in full sign-off run 11 the base outline's drew 11 of the bars (22 markers), and the narrowed outline's drew none, so its passing `drc` is no evidence that the bars are absent there; with `--seed 2` it drew 21 of them (42 markers on S1's and S3's pin rows).
 - The narrowed outline misses setup by 12.5 ps (full sign-off run 11, 6 endpoints at the punt macros' `wd_in[39]`): two long nets on the path, every cell already SLVT, and the punt macros' late clock at its slew limit. Release 1.0's narrowed layout met it (+5.5 ps); in this build the first ECO round ended 20 ps further behind. Two trials of repeaters at slow far loads reached -4.1 ps at the second round's estimate, once with hold then at -7.7 ps; neither is in the flow (`runs/state_pin_vias.rst`).
 - Both ECO routes of run 12 put an address net's via inside the end-of-line keepout of a pin via bar's corner at S2 and kept that marker through 64 passes, however many nets around it were cleared. The second round now blocks V3 and V4 at every bar end's corners while its route runs; the first round's route has no such blockage, and its marker's nets and their neighbours are cleared and routed again by the second round (`runs/state_pin_vias.rst`).
-- Full sign-off run 11 ran in the build's own checkout, beside which the specification's lock is not, so `lock` printed N/A there; in this checkout `lock` passed in run 10 and in every earlier run. The narrowed outline's verdict with the changed pending rows was not printed by a full run (see `runs/state_pin_vias.rst`).
+- Full sign-off run 11 ran in the build's own checkout, beside which the specification's lock is not, so `lock` printed N/A there; in this checkout `lock` passed in run 10 and in every earlier run, and `signoff run --only lock` passes at commit 838c7fb. A second full run of the narrowed level with the changed pending rows printed SIGNOFF OPEN, with setup as its only open item (`runs/signoff.rst`, Run 11).
 - Setup and hold were met in both outlines in full sign-off run 10 (release 1.0's layouts); in full sign-off run 11 hold is met in both and setup in the base outline only (above). The second ECO round clocks a macro later where its write side misses (a buffer between the macro's own clock buffer and its pin, `runs/eco.rst`, Runs 9 and 10), swaps Vt on paths within 15 ps, and repairs hold on side branches. Until run 10 its hold and Vt steps gave their margins to `find_timing_paths` in seconds instead of ps, so they saw only negative slack. Moving a launching flop's clock pin on the routed database lost setup in two trials (`runs/eco.rst`, Run 8).
 - The ECO stage runs in two rounds (`runs/eco.rst`). The first routes every net again from its guides, since incremental routes stopped on DRT-1231 in run 6. The second works on sign-off's extraction of that wiring and routes only what it changed, clearing a net and starting again when the router stops on DRT-1231 (no stop in runs 7 to 11). It repairs setup by Vt swaps only, since repair_timing -setup there judged resized cells on estimated wires and lost setup in trials. Its estimate and the routed result differ by a few ps (run 11: +12.7 and +2.2 ps estimated, +11.5 and +5.5 ps routed; run 8's narrowed outline: -10.3 and -25.7 ps on one path). After run 11's base route the flow's own report read hold -3.0 ps at FF on seven `u_ingress/in_data` inputs where sign-off read +19.6 ps on the worst of them; the flow's report reads both corners in one session and sign-off one corner a session, and that difference was not traced further (`runs/eco.rst`, Run 11). The first round and the route stages' own reports still read the SDC before the extraction, so their port budgets use a mean clock arrival measured without wires.
 - Slew: the second round resizes the drivers of far loads over 300 ps and puts a repeater halfway to the far loads where that is not enough (run 11: 8 changes in the base outline, 10 in the narrowed one); both outlines meet the slew limit in full sign-off runs 10 and 11.
