@@ -127,8 +127,13 @@ close $report
 # pin keeps 65 ps of slew at SS, about 50 ps at TT where the limit is 60.
 # With a floor of -5 ps, run 10's narrowed punt macro 0 stopped at a write
 # side of -12.5 ps, one drive short of -2.9 ps with its hold at -6.4 ps.
+# Up to three buffers stand in series: in run 12's narrowed outline one
+# buffer stopped at BUFx4, the next drive breaking the slew limit, with punt
+# macro 0's write side at -13.1 ps and its hold at +0.9 ps; a second buffer
+# took it to +9.5 ps with hold at -13.8 ps (a trial on run 12's first round
+# database, runs/state_pin_vias.rst).
 set report [open $output_dir/eco2_late_macros.rpt w]
-delay_early_macros $block 5.0 40.0 -15.0 65.0 $report
+delay_early_macros $block 5.0 40.0 -15.0 65.0 3 $report
 close $report
 
 # The new buffers' wires are estimated from their placement, so slew repair
@@ -157,6 +162,11 @@ repair_hold_side_branches $block 5.0 10.0 sidehold $report
 close $report
 repair_timing -hold -hold_margin 5 -setup_margin 10 -verbose
 allow_delay_cells 0
+# The worst setup endpoints after every repair, at the round's estimate.
+report_checks -path_delay max -scenes slow -group_path_count 30 -endpoint_path_count 1 \
+  -format end > $output_dir/eco2_repaired_endpoints.rpt
+report_checks -path_delay max -scenes slow -group_path_count 3 -endpoint_path_count 1 \
+  -fields {slew cap} -digits 1 >> $output_dir/eco2_repaired_endpoints.rpt
 
 write_stage_report $output_dir/eco2_repaired.rpt eco2_repaired
 write_electrical_figures $output_dir/eco2_repaired.rpt

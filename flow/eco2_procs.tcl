@@ -108,14 +108,20 @@ proc reannotate_after_moves {slow_spef fast_spef changed report} {
 # select path missed setup by 16.2 ps at SS. Here each endpoint that still
 # misses hold by more than margin gets a delay cell at the first pin of its
 # path, counted from the launching register, whose worst setup slack at SS
-# covers the cell's delay there with margin to spare. Returns the number of
-# cells added.
+# is at least 2.5 times the hold needed plus setup_margin. The cell's delay
+# at SS is then measured: one that leaves its output less than setup_margin
+# of setup slack is taken out again and its pin is not tried again. In run
+# 12's narrowed outline an HB1xp67 went in at u_punt/_4983_/B (punt_ready's
+# branch) for 6.1 ps of hold at punt_valid with 32.0 ps of setup there; it
+# took 57 ps at SS, and sign-off run 11 read -6.9 ps from punt_ready into
+# u_punt/punt_data[7]. The cell is picked by the hold needed. Returns the
+# number of cells kept.
 proc repair_hold_side_branches {block margin setup_margin prefix report} {
-  # Delay of each cell at FF and at SS, in ps, for an FO1 load, taken from
-  # the first cells placed and then kept; the table starts from the kit's
-  # typical values and serves only to pick the cell.
   set cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
   set added 0
+  set removed 0
+  set serial 0
+  set inserted {}
   set tried {}
   for {set round 0} {$round < 8} {incr round} {
     # The plan of a round is made before any cell is added: a change to the
@@ -181,15 +187,38 @@ proc repair_hold_side_branches {block margin setup_margin prefix report} {
       set iterm [sta::sta_to_db_pin $pin]
       lassign [lrange [$iterm getAvgXY] 1 2] x y
       set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-      set buffer_name ${prefix}_${added}_
-      insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name $buffer_name \
-        -net_name ${buffer_name}_net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-      puts $report [format "end %s hold %.1f setup_at_pin %.1f cell %s at %s" $endpoint $hold $setup $cell $name]
-      incr added
+      set buffer_name ${prefix}_[incr serial]_
+      set inst [insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name $buffer_name \
+        -net_name ${buffer_name}_net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
+      lappend inserted [list $inst $endpoint $hold $setup $cell $name]
     }
+    # The cell's own delay at SS is measured, not assumed: a cell whose
+    # output then has less than setup_margin of setup slack is taken out
+    # again, and its pin is not tried again.
+    foreach item $inserted {
+      lassign $item inst endpoint hold setup cell name
+      set out [get_pins -of_objects $inst -filter "direction == output"]
+      set after [get_property $out slack_max]
+      if {$after < $setup_margin} {
+        set inst_name [get_full_name $inst]
+        if {$inst_name eq ""} {
+          error "repair_hold_side_branches: a cell inserted at $name has no name"
+        }
+        remove_buffers [list $inst]
+        puts $report [format "end %s hold %.1f setup_at_pin %.1f cell %s at %s: setup %.1f after it, taken out" \
+          $endpoint $hold $setup $cell $name $after]
+        incr removed
+      } else {
+        puts $report [format "end %s hold %.1f setup_at_pin %.1f cell %s at %s setup_after %.1f" \
+          $endpoint $hold $setup $cell $name $after]
+        incr added
+      }
+    }
+    set inserted {}
     if {![llength $plan]} break
   }
   puts $report "side_branch_cells $added"
+  puts $report "side_branch_cells_taken_out $removed"
   return $added
 }
 
@@ -317,6 +346,14 @@ proc swap_vt_on_failing_paths {block margin limit report} {
         if {$pin eq "" || [get_property $pin direction] ne "output"} continue
         dict set names [get_full_name [get_cells -of_objects $pin]] 1
       }
+      # The capturing register too: its setup time falls with its Vt. In
+      # run 12's narrowed outline u_parser/lk_key[22] (SDFHx2, LVT) stood at
+      # -4.1 ps after the swaps with every cell before it SLVT already, and
+      # +2.3 ps with the register swapped as well.
+      set end_pin [$path_end pin]
+      if {![$end_pin is_top_level_port]} {
+        dict set names [get_full_name [get_cells -of_objects $end_pin]] 1
+      }
     }
     set round_swapped 0
     foreach name [dict keys $names] {
@@ -363,7 +400,9 @@ proc swap_vt_on_failing_paths {block margin limit report} {
 # weakest that keeps the read side's margin, the hold of the macro's inputs
 # at FF above hold_floor and the clock pin's slew at SS within slew_limit;
 # where even the first step breaks one of them, the buffer is taken out
-# again. Only the macro's own short clock net and the new one change, so the
+# again. Where the weakest step stopped at the slew limit alone with the
+# write side still short, another buffer goes in series before the pin and
+# is weakened in the same way, up to max_stages buffers. Only the macro's own short clock net and the new one change, so the
 # tree's nets keep their wires and extraction. Paths from or to ports are
 # left out, since their budgets follow the tree. Returns the number of
 # buffers kept.
@@ -387,7 +426,7 @@ proc macro_side_figures {name} {
   return [list $write $read $hold [get_property $clock_pin arrival_max_rise] [get_property $clock_pin slew_max]]
 }
 
-proc delay_early_macros {block margin read_margin hold_floor slew_limit report} {
+proc delay_early_macros {block margin read_margin hold_floor slew_limit max_stages report} {
   set steps {BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2}
   set kept_count 0
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -407,40 +446,56 @@ proc delay_early_macros {block margin read_margin hold_floor slew_limit report} 
       $name [[$driver getInst] getName] $write $read $hold $arrival $slew]
     if {$write >= $margin} continue
     lassign [lrange [[$driver getInst] getLocation] 0 1] x y
-    set pad_name clkpad_late_[[$driver getInst] getName]_
-    # insert_buffer names the cell in the load's module and appends a number.
-    set pad [insert_buffer -buffer_cell [lindex $steps 0]_ASAP7_75t_L -load_pins [list [get_pins $name/clk]] \
-      -buffer_name $pad_name -net_name ${pad_name}net \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
-    set pad_driver [net_driver [$clock_iterm getNet]]
-    if {$pad_driver eq "" || [$pad_driver getInst] ne [sta::sta_to_db_inst $pad]} {
-      error "delay_early_macros: the buffer inserted at $name/clk does not drive it"
-    }
-    set pad_name [get_full_name $pad]
-    set kept ""
-    foreach step $steps {
-      set cell ${step}_ASAP7_75t_L
-      replace_cell $pad [lindex [get_lib_cells $cell] 0]
-      lassign [macro_side_figures $name] step_write step_read step_hold step_arrival step_slew
-      set fits [expr {$step_read >= $read_margin && $step_hold >= $hold_floor && $step_slew <= $slew_limit}]
-      puts $report [format "  %s %s write %.1f read %.1f hold %.1f arrival %.1f slew %.1f%s" $pad_name $cell \
-        $step_write $step_read $step_hold $step_arrival $step_slew [expr {$fits ? "" : " over a limit"}]]
-      if {!$fits} break
-      set kept $cell
-      if {$step_write >= $margin} break
-    }
-    if {$kept eq ""} {
-      remove_buffers [list $pad]
-      puts $report "  $pad_name taken out"
-    } else {
+    set base_name clkpad_late_[[$driver getInst] getName]_
+    # Each stage puts one more buffer in series ahead of the clock pin and
+    # weakens it one drive at a time; a stage follows only when the last one
+    # stopped at the pin's slew limit alone with the write side still short.
+    for {set stage 0} {$stage < $max_stages} {incr stage} {
+      set pad_name [expr {$stage == 0 ? $base_name : "${base_name}s${stage}_"}]
+      # insert_buffer names the cell in the load's module and appends a number.
+      set pad [insert_buffer -buffer_cell [lindex $steps 0]_ASAP7_75t_L -load_pins [list [get_pins $name/clk]] \
+        -buffer_name $pad_name -net_name ${pad_name}net \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
+      set pad_driver [net_driver [$clock_iterm getNet]]
+      if {$pad_driver eq "" || [$pad_driver getInst] ne [sta::sta_to_db_inst $pad]} {
+        error "delay_early_macros: the buffer inserted at $name/clk does not drive it"
+      }
+      set pad_name [get_full_name $pad]
+      set kept ""
+      set stop ""
+      foreach step $steps {
+        set cell ${step}_ASAP7_75t_L
+        replace_cell $pad [lindex [get_lib_cells $cell] 0]
+        lassign [macro_side_figures $name] step_write step_read step_hold step_arrival step_slew
+        set fits [expr {$step_read >= $read_margin && $step_hold >= $hold_floor && $step_slew <= $slew_limit}]
+        puts $report [format "  %s %s write %.1f read %.1f hold %.1f arrival %.1f slew %.1f%s" $pad_name $cell \
+          $step_write $step_read $step_hold $step_arrival $step_slew [expr {$fits ? "" : " over a limit"}]]
+        if {!$fits} {
+          set stop [expr {$step_read >= $read_margin && $step_hold >= $hold_floor ? "slew" : "margin"}]
+          break
+        }
+        set kept $cell
+        if {$step_write >= $margin} {
+          set stop met
+          break
+        }
+      }
+      if {$kept eq ""} {
+        remove_buffers [list $pad]
+        puts $report "  $pad_name taken out"
+        break
+      }
       if {[get_property $pad ref_name] ne $kept} {
         replace_cell $pad [lindex [get_lib_cells $kept] 0]
       }
-      incr kept_count
+      if {$stage == 0} {
+        incr kept_count
+      }
+      if {$stop ne "slew"} break
     }
     lassign [macro_side_figures $name] write read hold arrival slew
-    puts $report [format "  kept %s write %.1f read %.1f hold %.1f arrival %.1f slew %.1f" \
-      [expr {$kept eq "" ? "none" : $kept}] $write $read $hold $arrival $slew]
+    puts $report [format "  kept write %.1f read %.1f hold %.1f arrival %.1f slew %.1f" \
+      $write $read $hold $arrival $slew]
     flush $report
   }
   puts $report "late_macro_buffers $kept_count"
