@@ -250,6 +250,61 @@ load sees more than 120 ps while its driver sees less than half of that.
 - After the hold repair: -8.5 ps with the repeaters, -4.1 ps after the
   swaps, and hold at FF fell to -7.7 ps.
 
+Sign-off run 11 also read two misses behind the worst one. From the input
+``punt_ready`` into ``u_punt/punt_data[7]`` and ``[30]`` (-6.9 and -6.5 ps):
+the second round's hold repair on side branches had put an HB1xp67 at
+``u_punt/_4983_/B``, on ``punt_ready``'s branch, for 6.1 ps of hold at
+``u_punt/punt_valid`` with 32.0 ps of setup at that pin, and the cell took
+57 ps at SS (its rule asked for 2.5 times the hold needed plus 10 ps, which
+underrates the smallest cell). And ``u_parser/lk_key[22]`` read +0.06 ps
+(-4.1 ps at the round's estimate), with every cell before it SLVT and the
+register itself LVT.
+
+The second round changed (commit 77a0301)
+-----------------------------------------
+
+Each step was run as the second round alone (``flow/eco2.tcl`` with
+``ECO2_INPUT`` and ``ECO2_PARASITICS`` pointing at run 12's first round
+database and sign-off extraction, seven threads, a scratch output folder),
+and read at the round's estimate after every repair; none of them was
+routed:
+
+================================================ ============ ============ =============== ============
+narrowed outline, second round only              after swaps  after every  punt macros'    cells
+                                                 (ps)         repair (ps)  write side (ps)
+================================================ ============ ============ =============== ============
+run 12 as built                                  -13.1        -13.1        -13.1           61,881
+late clock of up to three buffers in series      -4.1         -8.5         +9.5            62,394
+the same and far-load repeaters before the swaps -0.9         -8.5         +9.5            62,400
+the same without repeaters, side-branch cells    -4.1         -4.1         +9.5            62,394
+measured at SS and taken out where they leave
+less than 10 ps of setup
+the same and the capturing register swapped too  +2.3         +2.3         +9.5            62,398
+================================================ ============ ============ =============== ============
+
+- Late clock: punt macro 0's single buffer stopped at BUFx4 (write -13.1 ps,
+  hold +0.9 ps at FF, clock pin slew 64.1 ps at SS), the next drive breaking
+  the 65 ps limit. A second buffer in series, weakened in the same way,
+  stopped at BUFx4 too with the write side at +9.5 ps, hold at -13.8 ps
+  (the floor is -15 ps) and slew 64.1 ps; punt macro 1 went from -10.0 to
+  +12.7 ps (hold -9.6 ps). The hold that this costs the entries' data bits
+  into the punt macros took 555 delay cells on side branches, against 51 in
+  run 12: 513 more cells and 31 um2 more cell area.
+- In every trial with the later clock, the worst path after all repairs was
+  ``punt_ready`` into ``u_punt/punt_data[7]`` at -8.5 ps, through the
+  HB1xp67 above. Measured after it goes in, that cell leaves -8.5 ps of
+  setup at its output and is taken out; the hold at ``punt_valid`` is then
+  met by ``repair_timing -hold``.
+- The far-load repeaters did not help once the hold repair had run and are
+  not in the flow.
+- The swaps now take each failing path's capturing register as well:
+  ``u_parser/lk_key[22]`` became SDFHx2 SLVT, and the worst path went from
+  -4.1 to +2.3 ps.
+- The base outline, through the same round: +13.0 ps after every repair, as
+  in run 12, with a second late clock buffer at ``u_lookup/u_bank_w1_b3``
+  (write side -1.6 to +11.7 ps) and 106 Vt swaps (124 in run 12; the
+  narrowed outline 536, against 480).
+
 Not run or open
 ---------------
 
