@@ -136,9 +136,17 @@ set report [open $output_dir/eco2_late_macros.rpt w]
 delay_early_macros $block 5.0 40.0 -15.0 65.0 3 $report
 close $report
 
-# The new buffers' wires are estimated from their placement, so slew repair
-# keeps a tenth of the limit in hand.
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+# The new buffers' wires are estimated from their placement, and a net that
+# the round leaves alone can gain capacitance from the new wires beside it,
+# so slew repair keeps a fifth of the limit in hand. With a tenth, run 13's
+# base outline left u_parser/_1370_ (NOR2x1) driving item_session_id[2]
+# over 109 um of unchanged wire to place11875/A at 287 ps in the round's
+# extraction; after the round's route sign-off read 24.5 fF on that net in
+# place of 20.8 fF and 329.9 ps against the limit of 320 ps. With a fifth,
+# run 13's first round databases took 194 buffers (base) and 220 (narrowed)
+# in place of 42 and 70, and the round's estimate of setup stayed at +10.5
+# and +2.3 ps.
+repair_design -slew_margin 20 -cap_margin 10 -verbose
 set report [open $output_dir/eco2_far_slew.rpt w]
 repair_far_load_slew $block 300.0 $report
 close $report
