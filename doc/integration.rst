@@ -11,14 +11,16 @@ narrowed one that gives up a strip along the north edge. What is seen at the
 ports is specified in *brownbul_pse interface*. These notes give what the
 chip needs around the block.
 
-The block is not signed off. Full sign-off run 11 (layouts of run 12, flow
-of commit b2a9cd2), the first on the kit's unchanged state memory abstract,
-passes every check in the base outline except deck rule M4.W.5 at the state
-memory pin vias (DR-25; see State memory pins), and in the narrowed outline
-it misses setup by 12.5 ps at the punt macros. The items that concern the
-chip are listed under Known weaknesses. Figures named "run 2", "run 10" or
-"run 11" below come from those sign-off runs' reports. Figures named "views"
-come from ``make views`` on the layouts that they name.
+The block is not signed off. Full sign-off run 13 (layouts of run 14, flow
+of commit 821ea4b), on the kit's unchanged state memory abstract, passes
+every check in the narrowed outline, and every check in the base outline
+except deck rule M4.W.5 at the state memory pin vias (DR-25; see State
+memory pins). Release 1.1 is not declared: run 14 is not a build of one
+commit from an empty folder, and no hand-off views were written from it.
+The items that concern the chip are listed under Known weaknesses. Figures
+named "run 2", "run 10", "run 11" or "run 13" below come from those
+sign-off runs' reports. Figures named "views" come from ``make views`` on
+the layouts that they name.
 
 Hand-off views
 --------------
@@ -368,14 +370,14 @@ memory's outline. They must not be used.
 Known weaknesses
 ----------------
 
-- Run 11 meets setup and hold at every corner in both modes in the base
-  outline (worst setup +12.1 ps at SS, worst hold +3.2 ps at FF). The
-  narrowed outline meets hold (+1.5 ps at FF) and misses setup at SS by
-  12.5 ps on six paths into the punt macros' ``wd_in[39]``, inside the
-  block; no port budget is involved. Every register clock pin is within the
-  60 ps slew limit at TT (52.7 ps and 50.4 ps).
+- Run 13 meets setup and hold at every corner in both modes in both
+  outlines: worst setup +10.4 ps (base) and +3.6 ps (narrowed) at SS, worst
+  hold +3.7 ps and +0.9 ps at FF. The narrowed outline's margins are small:
+  run 12, on the layout before the last change, read +0.2 ps of setup there.
+  Every register clock pin is within the 60 ps slew limit at TT (51.6 ps
+  and 50.4 ps).
 - Every ``core_clk`` port register is within 44.4 ps (5% of the period) of
-  the mean at every corner (run 11: at most 29.9 ps base and 36.2 ps
+  the mean at every corner (run 13: at most 26.1 ps base and 39.3 ps
   narrowed, at SS). A budget counted from the mean is off by up to that much
   at a given register. The verdict output registers of the base outline
   carry a clock buffer that the second ECO round added to bring them nearer

@@ -77,6 +77,16 @@ narrow ct12 a705cc4   4       clock tree        -8.1      -12       +2.7      no
 narrow gr12 a705cc4   4       global route      -31.5     -259      +4.4      0        --    9,463
 narrow rt12 a705cc4   4       detailed route    --        --        --        0        0     9,463
 narrow ec12 a705cc4   4       second ECO round  -12.5     -47       +1.5      --       0     9,544
+cts 13      a705cc4   4       clock tree        -4.3      -4        -1.4      not run  --    9,373
+grt 13      a705cc4   4       global route      -29.5     -1,425    +5.1      0        --    9,412
+route 13    a705cc4   4       detailed route    -52.1     -9,455    -20.9     0        0     9,412
+eco 13      a705cc4   4       second ECO round  +10.4     0         +4.2      --       0     9,461
+narrow ct13 a705cc4   4       clock tree        -8.1      -12       +2.7      not run  --    9,409
+narrow gr13 a705cc4   4       global route      -31.5     -259      +4.4      0        --    9,463
+narrow rt13 a705cc4   4       detailed route    --        --        --        0        0     9,463
+narrow ec13 a705cc4   4       second ECO round  +0.2      0         +2.1      --       0     9,576
+eco 14      a705cc4   4       second ECO round  +10.4     0         +3.7      --       0     9,489
+narrow ec14 a705cc4   4       second ECO round  +3.6      0         +0.9      --       0     9,607
 =========== ========= ======= ================= ========= ========= ========= ======== ===== ==========
 
 The routed rows use OpenRCX parasitics in the flow, without 178 nets whose
@@ -129,3 +139,14 @@ kit's abstract and the pin vias of ``flow/state_pin_access.tcl``, from an
 empty build folder (``state_pin_vias.rst``). Its eco rows are full sign-off
 run 11's figures; the route stage's own report of narrow rt12 read +62.7 ps
 setup and -102.1 ps hold and is left out, as for narrow rt7.
+
+Run 13 is the build of commit 4dca632 from an empty build folder, with the
+second ECO round of commit 77a0301 (``state_pin_vias.rst``, Run 13). Its eco
+rows are full sign-off run 12's figures; the base row misses the slew limit
+at one pin (329.9 ps against 320 ps), which the table does not show. The
+narrowed rows up to the first ECO round equal run 12's, and the route
+stage's own report of narrow rt13 is left out, as for narrow rt12.
+
+Run 14 takes run 13's first-round databases through the second ECO round
+again, with the slew margin of commit 821ea4b (``state_pin_vias.rst``, Run
+14). Its rows are full sign-off run 13's figures.

@@ -646,3 +646,40 @@ folder, without ``--record``) printed::
 Its ``drc`` drew the same 210 windows and passed. ``signoff run --only drc
 --seed 2`` on the same layout drew 210 others and found M4.W.5 at 21 bars
 (42 markers) on S1's and S3's pin rows.
+
+Run 12
+------
+
+The run 13 layouts, built from an empty folder at commit 4dca632 in a clone
+beside the specification's lock, from ``make -j2 signoff`` (signoff 1.6d,
+``--record``, ``-j 8`` base and ``-j 7`` narrowed side by side, about 56 and
+47 minutes); ``lock`` passed in both levels::
+
+   SIGNOFF FAIL brownbul_pse (not signed off): 26 passed; failed: electrical; open: drc; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS brownbul_pse_narrow: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The narrowed level is signed off on this layout: setup +0.2 ps at
+``u_parser/lk_key[22]``, hold +2.1 ps at FF, and its ``drc`` drew the same
+210 windows as in run 11, none at a pin row (the bars are there:
+``state_pin_contact`` and run 11's ``--seed 2`` draw). The base level failed
+``electrical`` on one pin, ``place11875/A`` at 329.9 ps of slew at SS
+against 320 ps, in func and shift, and its ``drc`` found M4.W.5 at 11 pin
+via bars (22 markers), under its pending row (``state_pin_vias.rst``, Run
+13).
+
+Run 13
+------
+
+The run 14 layouts (run 13's first round databases through the second
+round of commit 821ea4b), from ``make -j2 signoff`` in a clone of 821ea4b
+beside the specification's lock (signoff 1.6d, ``--record``, ``-j 8`` and
+``-j 7`` side by side); ``lock`` passed in both levels::
+
+   SIGNOFF OPEN brownbul_pse (not signed off): 27 passed; open: drc; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS brownbul_pse_narrow: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The base level's only open item is rule M4.W.5 at 11 pin via bars (22
+markers) in the 240 windows drawn, under its pending row; ``electrical``
+passes. The narrowed level passes every check: setup +3.6 ps at
+``u_parser/lk_key[22]``, hold +0.9 ps at FF; its ``drc`` drew no pin row.
+``runs/signoff.csv`` holds this run's figures.

@@ -305,13 +305,134 @@ the same and the capturing register swapped too  +2.3         +2.3         +9.5 
   (write side -1.6 to +11.7 ps) and 106 Vt swaps (124 in run 12; the
   narrowed outline 536, against 480).
 
+Run 13, from an empty build folder at 4dca632
+---------------------------------------------
+
+A clone of commit 4dca632 (the second round of 77a0301, and the narrowed
+setup row taken off ``signoff/pending``) beside the specification's lock,
+with an empty build folder, ran ``make -j2 signoff``: 2 h 15 min to the GDS
+of both outlines, then full sign-off run 12 side by side (56 and 47
+minutes), the own checks, their negative runs and the pin comparison. The
+make ended with exit 2, because the base level failed.
+
+- The narrowed outline's stages to the first ECO round's report gave run
+  12's figures exactly, and its second round gave the trial's estimate
+  exactly (+2.3 ps). The base outline's did not: its clock tree report
+  equals run 12's, its database does not, and from global route on the
+  figures differ (global route TNS -1,425.3 against -1,399.6 ps, second
+  round +10.5 against +13.0 ps). The base outline's flow is therefore not
+  repeatable to the bit at a pinned thread count, as release 1.0's base
+  layout already showed.
+- Both ECO routes ended with 0 markers; ``state_pin_contact`` reached 368 of
+  368 pins in both outlines.
+
+============================== ======================== ========================
+full sign-off run 12           base (run 13)            narrowed (run 13)
+============================== ======================== ========================
+verdict                        SIGNOFF FAIL             **SIGNOFF PASS**
+``macros``, ``lvs``,           pass                     pass
+``routing``
+``drc``                        open: M4.W.5, 22 markers pass: no marker in 210
+                               in 240 of 1,200 windows  of 1,050 windows
+``electrical``                 **fail**: slew at        pass
+                               ``place11875/A`` 329.9
+                               ps at SS (limit 320), in
+                               func and shift
+setup, func, SS                +10.4 ps, state macro 1  +0.2 ps,
+                               ``wd_in[24]``            ``u_parser/lk_key[22]``
+hold, worst (FF)               +4.2 ps                  +2.1 ps
+port skew SS / TT / FF         27.6 / 25.5 / 26.8 ps    35.7 / 34.1 / 34.2 ps
+clock pin slew, TT             50.8 ps                  50.4 ps
+IR drop VDD / VSS              0.90 / 0.95%             1.18 / 0.84%
+power, TT                      92.2 mW                  92.5 mW
+cells, cell area               61,492, 9,460.9 um2      62,398, 9,575.6 um2
+wire                           850,327 um               875,224 um
+============================== ======================== ========================
+
+The tool's lines::
+
+   SIGNOFF FAIL brownbul_pse (not signed off): 26 passed; failed: electrical; open: drc; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   FAIL  electrical   11 of 13 items passed, 2444 s
+           fail slew/func/SS: 1 pins over; worst place11875/A 0.3299 ns (at most 0.32)
+           fail slew/shift/SS: 1 pins over; worst place11875/A 0.3299 ns (at most 0.32)
+   SIGNOFF PASS brownbul_pse_narrow: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The slew miss: ``u_parser/_1370_`` (NOR2x1) drives ``item_session_id[2]``
+over 108.9 um of wire to one load, ``place11875/A`` (BUFx3). The second
+round did not touch that net; its wire is the same in the round's input and
+in the final layout. In the round's input extraction the net held 20.8 fF
+and the load saw 287.1 ps, within the round's slew margin of a tenth (288
+ps); in the final layout's extraction it holds 24.5 fF, from wires that the
+round routed beside it, and the load sees 329.9 ps, with the NOR2's inputs
+unchanged (152.9 and 128.6 ps). Commit 821ea4b makes the round's slew margin
+a fifth of the limit.
+
+The own checks and their negative runs and the pin comparison passed as in
+run 12 (``state_pin_contact`` 368 of 368 in both outlines, SLVT 11.5% and
+11.8%, utilization 42.02% and 48.03%, scan shift through nine chains, no
+unknown control output in 1,194 cycles). ``make views`` and ``signoff run
+--release`` were not run on this build, since the base level failed.
+
+Run 14: run 13's first round databases through the second round again
+---------------------------------------------------------------------
+
+A clone of commit 821ea4b, with a copy of run 13's flow folder as its build
+folder, ran ``make -j2 signoff``. Every stage up to the second round's
+input kept its content-hash stamp (synthesis ran again and wrote the same
+netlist); the second round, its route, finish and GDS ran again in both
+outlines, then full sign-off run 13, the own checks, their negative runs
+and the pin comparison.
+
+- The second round's slew repair, with a fifth of the limit in hand, put in
+  194 buffers in the base outline and 220 in the narrowed one (42 and 70 in
+  run 13) and routed 495 and 1,560 nets again (208 and 1,280); its estimate
+  of setup was +10.5 and +2.3 ps, as in run 13. Both routes ended with 0
+  markers.
+
+============================== ======================== ========================
+full sign-off run 13           base (run 14)            narrowed (run 14)
+============================== ======================== ========================
+verdict                        SIGNOFF OPEN             **SIGNOFF PASS**
+``macros``, ``lvs``,           pass                     pass
+``routing``, ``electrical``
+``drc``                        open: M4.W.5, 22 markers pass: no marker in 210
+                               in 240 of 1,200 windows  of 1,050 windows
+setup, func, SS                +10.4 ps, state macro 1  +3.6 ps,
+                               ``wd_in[24]``            ``u_parser/lk_key[22]``
+hold, worst (FF)               +3.7 ps                  +0.9 ps
+port skew SS / TT / FF         26.1 / 24.1 / 25.7 ps    39.3 / 36.9 / 38.1 ps
+clock pin slew, TT             51.6 ps                  50.4 ps
+IR drop VDD / VSS              0.91 / 0.96%             1.18 / 0.84%
+power, TT                      92.2 mW                  92.5 mW
+cells, cell area               61,644, 9,489.3 um2      62,558, 9,607.1 um2
+wire                           849,561 um               874,673 um
+============================== ======================== ========================
+
+The tool's lines::
+
+   SIGNOFF OPEN brownbul_pse (not signed off): 27 passed; open: drc; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS brownbul_pse_narrow: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+These layouts are not a build of one commit from an empty folder: run 14's
+stages before the second round are run 13's, built at commit 4dca632, whose
+files those stages read are the same at 821ea4b. ``make views`` and
+``signoff run --release`` were not run on them.
+
 Not run or open
 ---------------
 
-- The narrowed outline misses setup by 12.5 ps (``signoff/pending``).
 - Release 1.1 is not declared: the build of one commit from an empty folder
   through ``make signoff``, ``make views`` and ``signoff run --release``
-  for both levels was not run on the final flow.
+  for both levels was not run on commit 821ea4b's flow. Run 13 was such a
+  build at 4dca632 and failed in the base outline on one slew pin; run 14
+  reran its second round at 821ea4b.
+- The base outline's flow does not repeat to the bit: run 13 and run 12
+  read the same files and their base databases differ from the clock tree
+  stage on (the narrowed outline's agree up to the first ECO round). Its
+  cause was not traced.
+- The narrowed outline's setup margin is small (+0.2 ps in run 13, +3.6 ps
+  in run 14, at ``u_parser/lk_key[22]``), and its hold margin too (+0.9 ps
+  at FF in run 14).
 - The narrowed outline's ``drc`` sample held no pin row. ``signoff run
   --only drc --seed 2`` on the same layout drew 210 other windows and found
   rule M4.W.5 at 21 bars (42 markers), 11 on S1's pin row (y 41.328 um) and
