@@ -413,6 +413,15 @@ The tool's lines::
    SIGNOFF OPEN brownbul_pse (not signed off): 27 passed; open: drc; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS brownbul_pse_narrow: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
+``make signoff`` ended with exit 0: every own check passed on both
+outlines (``state_pin_contact`` 368 of 368, SLVT 11.45% and 11.78%,
+utilization 42.02% and 48.03%, scan shift through nine chains, no unknown
+control output in 1,194 cycles), every negative run failed as it must, and
+the pin comparison passed (north pins 18.630 um lower in order and pitch).
+``make state-ram-paths`` found no miss: base write / read +10.4 / +28.9 ps
+at SS and +6.9 / +175.0 ps at FF, narrowed +17.2 / +15.1 ps and +5.7 /
++201.4 ps.
+
 These layouts are not a build of one commit from an empty folder: run 14's
 stages before the second round are run 13's, built at commit 4dca632, whose
 files those stages read are the same at 821ea4b. ``make views`` and

@@ -30,7 +30,7 @@ Full sign-off run 13 ran on the run 14 layouts of both outlines (RTL of the DR-2
 | no unknown control output after reset | four-state simulation | none in 1,194 cycles of the final netlist | same | `make own-checks`, run 14 |
 | utilization | 42% base, 48% narrowed | 42.02% | 48.03% | `make own-checks`, run 14 |
 | die area | at most 113,000 um2 (base) | 112,936 um2 | 99,020 um2 | full sign-off run 13 |
-| kept pins in the narrowed outline | west, east, south equal; north order and pitch | -- | 532 west, 130 east and 23 south pins equal, 259 north pins 18.630 um lower in order and pitch | `make compare-pins`, run 12 |
+| kept pins in the narrowed outline | west, east, south equal; north order and pitch | -- | 532 west, 130 east and 23 south pins equal, 259 north pins 18.630 um lower in order and pitch | `make compare-pins`, run 14 |
 | power at TT | -- | 92.2 mW | 92.5 mW | full sign-off run 13 |
 | size | about 47,000 cells | 48,605 synthesized, 61,644 after the ECO rounds | 62,558 | run 14 |
 | mutants | 85% of 30, 70% of 20 control | pass | pass | full sign-off run 13 |
