@@ -16,7 +16,8 @@ of commit 821ea4b), on the kit's unchanged state memory abstract, passes
 every check in the narrowed outline, and every check in the base outline
 except deck rule M4.W.5 at the state memory pin vias (DR-25; see State
 memory pins). Release 1.1 is not declared: run 14 is not a build of one
-commit from an empty folder, and no hand-off views were written from it.
+commit from an empty folder. The views figures below are those of run 12's
+layouts.
 The items that concern the chip are listed under Known weaknesses. Figures
 named "run 2", "run 10", "run 11" or "run 13" below come from those
 sign-off runs' reports. Figures named "views" come from ``make views`` on

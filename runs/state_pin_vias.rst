@@ -424,8 +424,9 @@ at SS and +6.9 / +175.0 ps at FF, narrowed +17.2 / +15.1 ps and +5.7 /
 
 These layouts are not a build of one commit from an empty folder: run 14's
 stages before the second round are run 13's, built at commit 4dca632, whose
-files those stages read are the same at 821ea4b. ``make views`` and
-``signoff run --release`` were not run on them.
+files those stages read are the same at 821ea4b. ``make views`` then built
+every view of both outlines from them (exit 0, in the same clone);
+``signoff run --release`` was not run.
 
 Not run or open
 ---------------

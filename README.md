@@ -38,7 +38,7 @@ Full sign-off run 13 ran on the run 14 layouts of both outlines (RTL of the DR-2
 
 ## Releases
 
-**Release 1.1 is not declared.** It is to deliver both outlines on the kit's unchanged state memory abstract. Its build of one commit from an empty folder (`make signoff`, `make views`, `make signoff-release`) has not been run on the final flow (commit 821ea4b). Run 13 was such a build of commit 4dca632 and failed the base outline's slew limit at one pin; the fix (a slew margin of a fifth of the limit in the second ECO round) was run only on run 13's first round databases (run 14), where both outlines meet every target but M4.W.5. `make views` and `signoff run --release` were not run on either.
+**Release 1.1 is not declared.** It is to deliver both outlines on the kit's unchanged state memory abstract. Its build of one commit from an empty folder (`make signoff`, `make views`, `make signoff-release`) has not been run on the final flow (commit 821ea4b). Run 13 was such a build of commit 4dca632 and failed the base outline's slew limit at one pin; the fix (a slew margin of a fifth of the limit in the second ECO round) was run only on run 13's first round databases (run 14), where both outlines meet every target but M4.W.5 and `make views` built every view of both outlines (exit 0). `signoff run --release` was not run on either.
 
 **Release 1.0 (commit 370ae04) must not be used.** Its route stage lengthened each state memory pin by 96 nm in the database, and in both outlines the access vias of all 368 state memory signal pins lie 13 nm beside the kit's pin square, inside the memory's outline: with the memory's own layout every state memory signal would be open (`runs/state_pin_vias.rst`, State before). Sign-off's `lvs` passed on it because it takes a black box's pins as the database holds them, and `macros` failed on the 92 changed pins.
 
