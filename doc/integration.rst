@@ -11,17 +11,17 @@ narrowed one that gives up a strip along the north edge. What is seen at the
 ports is specified in *brownbul_pse interface*. These notes give what the
 chip needs around the block.
 
-The block is not signed off. Full sign-off run 13 (layouts of run 14, flow
-of commit 821ea4b), on the kit's unchanged state memory abstract, passes
-every check in the narrowed outline, and every check in the base outline
-except deck rule M4.W.5 at the state memory pin vias (DR-25; see State
-memory pins). Release 1.1 is not declared: run 14 is not a build of one
-commit from an empty folder. The views figures below are those of run 12's
-layouts.
+These notes describe release 1.1 (commit 815bcb2): the layouts of run 15,
+built from an empty folder, on the kit's unchanged state memory abstract.
+The narrowed outline is signed off (SIGNOFF PASS in full sign-off run 14 and
+under ``signoff run --release``). The base outline is not: it passes every
+check except deck rule M4.W.5 at the state memory pin vias (DR-25; see State
+memory pins), and its release run fails on that item alone. The views
+figures below are those of run 15's layouts.
 The items that concern the chip are listed under Known weaknesses. Figures
-named "run 2", "run 10", "run 11" or "run 13" below come from those
-sign-off runs' reports. Figures named "views" come from ``make views`` on
-the layouts that they name.
+named "run 2", "run 10", "run 12" or "run 14" below come from those
+sign-off runs' reports, and "run 15 layouts" are release 1.1's. Figures
+named "views" come from ``make views`` on the layouts that they name.
 
 Hand-off views
 --------------
@@ -85,9 +85,9 @@ clock        period  pin          SS        TT        FF        relation
 ============ ======= ============ ========= ========= ========= =============
 
 With an ideal edge at the pin, as in the timing models, the mean arrival of
-``core_clk`` is 427.6 ps at SS and 295.6 ps at FF in the base outline and
-436.3 ps and 298.2 ps in the narrowed one, and that of ``tref_clk`` 45.3 ps
-and 28.4 ps in both (views of the run 12 layouts). The table above and the skew of 382 ps among the
+``core_clk`` is 424.4 ps at SS and 293.3 ps at FF in the base outline and
+444.2 ps and 304.4 ps in the narrowed one, and that of ``tref_clk`` 45.3 ps
+and 28.4 ps in both (views of release 1.1, the run 15 layouts). The table above and the skew of 382 ps among the
 block's registers are from run 2, with the driver on the pin.
 
 Every port budget below counts from the mean arrival. The chip's tree must
@@ -148,39 +148,39 @@ header inputs enter one. ``punt_ready`` ends on flops only (DR-26 of
 The timing models give the same budgets at the pin. Clock to output is at
 a 5 fF load, and setup and hold are relative to the clock edge at the
 block's pin. The tables below were printed by ``scripts/port_arcs.py`` from
-the views of the run 12 layouts (the worse of rise and fall for each pin, the
-range over the pins of a group). The models themselves are the reference.
+the views of release 1.1, the run 15 layouts (the worse of rise and fall for
+each pin, the range over the pins of a group). The models themselves are the reference.
 
 Base outline:
 
-================= ================== ================== ============
-ports             SS                 FF                 arc
-================= ================== ================== ============
-header in         -219.3 to -47.9 ps -192.5 to -95.5 ps setup
-header in         123.5 to 291.5 ps  135.6 to 225.4 ps  hold
-``hdr_credit``    694.3 ps           453.4 ps           clock to out
-verdict out       635.7 to 788.9 ps  414.7 to 546.1 ps  clock to out
-``verdict_ready`` -143.4 ps          -109.5 ps          setup
-``verdict_ready`` 320.5 ps           230.4 ps           hold
-punt out          546.1 to 675.4 ps  346.0 to 413.9 ps  clock to out
-``punt_ready``    -112.1 ps          -95.3 ps           setup
-``punt_ready``    308.2 ps           214.6 ps           hold
-================= ================== ================== ============
+================= =================== =================== ============
+ports             SS                  FF                  arc
+================= =================== =================== ============
+header in         -228.0 to -108.8 ps -196.6 to -137.7 ps setup
+header in         195.8 to 302.5 ps   177.1 to 229.4 ps   hold
+``hdr_credit``    695.7 ps            454.9 ps            clock to out
+verdict out       637.7 to 772.0 ps   416.2 to 533.1 ps   clock to out
+``verdict_ready`` -144.5 ps           -104.2 ps           setup
+``verdict_ready`` 319.7 ps            229.6 ps            hold
+punt out          543.0 to 670.6 ps   343.8 to 411.3 ps   clock to out
+``punt_ready``    -110.4 ps           -97.0 ps            setup
+``punt_ready``    308.4 ps            215.6 ps            hold
+================= =================== =================== ============
 
 Narrowed outline:
 
 ================= =================== =================== ============
 ports             SS                  FF                  arc
 ================= =================== =================== ============
-header in         -244.7 to -110.2 ps -204.2 to -137.4 ps setup
-header in         198.5 to 321.0 ps   177.8 to 237.8 ps   hold
-``hdr_credit``    739.2 ps            491.2 ps            clock to out
-verdict out       685.2 to 831.3 ps   448.2 to 576.4 ps   clock to out
-``verdict_ready`` -155.7 ps           -103.4 ps           setup
-``verdict_ready`` 315.4 ps            208.2 ps            hold
-punt out          596.2 to 719.2 ps   378.9 to 434.3 ps   clock to out
-``punt_ready``    -97.7 ps            -106.2 ps           setup
-``punt_ready``    323.8 ps            238.1 ps            hold
+header in         -252.9 to -118.5 ps -210.7 to -143.9 ps setup
+header in         206.7 to 329.3 ps   184.3 to 244.3 ps   hold
+``hdr_credit``    742.8 ps            494.3 ps            clock to out
+verdict out       692.4 to 838.9 ps   453.9 to 581.8 ps   clock to out
+``verdict_ready`` -163.8 ps           -108.9 ps           setup
+``verdict_ready`` 323.3 ps            214.8 ps            hold
+punt out          594.5 to 728.9 ps   383.8 to 441.7 ps   clock to out
+``punt_ready``    -129.8 ps           -117.0 ps           setup
+``punt_ready``    329.8 ps            240.3 ps            hold
 ================= =================== =================== ============
 
 The hold figures are large because the clock reaches the input registers
@@ -246,7 +246,7 @@ chains   clock        length     pattern returns
 The shift simulation of the final netlist holds both resets asserted and
 the functional inputs idle, and shifts one bit into every chain on each
 rising edge. Each chain gave its pattern back after its length, in both outlines
-(``make own-checks``, run 12 layouts). In functional operation ``scan_en``
+(``make own-checks``, run 15 layouts). In functional operation ``scan_en``
 must be held low. Only the shift is checked. The block comes with no
 capture patterns.
 
@@ -270,9 +270,9 @@ on M1 and M2.
 ============================================ ======================== ===========
 figure                                       value                    run
 ============================================ ======================== ===========
-power at TT on the sustained workload        92.2 mW, estimate        run 11
-static drop, ``VDD``                         0.90%                    run 11
-static drop, ``VSS``                         0.94%                    run 11
+power at TT on the sustained workload        92.2 mW, estimate        run 14
+static drop, ``VDD``                         0.91%                    run 14
+static drop, ``VSS``                         0.96%                    run 14
 ============================================ ======================== ===========
 
 The SRAM power in that analysis is 3 mW per 256x256, 2 mW per 2048x39 and
@@ -305,7 +305,7 @@ pin keeps its x, so their order and pitch are unchanged. The neighbour to the
 north sees the same pins 18.630 um lower.
 
 ``make compare-pins`` holds the two outlines to these rules pin by pin, on
-their final databases. On the run 12 layouts it passed: 532 west, 130 east
+their final databases. On the run 15 layouts it passed: 532 west, 130 east
 and 23 south pins unmoved and 259 north pins 18.630 um lower, in the same
 order and at the same pitch.
 
@@ -357,7 +357,7 @@ S3     R90       south    ``state_pin_south`` 104.016 to 104.136 564.972 to 729.
 ====== ========= ======== =================== ================== ==================
 
 The places are the same in both outlines (``state_pin_contact`` on the
-run 12 layouts). Each bar is 24 nm wide, centred on its pin's x.
+run 15 layouts). Each bar is 24 nm wide, centred on its pin's x.
 ``make views`` lists every bar with its pin in
 ``brownbul_pse_state_pin_bars.csv``. The flow's deck, run by sign-off on a
 sample of the die's 10 um windows, found the bars in the windows that it drew
@@ -371,18 +371,18 @@ memory's outline. They must not be used.
 Known weaknesses
 ----------------
 
-- Run 13 meets setup and hold at every corner in both modes in both
-  outlines: worst setup +10.4 ps (base) and +3.6 ps (narrowed) at SS, worst
+- Run 14, on release 1.1's layouts, meets setup and hold at every corner
+  in both modes in both outlines: worst setup +10.4 ps (base) and +3.6 ps (narrowed) at SS, worst
   hold +3.7 ps and +0.9 ps at FF. The narrowed outline's margins are small:
-  run 12, on the layout before the last change, read +0.2 ps of setup there.
+  run 12, on run 13's layout, read +0.2 ps of setup there.
   Every register clock pin is within the 60 ps slew limit at TT (51.6 ps
   and 50.4 ps).
 - Every ``core_clk`` port register is within 44.4 ps (5% of the period) of
-  the mean at every corner (run 13: at most 26.1 ps base and 39.3 ps
+  the mean at every corner (run 14: at most 26.1 ps base and 39.3 ps
   narrowed, at SS). A budget counted from the mean is off by up to that much
   at a given register. The verdict output registers of the base outline
   carry a clock buffer that the second ECO round added to bring them nearer
-  the mean (run 12: ten such buffers in the base outline), so their clock to
+  the mean (ten such buffers in the base outline of layout run 12), so their clock to
   output is about 23 ps longer than in run 10's views.
 - The state memory pin vias break deck rule M4.W.5 at every state memory
   signal pin (DR-25; see State memory pins), which keeps the block from

@@ -87,6 +87,8 @@ narrow rt13 a705cc4   4       detailed route    --        --        --        0 
 narrow ec13 a705cc4   4       second ECO round  +0.2      0         +2.1      --       0     9,576
 eco 14      a705cc4   4       second ECO round  +10.4     0         +3.7      --       0     9,489
 narrow ec14 a705cc4   4       second ECO round  +3.6      0         +0.9      --       0     9,607
+eco 15      a705cc4   4       second ECO round  +10.4     0         +3.7      --       0     9,489
+narrow ec15 a705cc4   4       second ECO round  +3.6      0         +0.9      --       0     9,607
 =========== ========= ======= ================= ========= ========= ========= ======== ===== ==========
 
 The routed rows use OpenRCX parasitics in the flow, without 178 nets whose
@@ -150,3 +152,10 @@ stage's own report of narrow rt13 is left out, as for narrow rt12.
 Run 14 takes run 13's first-round databases through the second ECO round
 again, with the slew margin of commit 821ea4b (``state_pin_vias.rst``, Run
 14). Its rows are full sign-off run 13's figures.
+
+Run 15 is release 1.1's build of commit 815bcb2 from an empty build folder
+(``state_pin_vias.rst``, Release 1.1). Each stage report of both outlines is
+the same file as run 13's up to the first ECO round and as run 14's from the
+second round on, so its clock tree, global route and route rows would be
+those of run 13 and are not repeated. Its eco rows are full sign-off run
+14's figures.

@@ -683,3 +683,31 @@ markers) in the 240 windows drawn, under its pending row; ``electrical``
 passes. The narrowed level passes every check: setup +3.6 ps at
 ``u_parser/lk_key[22]``, hold +0.9 ps at FF; its ``drc`` drew no pin row.
 ``runs/signoff.csv`` holds this run's figures.
+
+Run 14
+------
+
+The run 15 layouts, release 1.1's build of commit 815bcb2 from an empty
+build folder, from ``make -j2 signoff`` in a clone beside the
+specification's lock (signoff 1.6d, ``--record``, ``-j 8`` base and ``-j 7``
+narrowed side by side, 61 and 54 minutes); ``lock`` passed in both levels::
+
+   SIGNOFF OPEN brownbul_pse (not signed off): 27 passed; open: drc; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS brownbul_pse_narrow: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The run 15 layouts equal run 14's (``state_pin_vias.rst``, Release 1.1), and
+every figure equals run 13's: ``runs/signoff.csv`` was written again with
+the same content.
+
+Release runs of release 1.1
+---------------------------
+
+``signoff run --release`` on the same layouts and commit (815bcb2), from
+``make signoff-release`` in the same clone, ``-j 8`` base (58 minutes) and
+``-j 7`` narrowed (49 minutes) side by side, each with its own output
+folder. Under ``--release`` nothing may stay open, so the pending M4.W.5
+item fails, and it is the only check that fails in either level; the
+narrowed level passes every check::
+
+   SIGNOFF FAIL brownbul_pse (not signed off): 28 passed; failed: drc; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS brownbul_pse_narrow: 30 passed; not applicable: antenna, rebuilt, levels, faults

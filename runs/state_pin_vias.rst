@@ -428,23 +428,94 @@ files those stages read are the same at 821ea4b. ``make views`` then built
 every view of both outlines from them (exit 0, in the same clone);
 ``signoff run --release`` was not run.
 
+Release 1.1: run 15, from an empty build folder at 815bcb2
+----------------------------------------------------------
+
+A clone of commit 815bcb2 (flow of 821ea4b, RTL a705cc4) beside the
+specification's lock, with an empty build folder, ran ``make -j2 signoff``:
+1 h 58 min to the GDS of the base outline and 2 h 00 min to the narrowed
+one's, then full sign-off run 14 side by side (61 and 54 minutes), the own
+checks, their negative runs and the pin comparison; the make ended with
+exit 0 after 3 h 17 min.
+
+- Every report that the flow's stages wrote in run 15 is byte for byte the
+  same file as in run 13 up to the first ECO round, and as in run 14 from
+  the second round on, in both outlines (``cmp`` on each ``*.rpt`` of both
+  flow folders). The final DEF (without its comment and header lines) and
+  the final netlist of both outlines equal run 14's, and full sign-off run
+  14's figures equal full sign-off run 13's (``runs/signoff.csv`` was
+  written again with the same content).
+- The databases are not byte for byte the same. The base outline's agree
+  with run 13's through the clock tree stage and differ from global route
+  on, where every instance's master, place and orientation and every net's
+  pins agree (a dump of ``7_grt.odb`` from both) and the stage's reports
+  agree. The narrowed outline's clock tree database differs: at the end of
+  that stage ``optimize_mirroring`` mirrored 20,861 instances in both runs,
+  but two of them differently (``u_ingress/_24901_`` and ``hold16584``, R0
+  against MY); after global route every instance's place and orientation
+  agree again. So OpenROAD's detailed placement mirroring is not
+  repeatable at eight threads, and here it had no effect on the result.
+  What made run 12's and run 13's base databases differ from the clock tree
+  stage on was not traced; run 12's databases were not kept.
+
+============================== ======================== ========================
+full sign-off run 14           base (run 15)            narrowed (run 15)
+============================== ======================== ========================
+verdict                        SIGNOFF OPEN             **SIGNOFF PASS**
+``macros``, ``lvs``,           pass                     pass
+``routing``, ``electrical``
+``drc``                        open: M4.W.5, 22 markers pass: no marker in 210
+                               in 240 of 1,200 windows  of 1,050 windows
+setup, func, SS                +10.4 ps, state macro 1  +3.6 ps,
+                               ``wd_in[24]``            ``u_parser/lk_key[22]``
+hold, worst (FF)               +3.7 ps                  +0.9 ps
+port skew SS / TT / FF         26.1 / 24.1 / 25.7 ps    39.3 / 36.9 / 38.1 ps
+clock pin slew, TT             51.6 ps                  50.4 ps
+IR drop VDD / VSS              0.91 / 0.96%             1.18 / 0.84%
+power, TT                      92.2 mW                  92.5 mW
+cells, cell area               61,644, 9,489.3 um2      62,558, 9,607.1 um2
+wire                           849,561 um               874,673 um
+============================== ======================== ========================
+
+The tool's lines::
+
+   SIGNOFF OPEN brownbul_pse (not signed off): 27 passed; open: drc; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS brownbul_pse_narrow: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Every own check passed on both outlines (``state_pin_contact`` 368 of 368,
+SLVT 11.45% and 11.78%, utilization 42.02% and 48.03%, scan shift through
+nine chains, no unknown control output in 1,194 cycles), every negative run
+failed as it must, and the pin comparison passed (north pins 18.630 um
+lower in order and pitch).
+
+``make views`` then built every view of both outlines from these layouts
+(exit 0, 11 min), and ``make state-ram-paths`` printed the same slacks as
+for run 14 (no miss). ``make signoff-release`` (``signoff run --release``,
+``-j 8`` base and ``-j 7`` narrowed side by side, 58 and 49 minutes, each in
+its own output folder) printed::
+
+   SIGNOFF FAIL brownbul_pse (not signed off): 28 passed; failed: drc; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS brownbul_pse_narrow: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Under ``--release`` nothing may stay open, so the pending M4.W.5 item fails,
+and it is the only check that fails; the narrowed level passes every check.
+Release 1.1 is these layouts and views: the narrowed outline signed off, the
+base outline not, on M4.W.5 alone.
+
 Not run or open
 ---------------
 
-- Release 1.1 is not declared: the build of one commit from an empty folder
-  through ``make signoff``, ``make views`` and ``signoff run --release``
-  for both levels was not run on commit 821ea4b's flow. Run 13 was such a
-  build at 4dca632 and failed in the base outline on one slew pin; run 14
-  reran its second round at 821ea4b.
-- The base outline's flow does not repeat to the bit: run 13 and run 12
-  read the same files and their base databases differ from the clock tree
-  stage on (the narrowed outline's agree up to the first ECO round). Its
-  cause was not traced.
+- The base outline's M4.W.5 item stays open (``signoff/pending``), so its
+  release run fails; the narrowed outline's ``drc`` sample of run 15 held no
+  pin row, as in runs 12 to 14.
+- The flow's databases do not repeat to the bit at eight threads (Release
+  1.1 above). What made run 12's and run 13's base figures differ from the
+  clock tree stage on was not traced; run 12's databases were not kept.
 - The narrowed outline's setup margin is small (+0.2 ps in run 13, +3.6 ps
-  in run 14, at ``u_parser/lk_key[22]``), and its hold margin too (+0.9 ps
-  at FF in run 14).
+  in runs 14 and 15, at ``u_parser/lk_key[22]``), and its hold margin too
+  (+0.9 ps at FF in runs 14 and 15).
 - The narrowed outline's ``drc`` sample held no pin row. ``signoff run
-  --only drc --seed 2`` on the same layout drew 210 other windows and found
+  --only drc --seed 2`` on run 12's layout drew 210 other windows and found
   rule M4.W.5 at 21 bars (42 markers), 11 on S1's pin row (y 41.328 um) and
   10 on S3's (y 104.016 um), x 598.94 to 715.42 um, and no other rule
   beyond the stock ones: the bars are there, as ``state_pin_contact`` and
