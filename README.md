@@ -136,5 +136,5 @@ No constraint file sets a clock-path slew limit, so no own clock-slew check is n
 - `constraints/flow.sdc` gives `scan_en` a nine-cycle setup multicycle to `core_clk` and a false path to the three `tref_clk` flops. The scan shift testbench asserts the protocol that the multicycle relies on; the false path to `tref_clk` rests on its written reason (no common period, timed in shift mode).
 - Both bucket hash polynomials (0x233 and 0x3D9) are divisible by x+1, so a key's two bucket numbers always have equal parity and the table works as two independent halves. Capacity is not lost, but the hashes are less independent than two unrelated polynomials would be.
 - The idle-across-a-wrap run (`make bench-wrap`, 15 M cycles, 85 s) is outside the sign-off run list because of the 40 s budget. Mutants that only a wrap or a longer count reaches are listed in `tb/README.rst`.
-- CI passed on a clean clone with an empty HOME at commit 1a7bd87 in 15.9 minutes (951 s) and at 921ce1a (874 s), beside other runs on the machine. The later commits change the second ECO round, which CI does not run, the pending list, records and documents; `.ci/run` on a clean clone of commit 9f76519 with an empty HOME passed on this machine in about 14 minutes.
+- CI passed on a clean clone with an empty HOME at commit 1a7bd87 in 15.9 minutes (951 s) and at 921ce1a (874 s), beside other runs on the machine. The later commits change the second ECO round, which CI does not run, the pending list, records and documents; `.ci/run` on a clean clone of commit f58f0a8 (release 1.1's records) with an empty HOME passed on this machine in 865 s.
 - The flow's own extraction (OpenRCX) writes the plain slashes of flat names as dividers, so the route and finish stages' reports miss nets (about 1,000 in the narrowed outline). The ECO rounds repair on sign-off's extraction and read their own with `|` as the divider, which has every net.
