@@ -15,8 +15,9 @@ SIGNOFF_OUT    := build/signoff
 all: flow
 
 # TESTS
-# The model's unit tests and every testbench run on the RTL.
-test: model-test bench
+# The model's unit tests, every testbench run on the RTL, and the parser
+# clock gate proof with its fault run.
+test: model-test bench issue-open-proof issue-open-proof-fault
 
 # SIGN-OFF CHECKS BEFORE LAYOUT
 signoff-function:

@@ -8,7 +8,9 @@ clock and power plans, and the design's own hazards. Each finding below was
 shown by a failing case, and the plan was corrected for each one. DR-19 to
 DR-23 come from a second reading of the corrected plan, and each was accepted
 with the fix shown. DR-24 and DR-25 were found while the design was built,
-and DR-26 in full sign-off run 3. The fix of DR-26 was read against the
+and DR-26 in full sign-off run 3. DR-27 comes from the clock tree and hold
+reports of release 1.1, and its change was read by a reviewer who had no part
+in it. The fix of DR-26 was read against the
 interface in a fresh review, which worked write clashes, stalls, an empty
 queue, back-to-back messages and a core reset through it and found no fault
 at the ports. Two of its low findings are closed: the pace of one beat a cycle
@@ -322,3 +324,39 @@ the ports into *brownbul_pse interface*.
        FF, into ``punt_valid``), and setup from ``punt_ready`` misses by
        10.9 ps at SS into ``read_ptr[7]``, through the read pointer's
        increment.
+   * - DR-27
+     - medium
+     - In release 1.1 the parser's clock gate took its enable
+       combinationally from the ingress issue logic (``issue_frame |
+       issue_refresh``, across two units). At the clone of the gate the
+       enable arrived 261 ps too late for the gate's early clock pin in the
+       base outline, so the clock tree stage put four HB4 cells (269 ps) in
+       front of the clone. Its 16 registers were then clocked at 693 to
+       696 ps at SS against a mean of 467 ps, and hold repair padded the paths
+       into them.
+     - The ingress keeps a register ``issue_open``, set from the next values
+       of the issue registers, so that in every cycle it equals ``gap_ok &
+       ~hold & (head_valid | refresh_pending)``. It drives the gate's enable
+       directly. The gate is now open in every cycle in which an item may
+       issue, not only in those that issue. It is shut in the cycle after an
+       issue and through a configuration operation, so the parse registers
+       still hold each item through its lookup cycle, which is the last
+       cycle in which any unit reads them. Latency and throughput are
+       unchanged.
+     - ``make issue-open-proof`` proves with abc pdr that the register equals
+       its equation from any state after one clock, that it is open in every
+       issue cycle, and that it is shut in the cycle after an issue and
+       during a configuration operation. The proof fails on
+       ``tests/faults/issue_open_after_issue.patch`` (``make
+       issue-open-proof-fault``) and on each of four further mutants of the
+       equation. All twelve testbench runs pass. An independent review
+       traced every reader of the parse registers (lookup, session, verdict,
+       punt and configuration) to the cycle after the issue or the lookup
+       cycle, and compared every output port of the old and the new RTL cycle
+       by cycle over the twelve runs and 20 random cases, with no
+       difference. Its low findings: the gate now also opens while a frame
+       waits behind a full verdict FIFO or a configuration frame waits for
+       the drain (2.9 times as many openings in the configuration run, 3.5%
+       more in the workload run), and the request key of a waiting
+       configuration frame toggles the bank address pins with their enables
+       low.

@@ -86,6 +86,7 @@ module brownbul_pse
   logic [BEAT_W-1:0]        copy_data;
   logic                     issue_frame;
   logic                     issue_refresh;
+  logic                     issue_open;
   logic                     issue_cfg;
   logic                     issue_cfg_accept;
   logic [ENTRY_W-1:0]       issue_entry;
@@ -123,6 +124,7 @@ module brownbul_pse
     .copy_data           (copy_data),
     .issue_frame         (issue_frame),
     .issue_refresh       (issue_refresh),
+    .issue_open          (issue_open),
     .issue_cfg           (issue_cfg),
     .issue_cfg_accept    (issue_cfg_accept),
     .issue_entry         (issue_entry),
@@ -169,6 +171,7 @@ module brownbul_pse
     .scan_en             (scan_en),
     .issue_frame         (issue_frame),
     .issue_refresh       (issue_refresh),
+    .issue_open          (issue_open),
     .issue_cfg           (issue_cfg),
     .issue_cfg_accept    (issue_cfg_accept),
     .issue_entry         (issue_entry),

@@ -38,6 +38,7 @@ module pse_ingress
   // ISSUE
   output logic                        issue_frame,
   output logic                        issue_refresh,
+  output logic                        issue_open,         // an item may issue this cycle
   output logic                        issue_cfg,
   output logic                        issue_cfg_accept,
   output logic [ENTRY_W-1:0]          issue_entry,
@@ -185,7 +186,10 @@ module pse_ingress
   logic                  queue_pop;
   logic                  head_valid;
 
+  logic [COUNT_W-1:0]    queue_next;
+
   assign queue_fill = queue_pop ? queue_count - 1'b1 : queue_count;
+  assign queue_next = queue_fill + COUNT_W'(in_valid);
   assign head_valid = queue_count != '0;
 
   // Each slot keeps its own registers, so that synthesis and sign-off give
@@ -222,7 +226,7 @@ module pse_ingress
     if (rst) begin
       queue_count <= '0;
     end else begin
-      queue_count <= queue_fill + COUNT_W'(in_valid);
+      queue_count <= queue_next;
     end
   end
 
@@ -257,6 +261,7 @@ module pse_ingress
   logic                  cfg_go;
   logic [SEQ_W-1:0]      seq;
   logic                  cfg_dropped;        // counted a cycle late, away from the issue decision
+  logic                  open_next;
 
   assign gap_ok     = ~history[1] & ~history[3];
   assign drained    = history == '0;
@@ -272,6 +277,22 @@ module pse_ingress
   assign cfg_drop    = cfg_ready & ~cfg_room;
   assign cfg_go      = cfg_ready & cfg_room & drained;
   assign queue_pop   = frame_go | cfg_drop | cfg_go;
+
+  // ISSUE WINDOW
+  // The parser's clock gate takes its enable from a register, so that the
+  // enable has a whole cycle. The register is set from the next values of the
+  // issue registers and equals gap_ok & ~hold & (head_valid | refresh_pending),
+  // which holds in every cycle with an issue and never in the cycle after one.
+  assign open_next = ~(queue_pop | refresh_go) & ~history[2] & ~((hold & ~cfg_done) | cfg_go)
+                   & (queue_next != '0 | (refresh_pending & ~refresh_go) | refresh_due);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issue_open <= 1'b0;
+    end else begin
+      issue_open <= open_next;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -9,6 +9,7 @@ module pse_parser
   // ISSUED ITEM
   input  logic                     issue_frame,
   input  logic                     issue_refresh,
+  input  logic                     issue_open,
   input  logic                     issue_cfg,
   input  logic                     issue_cfg_accept,
   input  logic [ENTRY_W-1:0]       issue_entry,
@@ -119,7 +120,6 @@ module pse_parser
 
   // PARSE REGISTERS
   logic                   parse_clk;
-  logic                   parse_load;
   logic                   p_frame;
   logic                   p_refresh;
   logic                   p_cfg;
@@ -132,11 +132,12 @@ module pse_parser
   logic [7:0]             p_lcp_code;
   logic [LEN_W-1:0]       p_len;
 
-  assign parse_load = issue_frame | issue_refresh;
-
+  // The gate is open in every cycle in which an item may issue, not only in
+  // those that issue, so that its enable comes straight from a register. No
+  // item issues in the cycle after another, so the gate is shut then.
   pse_clock_gate u_gate_parse (
     .clk     (clk),
-    .enable  (parse_load),
+    .enable  (issue_open),
     .scan_en (scan_en),
     .gclk    (parse_clk)
   );

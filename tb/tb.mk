@@ -1,7 +1,8 @@
 # Testbench targets; include from the top Makefile or run with make -f tb/tb.mk.
 PYTHON ?= python3
 
-.PHONY: cases bench bench-wrap pace-fault model-test xprop xprop-fault ready-cone ready-cone-fault
+.PHONY: cases bench bench-wrap pace-fault model-test xprop xprop-fault ready-cone ready-cone-fault \
+        issue-open-proof issue-open-proof-fault
 
 cases:
 	$(PYTHON) model/pse_cases.py
@@ -53,3 +54,27 @@ ready-cone-fault:
 	  if [ $$status -eq 0 ] || ! grep -q "^reached .* pin $$pin$$" $$log; then \
 	    echo "ready_cone did not fail on pin $$pin with the $$name fault"; exit 1; fi; \
 	done
+
+# The parser's clock gate window register equals its equation in every
+# cycle, is open in every issue cycle, and is shut in the cycle after an issue
+# and through a configuration operation (abc pdr, unbounded).
+ISSUE_OPEN_BUILD ?= build/formal
+
+issue-open-proof:
+	@mkdir -p $(ISSUE_OPEN_BUILD)
+	cd tests/formal && sby -f -d $(abspath $(ISSUE_OPEN_BUILD))/issue_open issue_open.sby \
+	  > $(abspath $(ISSUE_OPEN_BUILD))/issue_open.log 2>&1 || \
+	  { tail -20 $(abspath $(ISSUE_OPEN_BUILD))/issue_open.log; exit 1; }
+	@grep "DONE (PASS" $(ISSUE_OPEN_BUILD)/issue_open.log
+
+# The proof must fail on the ingress with the gate left open after an issue.
+issue-open-proof-fault:
+	@rm -rf $(ISSUE_OPEN_BUILD)/fault; mkdir -p $(ISSUE_OPEN_BUILD)/fault
+	@cp -r rtl $(ISSUE_OPEN_BUILD)/fault/ && mkdir -p $(ISSUE_OPEN_BUILD)/fault/tb $(ISSUE_OPEN_BUILD)/fault/tests
+	@cp -r tb/cells $(ISSUE_OPEN_BUILD)/fault/tb/ && cp -r tests/formal $(ISSUE_OPEN_BUILD)/fault/tests/
+	@patch -s -p1 -d $(ISSUE_OPEN_BUILD)/fault < tests/faults/issue_open_after_issue.patch
+	@cd $(ISSUE_OPEN_BUILD)/fault/tests/formal && sby -f -d ../../run issue_open.sby \
+	  > ../../issue_open.log 2>&1; status=$$?; cd $(CURDIR); \
+	grep -e "failed assertion" -e "DONE" $(ISSUE_OPEN_BUILD)/fault/issue_open.log; \
+	if [ $$status -eq 0 ] || ! grep -q "DONE (FAIL" $(ISSUE_OPEN_BUILD)/fault/issue_open.log; then \
+	  echo "the proof did not fail with the gate left open after an issue"; exit 1; fi
