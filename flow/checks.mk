@@ -147,3 +147,24 @@ state-ram-paths:
 	    openroad -no_splash -no_init -threads 1 -exit scripts/state_ram_paths.tcl \
 	    > $(CHECKS_BUILD)/state_ram_paths_$${outline}_$$corner.log 2>&1 || exit 1; \
 	  sed -n '1,9p' $(CHECKS_BUILD)/state_ram_paths_$${outline}_$$corner.rpt; done; done
+
+# Hold cells by class, clock network cells by kind, clock arrivals per clock
+# gate subtree, and the power of each group at TT, from each outline's final
+# layout and its sign-off run. A report, not a pass or fail.
+CENSUS_BUILD ?= build/census
+.PHONY: clock-census
+clock-census:
+	@for outline in $(OUTLINES); do \
+	  case $$outline in base) run=$(SIGNOFF_RUN_base);; narrow) run=$(SIGNOFF_RUN_narrow);; esac; \
+	  mkdir -p $(CENSUS_BUILD)/$$outline; \
+	  for view in SS:func FF:func FF:shift; do corner=$${view%%:*}; mode=$${view#*:}; \
+	    env DB=$(FLOW_BUILD)/$$outline/6_final.odb SPEF=$$run/parasitics/$$corner.spef CORNER=$$corner MODE=$$mode \
+	      OUT=$(CENSUS_BUILD)/$$outline/clock_census_$${corner}_$$mode.rpt \
+	      openroad -no_init -no_splash -threads 8 -exit scripts/clock_census.tcl \
+	      > $(CENSUS_BUILD)/$$outline/clock_census_$${corner}_$$mode.log 2>&1 || exit 1; \
+	  done; \
+	  env POWER=$$run/power DB=$(FLOW_BUILD)/$$outline/6_final.odb \
+	    CELLS=$(CENSUS_BUILD)/$$outline/clock_census_FF_func.rpt.cells.tsv OUT=$(CENSUS_BUILD)/$$outline/power_census_TT.rpt \
+	    openroad -no_init -no_splash -threads 8 -exit scripts/power_census.tcl \
+	    > $(CENSUS_BUILD)/$$outline/power_census_TT.log 2>&1 || exit 1; \
+	done
