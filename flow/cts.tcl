@@ -173,11 +173,9 @@ proc insert_clock_cell {block load master name x y} {
 # The 200 registers closest to the pin only serve a
 # macro without such registers. With the 200 closest alone, the state macros
 # were clocked 150 ps before the session flops that write them. The wire
-# delay is only estimated here, so the buffer is joined to a net that should
-# reach the pin about 40 ps early, and BUFx2 cells in front of it then make
-# up what the estimate shows is missing.
+# delay is only estimated here, so the buffer first joins a net that should
+# reach the pin about 40 ps early, and the choice is corrected below.
 set macro_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-set pad_cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set registers [register_latencies]
 set latency_of [register_latency_by_name]
 set own_count {}
@@ -473,29 +471,30 @@ proc balance_repeater_branches {block tolerance report} {
 balance_repeater_branches $block 20.0 $trunk_report
 close $trunk_report
 
+# The first choice takes the buffer and its wire from the estimate above. The
+# delay that the estimate then shows between the chosen net and the pin is
+# taken off the target, and the macro joins the net that comes nearest that.
+# No cell is put in front of a macro's buffer for delay alone.
+set initial [macro_latencies]
+dict for {name macro} $macros {
+  lassign $macro buffer x y target choice pads
+  set offset [expr {[dict get $initial $name] - [lindex $choice 3]}]
+  set choice [choose_net $candidates_of($name) $x $y [expr {$target - $offset}]]
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect [lindex $choice 0]
+  dict set macros $name [list $buffer $x $y $target $choice 0]
+}
+estimate_parasitics -placement
 set first [macro_latencies]
 set achieved $first
-for {set round 0} {$round < 12} {incr round} {
-  set padded 0
-  dict for {name macro} $macros {
-    lassign $macro buffer x y target choice pads
-    if {[dict get $achieved $name] >= $target - 10.0} continue
-    insert_clock_cell $block [$buffer findITerm A] $pad_cell clkpad_macro_[$buffer getName]_$pads $x $y
-    dict set macros $name [list $buffer $x $y $target $choice [incr pads]]
-    incr padded
-  }
-  if {!$padded} break
-  estimate_parasitics -placement
-  set achieved [macro_latencies]
-}
 
 set hung_report [open $output_dir/cts_macro_clocks.rpt w]
 dict for {name macro} $macros {
   lassign $macro buffer x y target choice pads
   lassign $choice net net_x net_y latency distance
-  puts $hung_report [format "%s %s registers %d distance_um %.1f net_ps %.1f target_ps %.1f first_ps %.1f pads %d latency_ps %.1f" \
+  puts $hung_report [format "%s %s registers %d distance_um %.1f net_ps %.1f target_ps %.1f first_ps %.1f latency_ps %.1f" \
     $name [$net getName] [dict get $own_count $name] [expr {$distance / 1000.0}] $latency $target \
-    [dict get $first $name] $pads [dict get $achieved $name]]
+    [dict get $initial $name] [dict get $achieved $name]]
 }
 close $hung_report
 
@@ -575,71 +574,27 @@ write_stage_report $output_dir/cts_unrepaired.rpt cts
 repair_design
 estimate_parasitics -placement
 
-# CLOCK GATE SKEW
+# CLOCK GATE ENABLES
 # A clock gate sits a few levels above its registers, so its enable has less
-# time than a register's input. Where a gate's enable still misses after the
-# electrical repair, and every register behind the gate has the setup slack to
-# spare with 100 ps left over, delay cells on the gate's clock pin move the
-# gate and its registers later. Hold repair then pads the registers' inputs.
-proc gated_registers {gate} {
-  set found {}
-  set nets [list [[$gate findITerm GCLK] getNet]]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      if {[regexp {^BUF} [[$inst getMaster] getName]]} {
-        lappend nets [[$inst findITerm Y] getNet]
-      } else {
-        lappend found $inst
-      }
-    }
-  }
-  return $found
-}
-
-set delay_cell [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
-set gates 0
+# time than a register's input. Gates whose enable misses are listed. They
+# get no delay cells on their clock pin: those clock the gate's registers
+# late, and hold repair then pads every path into them.
 set skew_report [open $output_dir/cts_gate_skew.rpt w]
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} continue
-  set name [$gate getName]
-  set enable [get_pins $name/ENA]
-  set deficit [expr {20.0 - [get_property $enable slack_max]}]
-  if {$deficit <= 20.0} continue
-  set spare 1e9
-  foreach register [gated_registers $gate] {
-    foreach output [get_pins -of_objects [get_cells [$register getName]] -filter "direction == output"] {
-      set slack [get_property $output slack_max]
-      if {$slack ne "INF"} {
-        set spare [expr {min($spare, $slack)}]
-      }
-    }
+  set slack [get_property [get_pins [$gate getName]/ENA] slack_max]
+  if {$slack < 0.0} {
+    puts $skew_report [format "%s enable_slack_ps %.1f" [$gate getName] $slack]
   }
-  if {$spare < $deficit + 100.0} {
-    puts $skew_report [format "%s enable_deficit_ps %.1f spare_ps %.1f left" $name $deficit $spare]
-    continue
-  }
-  set clock_pin [get_pins $name/CLK]
-  set start [get_property $clock_pin arrival_max_rise]
-  lassign [$gate getLocation] gate_x gate_y
-  set cells 0
-  while {[get_property $clock_pin arrival_max_rise] - $start < $deficit && $cells < 8} {
-    insert_clock_cell $block [$gate findITerm CLK] $delay_cell clkdelay_gate_${gates}_$cells $gate_x $gate_y
-    estimate_parasitics -placement
-    incr cells
-  }
-  incr gates
-  puts $skew_report [format "%s enable_deficit_ps %.1f spare_ps %.1f delay_cells %d added_ps %.1f" $name $deficit \
-    $spare $cells [expr {[get_property $clock_pin arrival_max_rise] - $start}]]
 }
 close $skew_report
 
 # TIMING REPAIR
 # Setup first at both corners, then the macros' clocks are balanced against
-# what sizing left, then hold with a margin against the change from placement
-# to routed parasitics. Hold repair never takes setup slack.
+# what sizing left, then hold. Hold repair never takes setup slack. It takes
+# no margin: on release 1.1's base layout this stage's hold slack at the hold
+# buffers read 22.9 ps below sign-off's (median), and the first ECO round
+# repairs hold again on sign-off's extraction.
 repair_timing -setup -repair_tns 100
 
 # MACRO CLOCK BALANCE
@@ -649,13 +604,13 @@ repair_timing -setup -repair_tns 100
 # -50 ps, write +233 ps at SS). After the setup repair, a macro with less than
 # 20 ps out of its read pins and more into its write pins is clocked earlier
 # by half the difference, at most so far that the read side reaches 20 ps:
-# it is joined to an earlier net of the tree, and pads make up only what no
-# near net gives. Macros are only moved earlier. A trial that also moved
+# it is joined to the earlier net of the tree that comes nearest. Macros are
+# only moved earlier. A trial that also moved
 # macros later for their write pins did not settle: the state macros' update
 # loop runs from one macro's read pins to another's write pins, so moving one
 # macro later took the slack of its neighbour, and the trial left one macro
-# 220 ps late behind four pads, which hold repair would have paid for at every
-# input. Paths from or to ports are left out, since their budgets follow the
+# 220 ps late behind four delay buffers, which hold repair would have paid
+# for at every input. Paths from or to ports are left out, since their budgets follow the
 # tree.
 proc macro_side_slack {paths} {
   foreach path $paths {
@@ -671,26 +626,6 @@ proc macro_slacks {name} {
   set read [macro_side_slack [find_timing_paths -path_delay max -group_path_count 40 -endpoint_path_count 1 \
     -from [get_pins $name/clk]]]
   return [list $write $read]
-}
-
-# The pads in front of a macro's buffer are taken out again.
-proc remove_macro_pads {block buffer} {
-  set input [$buffer findITerm A]
-  while {1} {
-    set driver ""
-    foreach iterm [[$input getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![string match clkpad_macro_* [$driver getName]]} break
-    set pad_net [$input getNet]
-    set feed [[$driver findITerm A] getNet]
-    $input disconnect
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $pad_net
-    $input connect $feed
-  }
 }
 
 proc format_ps {value} {
@@ -728,7 +663,6 @@ for {set round 0} {$round < 3} {incr round} {
       $round $name $write $read $latency $shift]
     if {abs($shift) < 10.0} continue
     set goal [expr {$latency + $shift}]
-    remove_macro_pads $block $buffer
     set choice [choose_net $candidates_of($name) $x $y [expr {$goal - [dict get $offsets $name]}]]
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect [lindex $choice 0]
@@ -739,30 +673,17 @@ for {set round 0} {$round < 3} {incr round} {
   if {!$moved} break
   estimate_parasitics -placement
   set achieved [macro_latencies]
-  for {set pad_round 0} {$pad_round < 12} {incr pad_round} {
-    set padded 0
-    dict for {name macro} $macros {
-      lassign $macro buffer x y goal choice pads
-      if {![dict exists $moved_macros $name] || [dict get $achieved $name] >= $goal - 10.0} continue
-      insert_clock_cell $block [$buffer findITerm A] $pad_cell clkpad_macro_[$buffer getName]_$pads $x $y
-      dict set macros $name [list $buffer $x $y $goal $choice [incr pads]]
-      incr padded
-    }
-    if {!$padded} break
-    estimate_parasitics -placement
-    set achieved [macro_latencies]
-  }
 }
 dict for {name macro} $macros {
   lassign $macro buffer x y goal choice pads
   lassign [macro_slacks $name] write read
-  puts $balance_report [format "final %s net %s pads %d write_ps %s read_ps %s latency_ps %.1f" $name \
-    [[[$buffer findITerm A] getNet] getName] $pads [format_ps $write] [format_ps $read] [dict get $achieved $name]]
+  puts $balance_report [format "final %s net %s write_ps %s read_ps %s latency_ps %.1f" $name \
+    [[[$buffer findITerm A] getNet] getName] [format_ps $write] [format_ps $read] [dict get $achieved $name]]
 }
 close $balance_report
 
 allow_delay_cells 1
-repair_timing -hold -hold_margin 10 -verbose
+repair_timing -hold -hold_margin 0 -verbose
 allow_delay_cells 0
 repair_timing -setup -repair_tns 100
 

@@ -20,7 +20,6 @@ foreach object [concat [$block getInsts] [$block getNets]] {
 read_corner_liberty
 set_kit_dont_use
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
 set_kit_rc
 source [file join [file dirname [info script]] routing.tcl]
 set_global_routing_layer_adjustment M2-M7 0.25
@@ -38,6 +37,11 @@ source [file join [file dirname [info script]] eco_procs.tcl]
 estimate_parasitics -placement
 
 read_corner_spefs $parasitics_dir/SS.spef $parasitics_dir/FF.spef
+# The port budgets follow the registers' mean clock arrival, which the SDC
+# measures when it is read, so it is read after the extraction. Read before
+# it, on release 1.1's base layout, hold from hdr_data[53] read +26.2 ps
+# against sign-off's +17.4 ps (+17.6 ps when read after).
+read_sdc $::env(FLOW_SDC)
 set missing [unannotated_loaded_nets $output_dir/eco_annotation.rpt]
 if {[llength $missing]} {
   error "loaded nets without parasitics in $parasitics_dir: [llength $missing], such as [lindex $missing 0]"
@@ -134,6 +138,123 @@ for {set round 0} {$round < 4} {incr round} {
   if {!$removed_now} break
 }
 puts $hold_report "hold_buffers_removed $hold_removed"
+
+# HOLD BUFFERS WITH ROOM
+# Hold repair at the clock tree and global route stages works from estimated
+# parasitics and a tree that later stages still change. On release 1.1's base
+# layout the clock tree stage's hold slack at each hold buffer read 22.9 ps
+# below sign-off's (median, with a tenth of them 6.7 ps or more above it), and
+# 3,885 of its 5,859 hold buffers each had at least 10 ps more hold slack at FF
+# than their own delay. Such buffers are taken out here in rounds, on
+# sign-off's extraction. Within a round no two removed buffers lie on one
+# path: each buffer claims the timing endpoints that it reaches, and one whose
+# endpoints are already claimed waits for the next round. Removal one at a
+# time took two seconds a buffer. Hold repair below puts back what is missing.
+proc reached_endpoints {inst} {
+  set found {}
+  set seen {}
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      dict set found port:[$bterm getName] 1
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set load [$iterm getInst]
+      set master [$load getMaster]
+      if {[$master isBlock] || [$master isSequential]} {
+        dict set found [$load getName]/[[$iterm getMTerm] getName] 1
+        continue
+      }
+      foreach output [$load getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+proc hold_buffer_room {name} {
+  set input [get_pins $name/A]
+  set output [get_pins $name/Y]
+  set slack [get_property $output slack_min]
+  set arrivals [list [get_property $output arrival_min_rise] [get_property $input arrival_min_rise] \
+    [get_property $output arrival_min_fall] [get_property $input arrival_min_fall]]
+  if {$slack eq "INF" || [lsearch -glob $arrivals *INF] >= 0} {
+    return ""
+  }
+  lassign $arrivals output_rise input_rise output_fall input_fall
+  return [expr {$slack - min($output_rise - $input_rise, $output_fall - $input_fall)}]
+}
+
+set refused {}
+for {set round 0} {$round < 20} {incr round} {
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {(^|/)hold\d+$} $name] || [dict exists $refused $name]} continue
+    set room [hold_buffer_room $name]
+    if {$room ne "" && $room >= 10.0} {
+      lappend candidates [list $room $name]
+    }
+  }
+  set claimed {}
+  set chosen {}
+  foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    set name [lindex $candidate 1]
+    set endpoints [reached_endpoints [$block findInst $name]]
+    set free 1
+    foreach endpoint $endpoints {
+      if {[dict exists $claimed $endpoint]} {
+        set free 0
+        break
+      }
+    }
+    if {!$free} continue
+    foreach endpoint $endpoints {
+      dict set claimed $endpoint 1
+    }
+    set buffer [$block findInst $name]
+    dict set chosen $name [list [[[$buffer findITerm A] getNet] getName] [[[$buffer findITerm Y] getNet] getName]]
+  }
+  if {[dict size $chosen] < 10} break
+  set count [llength [$block getInsts]]
+  remove_buffers {*}[dict keys $chosen]
+  set removed_now 0
+  dict for {name net_names} $chosen {
+    if {[$block findInst $name] ne "NULL"} {
+      dict set refused $name 1
+      continue
+    }
+    incr removed_now
+    foreach net_name $net_names {
+      set kept_net [$block findNet $net_name]
+      if {$kept_net eq "NULL"} continue
+      if {[$kept_net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$kept_net getWire]
+      }
+      $kept_net clearGuides
+      dict set merged_nets $net_name 1
+    }
+  }
+  if {[llength [$block getInsts]] != $count - $removed_now} {
+    error "remove_buffers changed [expr {$count - [llength [$block getInsts]]}] cells for $removed_now hold buffers"
+  }
+  puts $hold_report [format "room round %d candidates %d removed %d refused %d" $round [llength $candidates] \
+    $removed_now [expr {[dict size $chosen] - $removed_now}]]
+  incr hold_removed $removed_now
+}
+puts $hold_report "hold_buffers_removed_total $hold_removed"
 close $hold_report
 
 # REPAIR
