@@ -87,8 +87,13 @@ clock        period  pin          SS        TT        FF        relation
 With an ideal edge at the pin, as in the timing models, the mean arrival of
 ``core_clk`` is 424.4 ps at SS and 293.3 ps at FF in the base outline and
 444.2 ps and 304.4 ps in the narrowed one, and that of ``tref_clk`` 45.3 ps
-and 28.4 ps in both (views of release 1.1, the run 15 layouts). The table above and the skew of 382 ps among the
-block's registers are from run 2, with the driver on the pin.
+and 28.4 ps in both (views of release 1.1, the run 15 layouts). The table above is from run 2, with the
+driver on the pin. In release 1.1's layouts, with the driver on the pin and
+sign-off's extraction, the registers' arrival spreads from 415.0 to 695.5 ps
+at SS and from 266.1 to 425.3 ps at FF in the base outline, and from 427.1
+to 661.1 ps and 280.1 to 414.1 ps in the narrowed one (``make
+clock-census``). The latest are the 16 registers behind the clone of the
+parser's clock gate.
 
 Every port budget below counts from the mean arrival. The chip's tree must
 therefore bring the ``core_clk`` edge to the port registers of the port

@@ -7,7 +7,7 @@ on. Area is the cell area without taps and fill that the stage report gives.
 The commit is that of the RTL and netlist. Records: ``placement.rst``,
 ``clock_tree.rst``, ``routing_base.rst``, ``clock_tree_closure.rst`` for
 placement 4 onwards, ``eco.rst`` for the post-route ECO stage,
-``pin_access.rst`` and ``ir_drop.rst``, and ``signoff.rst`` for the full
+``pin_access.rst`` and ``ir_drop.rst``, ``history.rst`` for the figures of earlier runs and method notes, and ``signoff.rst`` for the full
 sign-off runs. The narrowed rows start from the base outline's scan-inserted
 netlist of placement 4.
 
