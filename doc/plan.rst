@@ -760,14 +760,44 @@ clock gates, OCV and uncertainty, is within about 5% of the period.
 Clock tree and Vt
 ~~~~~~~~~~~~~~~~~
 
-- The tree builder would put the 14 macros on a separate macro tree. We
-  take their clock pins off before the tree is built and hang each on the
-  nearest leaf net of the register tree afterwards, so that the macros and
-  their flops are clocked together and the hold repair at the 2,864 macro
-  inputs (448 of them tied bank data bits) stays small. HB delay cells are allowed for that repair, and their
-  SS delay is the 100 ps of the budget.
-- Cells are LVT first, flops and clock buffers included. SLVT is used
-  where a path needs it, for at most 25% of the cells.
+The ``core_clk`` pin sits on the south edge at x = 337.360 um, at the mouth
+of the bank channel. From there the tree climbs the channel and spreads east
+and west along the long axis, to the header buffer in the west zone and to
+the session, verdict and punt logic in the east. We build it as follows:
+
+- The tree builder balances levels across all 64 clock gates and the
+  ungated registers, so that a gate's subtree is as deep as its neighbours'.
+  Leaf clusters hold at most 12 sinks within 30 um, since 20 sinks in 50 um
+  gave 143 ps of slew in the bank rows. Clock wires are estimated on M5.
+- Clock gates sit where the placer puts them, beside their registers. No
+  gate gets a delay cell on its clock pin. A gate whose enable arrives late
+  gets its enable from a register instead, as the parser gate does (DR-27),
+  and the remaining late enables, those of the four punt list gates, are
+  listed by the tree stage and closed by setup repair.
+- The 14 macros are taken off before the tree is built. Each gets its own
+  BUFx8 at its clock pin, which joins the register tree's net that puts the
+  macro nearest the median clock arrival of its registers (a state macro
+  counts its launching registers only, because the update loop into its
+  write pins is the slowest path). Each macro tries five nets within 40 um
+  and keeps the one that the estimate puts nearest. A macro whose read side
+  then lacks setup slack joins an earlier net. There are no delay cells in
+  front of a macro's buffer.
+- Long trunk nets are split where their far load sees more than 30 ps of
+  wire, and late repeater branches are joined one level up.
+
+Hold is repaired without margin at the tree stage, with 5 ps at global
+route, and with 5 ps in both post-route ECO rounds on sign-off's extraction.
+The first ECO round first takes out every hold cell with 10 ps more hold
+slack than its own delay. These margins come from release 1.1's base layout,
+where the tree stage's estimate read hold 22.9 ps below sign-off at the
+median hold cell, and from the second ECO round's estimate, which stays
+within a few ps of the routed result. HB delay cells are allowed for hold
+repair only, and their SS delay is the 100 ps of the budget. The derivation
+and the measured figures are in the run record of the clock network and hold
+recovery.
+
+Cells are LVT first, flops and clock buffers included. SLVT is used where a
+path needs it, for at most 25% of the cells.
 
 Size
 ----

@@ -471,15 +471,70 @@ proc balance_repeater_branches {block tolerance report} {
 balance_repeater_branches $block 20.0 $trunk_report
 close $trunk_report
 
-# The first choice takes the buffer and its wire from the estimate above. The
-# delay that the estimate then shows between the chosen net and the pin is
-# taken off the target, and the macro joins the net that comes nearest that.
-# No cell is put in front of a macro's buffer for delay alone.
+# The delay from a net to the macro's pin depends on the branch that the net
+# needs, so each macro tries the five nets within reach that should come
+# nearest its target after the first choice's delay, all macros at once, and
+# keeps the one that the estimate puts nearest. The first choice is kept as
+# the net that the buffer is on now, since repair_clock_nets may have put a
+# repeater between it and the net first chosen. No cell is put in front of a
+# macro's buffer for delay alone. A correction of the first choice by its own
+# delay alone put the punt macros 62 ps late and hold repair then padded
+# their write data.
+proc trial_nets {candidates x y goal count} {
+  set near {}
+  foreach candidate $candidates {
+    set distance [net_distance [lindex $candidate 4] $x $y]
+    if {$distance <= 40000} {
+      lappend near $candidate
+    }
+  }
+  if {![llength $near]} {
+    set near $candidates
+  }
+  set ranked [lsort -real -index 0 [lmap candidate $near {
+    list [expr {abs([lindex $candidate 3] - $goal)}] $candidate
+  }]]
+  return [lmap entry [lrange $ranked 0 [expr {$count - 1}]] {lindex $entry 1}]
+}
+
 set initial [macro_latencies]
+set trials {}
+set best {}
 dict for {name macro} $macros {
   lassign $macro buffer x y target choice pads
   set offset [expr {[dict get $initial $name] - [lindex $choice 3]}]
-  set choice [choose_net $candidates_of($name) $x $y [expr {$target - $offset}]]
+  set current [[$buffer findITerm A] getNet]
+  dict set best $name [list [expr {abs([dict get $initial $name] - $target)}] [list $current {*}[lrange $choice 1 end]]]
+  set others [lmap candidate [trial_nets $candidates_of($name) $x $y [expr {$target - $offset}] 6] {
+    if {[lindex $candidate 0] eq [lindex $choice 0]} continue
+    set candidate
+  }]
+  dict set trials $name [lrange $others 0 4]
+}
+for {set trial 0} {$trial < 5} {incr trial} {
+  set tried {}
+  dict for {name macro} $macros {
+    set candidate [lindex [dict get $trials $name] $trial]
+    if {$candidate eq ""} continue
+    set buffer [lindex $macro 0]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [lindex $candidate 0]
+    dict set tried $name $candidate
+  }
+  if {![dict size $tried]} break
+  estimate_parasitics -placement
+  set measured [macro_latencies]
+  dict for {name candidate} $tried {
+    set error [expr {abs([dict get $measured $name] - [lindex [dict get $macros $name] 3])}]
+    if {$error < [lindex [dict get $best $name] 0]} {
+      lassign [dict get $macros $name] buffer x y
+      dict set best $name [list $error [list {*}[lrange $candidate 0 3] [net_distance [lindex $candidate 4] $x $y]]]
+    }
+  }
+}
+dict for {name macro} $macros {
+  lassign $macro buffer x y target choice pads
+  set choice [lindex [dict get $best $name] 1]
   [$buffer findITerm A] disconnect
   [$buffer findITerm A] connect [lindex $choice 0]
   dict set macros $name [list $buffer $x $y $target $choice 0]

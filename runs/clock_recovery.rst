@@ -1,0 +1,131 @@
+Clock network and hold recovery
+===============================
+
+Release 1.1 meets every timing target, but it carries about 6,000 hold cells
+per outline, a register clock spread of nearly 300 ps at SS and delay cells in
+the clock network. This record measures that state on release 1.1's layouts,
+traces the causes and follows each change with its figures. The targets of
+the work are at most 3,000 hold cells in each outline, a register clock spread
+at SS of at most 150 ps, a mean register clock arrival no higher than release
+1.1's, no cell in the clock network whose only purpose is delay, and lower
+power and cell area, with setup and hold margins no smaller than release
+1.1's.
+
+State before
+------------
+
+All figures in this section come from ``make clock-census`` on run 15's final
+layouts (release 1.1) with the extraction, libraries and constraints of full
+sign-off run 14. Hold cells are the cells that repair names ``hold<N>``. A
+chain of them is classed by the endpoint with the worst hold slack and by that
+endpoint's worst hold path at FF, in the order port, macro, scan input, clock
+leaf and clock gate subtree.
+
+================================================ ============== ==============
+hold cells at FF, func (cells / um2)             base           narrowed
+================================================ ============== ==============
+scan hop (chain ends on SI, launched by a flop)  955 / 97.5     458 / 46.7
+register to register, same clock leaf            101 / 10.3     17 / 1.7
+register to register, same gate subtree          16 / 1.6       34 / 3.5
+register to register, across a gate subtree      611 / 62.4     794 / 81.0
+into a macro input                               2,953 / 300.7  3,731 / 380.8
+from or to a port                                1,223 / 124.8  1,092 / 111.5
+no hold path found                               1              1
+total                                            5,860 / 597.4  6,127 / 625.3
+================================================ ============== ==============
+
+The second ECO round's side-branch cells (``sidehold_*``, 33 and 569) are
+counted apart. Of the cells that feed macros, 2,425 in the base outline sit
+on the write data of the two punt macros, which both take the same bus.
+
+================================================ ============== ==============
+clock network cells (cells / um2)                base           narrowed
+================================================ ============== ==============
+tree buffers of ``core_clk`` (BUFx24)            1,223 / 534.9  1,260 / 551.1
+trunk, leaf split and repair repeaters           33 / 9.4       85 / 25.7
+clock gates and their clones                     69 / 18.1      69 / 18.1
+macro clock buffers (BUFx8)                      14 / 2.4       14 / 2.4
+HB4 delay cells in front of the parser gate      4 / 0.4        2 / 0.2
+BUFx2 pads in front of macro clock buffers       2 / 0.1        12 / 0.9
+second ECO round: late macro buffers             5 / 0.8        7 / 0.7
+second ECO round: port register buffers          17 / 7.4       4 / 1.8
+second ECO round: leaf split buffers             4 / 1.1        19 / 5.0
+``tref_clk`` tree                                3 / 1.3        3 / 1.3
+total                                            1,374 / 576.0  1,475 / 607.3
+================================================ ============== ==============
+
+============================================ ================= =================
+register clock arrival, ideal edge (ps)      base              narrowed
+============================================ ================= =================
+SS, min / mean / max                         415.0/466.8/695.5 427.1/491.4/661.1
+FF, min / mean / max                         266.1/307.8/425.3 280.1/320.3/414.1
+macros at SS, min / mean / max               409.8/468.7/535.7 446.5/513.2/634.2
+============================================ ================= =================
+
+The latest registers are the 16 behind the clone of the parser's clock gate
+(693 to 696 ps at SS in the base outline). Without them the base outline's
+registers end at 509 ps. Each gate subtree's figures are in the census reports.
+
+Sign-off's power at TT with the workload's activity was 92.19 mW (base) and
+92.53 mW (narrowed), of which the clock network's cells take 4.80 and
+5.00 mW, the registers' clock pins about 1.96 mW, and the hold cells 0.12 and
+0.10 mW. The standard cells cover 9,489.3 and 9,607.1 um2 in 61,644 and
+62,558 cells.
+
+Causes
+------
+
+The parser's clock gate. Its enable came combinationally from the ingress
+issue logic, and at the gate's clone it arrived 261 ps late for the gate's
+early clock pin. The clock tree stage then put four HB4 cells (269 ps) in
+front of the clone, which clocked its registers 227 ps after the mean, and
+hold repair padded the paths into them. DR-27 in *brownbul_pse design
+review* takes the enable from a register.
+
+The hold estimate ahead of routing. We read the hold slack at the output of
+every hold cell of release 1.1's base layout in three ways:
+
+========================================================= ========== =========
+hold slack at FF at each hold cell                        median     p10 / p90
+========================================================= ========== =========
+sign-off's session on the final layout                    +55.7 ps
+flow session (both corners, ``flow.sdc``), sign-off's     +55.7 ps   within
+extraction, same layout                                              0.1 ps
+clock tree stage's estimate on its own database           +37.2 ps
+sign-off minus clock tree stage, same cell                +22.9 ps   -6.7 /
+                                                                     +47.2
+========================================================= ========== =========
+
+The flow's own session therefore reads sign-off's hold exactly when it has
+sign-off's extraction. Two corners in one session and the flow's SDC are not
+the cause. The clock tree stage read hold a median 22.9 ps below sign-off, on
+estimated wires and a tree that the later stages still change, and it
+repaired with a 10 ps margin on top. On sign-off's extraction 3,885 of the
+5,859 hold cells each had at least 10 ps more hold slack than their own delay.
+
+Changes
+-------
+
+- RTL: DR-27, the parser gate's enable from a register.
+- Clock tree stage: no delay cell in front of a clock gate. Gates whose
+  enable misses are listed in ``cts_gate_skew.rpt``. A macro's clock buffer
+  no longer gets BUFx2 pads. Each macro tries five more nets within reach,
+  all macros at once, and keeps the one that the estimate puts nearest its
+  target, and the balance step moves a macro only by the net it joins. Hold
+  repair takes no margin here. A first version moved each macro once, to the
+  net whose latency plus the first choice's delay came nearest its target.
+  That delay depends on the branch that each net needs, and the base outline's
+  tree stage then clocked the punt macros 62 ps after their target (528.8 ps
+  at SS against 465.9 ps) and state macro 2's write side missed by 81.4 ps:
+  hold repair put in 6,443 cells and setup ended at -49.3 ps, against 4,561
+  cells and -14.3 ps with the pads. That run was stopped at global route.
+- First ECO round: on sign-off's extraction, hold cells with at least 10 ps
+  more hold slack than their own delay are taken out in rounds, with no two
+  on one path in a round, before the round's hold repair (margin 5 ps) puts
+  back what is missing. Tried on release 1.1's routed base database (run 15),
+  eight rounds took out 2,418 hold cells (1,053 in the first, 111 in the
+  eighth, with 950 candidates left), and hold repair put back 197: 3,451
+  hold cells after the round against 5,672 before, with setup and hold met at
+  the round's estimate (WNS 0.0 ps at SS, hold +5.0 ps at FF) and ten slew
+  misses for the second round. The flow now allows up to 20 rounds and stops
+  when fewer than ten cells are left to take.
