@@ -129,3 +129,49 @@ Changes
   the round's estimate (WNS 0.0 ps at SS, hold +5.0 ps at FF) and ten slew
   misses for the second round. The flow now allows up to 20 rounds and stops
   when fewer than ten cells are left to take.
+
+Runs
+----
+
+All runs start from the placement of the new RTL (commit f013113), which met
+setup at SS in both outlines (+0.4 and +1.1 ps, ``placement 6`` and ``narrow
+p6`` in ``runs.rst``).
+
+Run 16 is release 1.1's flow on the new RTL. The parser gate's clone got no
+delay cells, and at the base tree stage the hold cells fell from 5,608 to
+4,561, the register arrival at SS from 438.8 to 726.8 ps to 400.0 to 515.6 ps.
+The narrowed outline's tree stage left 293 hold misses at macro inputs, and
+its global route ended with 509 (-42.9 ps at FF) and 6,187 hold cells: the
+tree stage had hung the four way-0 banks on leaf nets whose branch made them
+54 to 104 ps later than their target.
+
+Runs 17 and 18 were stopped after the tree stage, each on a fault in the
+macro choice (Changes above). Run 18 kept each macro's first net as it was
+recorded before ``repair_clock_nets`` put a repeater on it, so that going
+back to it hung the macro on the long net in front of the repeater. Its base
+tree stage put the punt macros 63 ps late again (528.8 ps at SS against
+465.9 ps) with 6,489 hold cells.
+
+Run 19 is the flow of commit 2e1d872.
+
+============================ ============ ============ ============ ============
+figure                       run 15 base  run 19 base  run 15 narr. run 19 narr.
+============================ ============ ============ ============ ============
+tree stage: hold cells       5,608        1,580        5,565        2,682
+tree stage: hold misses left 2            108          0            403
+tree stage: setup WNS (ps)   -4.3         -18.9        -8.1         -1.1
+tree stage: registers at SS  438.8-726.8  424.6-539.5  436.4-684.1  459.0-587.9
+tree stage: cell area (um2)  9,373.2      9,007.9      9,408.9      9,120.0
+global route: hold cells     5,672        3,832        5,648        5,380
+global route: hold misses    0            0            0            519
+global route: setup WNS (ps) -29.5        -65.4        -31.5        -35.3
+============================ ============ ============ ============ ============
+
+Without a margin the tree stage's hold repair put in 1,580 cells in the base
+outline, and global route, which repairs with 5 ps on its own estimate, added
+2,252 more: its estimate read hold at FF 53.4 ps short at 2,052 endpoints,
+where the tree stage had left 108. Global route's estimate was not measured
+against sign-off. The narrowed outline's punt macros joined a split trunk
+net (``clktrunk_15_0``) at 507.0 ps at SS by the tree stage's estimate, and
+global route's estimate put their write pins 70 to 74 ps short of hold at FF,
+which its repair could not mend within the setup margin.

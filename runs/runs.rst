@@ -89,6 +89,20 @@ eco 14      a705cc4   4       second ECO round  +10.4     0         +3.7      --
 narrow ec14 a705cc4   4       second ECO round  +3.6      0         +0.9      --       0     9,607
 eco 15      a705cc4   4       second ECO round  +10.4     0         +3.7      --       0     9,489
 narrow ec15 a705cc4   4       second ECO round  +3.6      0         +0.9      --       0     9,607
+placement 6 f013113   4       detailed place    +0.4      0         +8.5      not run  --    8,261
+narrow p6   f013113   4       detailed place    +1.1      0         +8.8      not run  --    8,254
+cts 16      f013113   4       clock tree        -14.3     -179      -3.1      not run  --    9,320
+grt 16      f013113   4       global route      -17.9     -1,148    +5.1      0        --    9,365
+narrow ct16 f013113   4       clock tree        -1.5      -2        -25.2     not run  --    9,328
+narrow gr16 f013113   4       global route      -53.6     -1,453    -42.9     0        --    9,513
+cts 17      f013113   4       clock tree,       -49.3     --        -24.7     not run  --    9,498
+                              stopped
+cts 18      f013113   4       clock tree,       -16.0     --        -8.6      not run  --    9,503
+                              stopped
+cts 19      f013113   4       clock tree        -18.9     -242      -8.1      not run  --    9,008
+grt 19      f013113   4       global route      -65.4     -3,778    +2.0      0        --    9,270
+narrow ct19 f013113   4       clock tree        -1.1      -2        -27.6     not run  --    9,120
+narrow gr19 f013113   4       global route      -35.3     -1,804    -73.8     0        --    9,452
 =========== ========= ======= ================= ========= ========= ========= ======== ===== ==========
 
 The routed rows use OpenRCX parasitics in the flow, without 178 nets whose
@@ -159,3 +173,12 @@ the same file as run 13's up to the first ECO round and as run 14's from the
 second round on, so its clock tree, global route and route rows would be
 those of run 13 and are not repeated. Its eco rows are full sign-off run
 14's figures.
+
+Runs 16 to 19 carry the parser gate enable of DR-27 (commit f013113) and
+are recorded in ``clock_recovery.rst``. Run 16 is release 1.1's flow on the
+new RTL. Run 17 adds the tree stage without delay cells and without hold
+margin, with each macro moved once by its first choice's delay, and was
+stopped at global route. Run 18 tries five nets for each macro but kept the
+first choice's net from before repair_clock_nets split it, and was stopped
+after the tree stage. Run 19 is the flow of commit 2e1d872.
+
