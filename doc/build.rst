@@ -42,6 +42,8 @@ Commands
      - worst write and read slack of each state memory, setup at SS and hold at FF, from each outline's sign-off run (a report)
    * - ``make clock-census``
      - hold cells by class, clock network cells by kind, register and macro clock arrivals per clock gate subtree, and power by group at TT, from each outline's final layout and its sign-off run, in ``build/census/`` (a report)
+   * - ``make clock-tree-picture``
+     - the routed base outline's clock tree, each clock net drawn from its driver to its sinks and coloured by its depth from the pin (``build/flow/base/clock_tree.png``)
    * - ``make own-checks``
      - the own checks on the final results of both outlines: scan shift through every chain, four-state simulation, SLVT share, utilization, state memory pin contact
    * - ``make views``

@@ -235,6 +235,12 @@ endef
 $(eval $(call route-stages,base,))
 $(eval $(call route-stages,narrow,-narrow))
 
+# The routed base outline's clock tree, from its database.
+.PHONY: clock-tree-picture
+clock-tree-picture: gds
+	openroad -python -no_init -no_splash -exit scripts/clock_tree_picture.py \
+	  --db $(FLOW_BUILD)/base/6_final.odb --png $(FLOW_BUILD)/base/clock_tree.png
+
 # The routed layout's picture in runs/, from the GDS.
 runs/brownbul_pse_routed.png: gds scripts/routed_picture.py
 	klayout -zz -rd gds=$(FLOW_BUILD)/base/6_final.gds -rd lyp=$(KIT_DIR)/KLayout/asap7.lyp \

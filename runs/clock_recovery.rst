@@ -62,6 +62,13 @@ FF, min / mean / max                         266.1/307.8/425.3 280.1/320.3/414.1
 macros at SS, min / mean / max               409.8/468.7/535.7 446.5/513.2/634.2
 ============================================ ================= =================
 
+``clock_tree_base_release11.png`` shows the base outline's tree, drawn by
+``scripts/clock_tree_picture.py`` (``make clock-tree-picture``) from run 15's
+final database: each clock net is a star from its driver to its sinks,
+coloured by its depth from the pin, with clock gates in magenta. The trunk
+climbs the bank channel from the pin, and the east macros hang on long
+branches.
+
 The latest registers are the 16 behind the clone of the parser's clock gate
 (693 to 696 ps at SS in the base outline). Without them the base outline's
 registers end at 509 ps. Each gate subtree's figures are in the census reports.
