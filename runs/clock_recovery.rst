@@ -182,3 +182,48 @@ against sign-off. The narrowed outline's punt macros joined a split trunk
 net (``clktrunk_15_0``) at 507.0 ps at SS by the tree stage's estimate, and
 global route's estimate put their write pins 70 to 74 ps short of hold at FF,
 which its repair could not mend within the setup margin.
+
+The first ECO round of run 19 read sign-off's extraction of the routed
+databases. In the base outline it found setup at -67.4 ps and hold at
+-53.1 ps at FF (73 misses), took out 658 hold cells with room (596 in the
+first of three rounds) and put back 439: 3,613 hold cells, with setup and hold
+met at its estimate. In the narrowed outline it took out 1,163, and its
+hold repair brought the count to 5,825 (the repair's log reports 378
+insertions, the stage report 1,608 new hold cells, which was not traced) and
+left 299 hold misses at the punt macros' write pins (-22.0 ps at
+FF), where global route's estimate had read 70 to 74 ps and sign-off's
+extraction read 27 to 31 ps before the round. Global route's estimate was
+therefore about 40 ps pessimistic at those pins.
+
+The second round then had setup at -30.1 ps (base) and -33.4 ps (narrowed)
+on the extraction of the first round's wiring. It clocked four macros later
+in the base outline and one in the narrowed outline, among them punt macro
+0, for their write side, and repaired the hold that this cost at the punt
+macros' 256 write pins on side branches: 2,839 ``sidehold`` cells in the base
+outline and 2,420 in the narrowed one, against 33 and 569 in release 1.1.
+It added 3,152 and 2,892 cells in all, and the round's estimate ended at
++7.0 and +0.1 ps of setup and +1.7 and +5.0 ps of hold at FF.
+
+==================================== ============ ============ ============ ============
+after the second round               run 15 base  run 19 base  run 15 narr. run 19 narr.
+==================================== ============ ============ ============ ============
+``hold<N>`` cells                    5,860        3,782        6,127        6,107
+``sidehold`` cells                   33           2,839        569          2,420
+cell area (um2)                      9,489.3      9,476.8      9,607.1      9,736.3
+setup / hold at the round's estimate +10.4 / +3.7 +7.0 / +1.7  +3.6 / +0.9  +0.1 / +5.0
+==================================== ============ ============ ============ ============
+
+Run 15's row gives full sign-off run 14's margins, run 19's the round's own
+estimate.
+
+The punt write bus is the structure that now sets the hold cell count. Both
+punt macros take the same 256-bit bus, a select between the header copy from
+the 12 entries of the header buffer and the message's metadata, so its
+shortest paths are short and its longest ones bind the write side. Each ps by
+which a round clocks a punt macro later for its write side costs hold cells
+on 256 bits. The next steps are to decide the punt macros' clock from the
+routed write side in the first round, on the tap they join, and to look at a
+register stage at the punt macros' write data, whose reason would be these
+reports. Scan hops, the other large class, are not yet ordered by clock
+leaf, and the second round's port register buffers and late macro buffers
+are still delay cells in the clock network.
