@@ -227,3 +227,39 @@ register stage at the punt macros' write data, whose reason would be these
 reports. Scan hops, the other large class, are not yet ordered by clock
 leaf, and the second round's port register buffers and late macro buffers
 are still delay cells in the clock network.
+
+Sign-off of run 19
+------------------
+
+Full sign-off ran on run 19's base layout (``signoff run
+signoff/brownbul_pse.toml -j 7 --record``, in a clone beside the
+specification's lock). It reads setup at -0.8 ps at SS
+(``u_ingress/issue_entry[3]`` to ``u_parser/p_protocol[5]``, 2 endpoints),
+hold at -3.8 ps at FF in both modes (``u_punt/answer_punt_drops[3]`` to punt
+macro 0's ``wd_in[30]``, 16 endpoints), and one slew miss on the input of
+``clkbuf_macro_12`` (341.5 ps at SS against 320 ps), the net that the second
+round's late buffer in front of state macro 2 drives. Port register skew fails
+too: the 112 port registers of the verdict output stand up to 57.6 ps after
+the mean arrival at SS (limit 44.4 ps), because the tree's mean fell to
+444.5 ps at SS while the subtree of the verdict output gate stayed at about
+502 ps. The base layout of run 19 is therefore not signed off, and its
+margins are below release 1.1's (+10.4 ps setup, +3.7 ps hold, port skew
+26.1 ps at SS). Sign-off's power at TT is 92.17 mW against
+92.19 mW in release 1.1, with the clock network at 4.93 mW against 4.80 mW,
+and the hold cells at 0.09 mW against 0.12 mW (from sign-off's instance
+table). The cell area is 9,476.8 um2 against 9,489.3 um2 in 62,637 cells.
+The run ended with::
+
+   SIGNOFF FAIL brownbul_pse (not signed off): 24 passed; failed: slack, clocks, electrical; open: drc; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``drc`` is open on the pending M4.W.5 rows alone, as in release 1.1, and
+``lock``, the bench, mutants, coverage, equivalence and the gate-level
+simulations pass on the new RTL. The run's ``--record`` figures stay in
+that clone: ``runs/signoff.csv`` keeps release 1.1's. The own checks, the
+clock census and the pin comparison were not run on run 19.
+
+The narrowed outline's second round route stopped on pins without access
+(DRT-1231) three times (on ``u_ingress/g_entry[7].data[339]/SI``,
+``u_ingress/g_entry[9].data[151]/SE`` and a third pin) and was still routing
+when this record was written, so the narrowed outline of run 19 has no
+sign-off.

@@ -103,6 +103,8 @@ cts 19      f013113   4       clock tree        -18.9     -242      -8.1      no
 grt 19      f013113   4       global route      -65.4     -3,778    +2.0      0        --    9,270
 narrow ct19 f013113   4       clock tree        -1.1      -2        -27.6     not run  --    9,120
 narrow gr19 f013113   4       global route      -35.3     -1,804    -73.8     0        --    9,452
+route 19    f013113   4       detailed route    -67.4     -4,468    -53.1     0        0     9,270
+eco 19      f013113   4       second ECO round  -0.8      -1        -3.8      --       0     9,477
 =========== ========= ======= ================= ========= ========= ========= ======== ===== ==========
 
 The routed rows use OpenRCX parasitics in the flow, without 178 nets whose
@@ -180,5 +182,8 @@ new RTL. Run 17 adds the tree stage without delay cells and without hold
 margin, with each macro moved once by its first choice's delay, and was
 stopped at global route. Run 18 tries five nets for each macro but kept the
 first choice's net from before repair_clock_nets split it, and was stopped
-after the tree stage. Run 19 is the flow of commit 2e1d872.
+after the tree stage. Run 19 is the flow of commit 2e1d872. Its eco row
+is full sign-off run 15's figures on the base layout, which also misses the
+slew limit at one clock buffer input; the narrowed outline's second round
+route had not ended, and its rows stop at global route.
 

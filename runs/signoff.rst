@@ -711,3 +711,18 @@ narrowed level passes every check::
 
    SIGNOFF FAIL brownbul_pse (not signed off): 28 passed; failed: drc; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS brownbul_pse_narrow: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Run 15
+------
+
+Run 19's base layout (RTL of commit f013113 with DR-27, flow of commit
+2e1d872), in a clone beside the specification's lock (``--record``,
+``-j 7``, 67 minutes); ``lock`` passed::
+
+   SIGNOFF FAIL brownbul_pse (not signed off): 24 passed; failed: slack, clocks, electrical; open: drc; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup misses by 0.8 ps at SS, hold by 3.8 ps at FF at punt macro 0's write
+pins, port register skew by 13.2 ps at SS (the verdict output registers), and
+slew at one clock buffer input. The narrowed outline of run 19 was not
+signed off (``clock_recovery.rst``).
+
