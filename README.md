@@ -69,7 +69,7 @@ The interface (`doc/interface.rst`) gives the ports, formats, configuration, ord
 
 ## Tools
 
-The project needs the tools of this machine image: the `signoff` command (the project's sign-off, in which only SIGNOFF PASS is signed off), OpenROAD with OpenSTA, Yosys with `read_slang`, SymbiYosys, OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, Icarus Verilog and KLayout, with the ASAP7 platform in `$FLOW_HOME/platforms/asap7`. Python 3 with pytest runs the model's tests (`model/requirements.txt`). `bash .ci/run` on a clean clone of commit f58f0a8 (release 1.1's records) with an empty HOME passed on this machine in 865 s.
+The project needs the tools of this machine image: the `signoff` command (the project's sign-off, in which only SIGNOFF PASS is signed off), OpenROAD with OpenSTA, Yosys with `read_slang`, SymbiYosys, OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, Icarus Verilog and KLayout, with the ASAP7 platform in `$FLOW_HOME/platforms/asap7`. Python 3 with pytest runs the model's tests (`model/requirements.txt`). `bash .ci/run` on a clean clone of commit fe9b4c3 with an empty HOME passed on this machine in 1,149 s.
 
 ## Build and test
 
