@@ -9,8 +9,8 @@ shown by a failing case, and the plan was corrected for each one. DR-19 to
 DR-23 come from a second reading of the corrected plan, and each was accepted
 with the fix shown. DR-24 and DR-25 were found while the design was built,
 and DR-26 in full sign-off run 3. DR-27 comes from the clock tree and hold
-reports of release 1.1, and its change was read by a reviewer who had no part
-in it. The fix of DR-26 was read against the
+reports of release 1.1, and DR-28 from the punt write bus of run 19. Each
+change was read by a reviewer who had no part in it. The fix of DR-26 was read against the
 interface in a fresh review, which worked write clashes, stalls, an empty
 queue, back-to-back messages and a core reset through it and found no fault
 at the ports. Two of its low findings are closed: the pace of one beat a cycle
@@ -360,3 +360,36 @@ the ports into *brownbul_pse interface*.
        more in the workload run), and the request key of a waiting
        configuration frame toggles the bank address pins with their enables
        low.
+   * - DR-28
+     - medium
+     - Both punt macros take one 256-bit write bus, a select between the
+       header copy from the twelve header buffer entries and the message
+       metadata, so the bus carried long select paths and short ones side by
+       side. In run 19's base outline the punt macros missed write setup by
+       18 ps at SS while the same pins had 1 ps of hold at FF, and the
+       layout held 1,377 hold cells into the punt macros' inputs and 2,839
+       side-branch hold cells on that bus (release 1.1: 2,425 hold cells).
+     - Each beat that the writer takes is registered (``store_data``,
+       ``store_valid``, ``written_ptr``, 265 flops behind a new clock gate
+       enabled by ``writing``) and written into its macro in the next cycle.
+       The read side compares ``read_ptr`` with ``written_ptr``, so a beat is
+       readable from the cycle after its queue write. A beat reaches
+       ``punt_data`` one cycle later than before, and the pace rule of
+       *brownbul_pse interface*, section Cycle timing, starts in the fourth
+       cycle after the writer's last write. The header buffer entry is still
+       released when beat 1 is copied, since the copy is in ``store_data`` by
+       the end of that cycle. Latency (12 cycles) and throughput are
+       unchanged.
+     - All twelve testbench runs pass unchanged, the punts run with its 20
+       pace windows, and ``make pace-fault`` still fails them. ``make
+       cases`` checks the model's cases against a punt latency of 4 as well.
+       An independent review worked write clashes, an empty queue, back to
+       back messages, backpressure with a full queue, the pointer wrap, core
+       resets in every cycle of a message write and configuration responses
+       through a scoreboard of its own over the twelve runs and 40 random
+       seeds, and found no fault at the ports. It found the pace sentence of
+       the interface wrong for the new RTL (third cycle), which is corrected.
+       Its low findings: with a full queue the phase of ``punt_ready``
+       changes which frames are dropped (every drop is still counted), and
+       the write pins still need hold unless the macros are clocked ahead of
+       ``store_data``, which the clock tree stage now does.

@@ -490,11 +490,12 @@ changes.
   reserves it in the first cycle in which it could otherwise be issued. It is
   issued once the last earlier frame has passed its cycle 10, and no item is
   issued after it until its response has taken its admission place.
-* ``punt_data`` moves at most one beat a cycle. From the third cycle after
+* ``punt_data`` moves at most one beat a cycle. From the fourth cycle after
   the beat writer's last write until it writes again, a beat moves in every
   cycle in which ``punt_ready`` is high and a beat is queued, so queued
   messages leave back to back at one beat a cycle. At other times a read of
-  a punt macro gives way to a write in the same cycle, so the pace of
+  a punt macro gives way to the queue write, which follows the writer's beat
+  by one cycle, so the pace of
   ``punt_data`` is not fixed, and under punt backpressure which frames find
   their queue room freed in time depends on it. Every drop is still counted
   and flagged.

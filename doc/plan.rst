@@ -165,9 +165,19 @@ The punt queue is a ring of 128 beats. Bit 0 of the write and read pointers
 bits 6:1 are the address, so consecutive beats alternate between the macros.
 Bit 7 takes part only in the compare of the two pointers. A message is three
 beats (header bytes 0 to 31, 32 to 63, metadata), and the room is counted in
-messages, 42 of them. When a write and a read want one macro, the write wins
-and the read waits a cycle, after which the writer has moved to the other
-macro.
+messages, 42 of them.
+
+Each beat that the writer takes is registered (``store_data``, behind its
+own clock gate, with ``store_valid`` and ``written_ptr``) and written into
+its macro in the next cycle, so the macros' 256 write pins are driven from
+flops alone. Without the stage the header copy select and the metadata
+select ran straight into both macros, and the layout's write window was
+shorter than the spread of those paths (DR-28 in *brownbul_pse design
+review*). ``written_ptr`` is ``write_ptr`` one cycle late, so it addresses
+the queue write, and the read side compares ``read_ptr`` with it: a beat is
+readable from the cycle after its queue write. When the queue write and a
+read want one macro, the write wins and the read waits a cycle, after which
+the next write goes to the other macro.
 
 The kit's models of the two larger macros OR each write into the stored word,
 and the 64x256 has none, so the testbench and gate-level runs use the
@@ -295,8 +305,9 @@ enable.
 The head is not read again when the register is empty and takes it for
 certain, and the beat after it is read only when the head can be taken.
 While two or more beats are queued, both macros are read in every cycle that
-the writer leaves them, where a single fetch would read one. A beat written in
-cycle c is on ``punt_data`` in cycle c + 3 at the earliest. ``punt_last``
+the queue write leaves them, where a single fetch would read one. A beat that
+the writer takes in cycle c is written into its macro in cycle c + 1 and is
+on ``punt_data`` in cycle c + 4 at the earliest. ``punt_last``
 comes from the read side's beat count. After a core reset the queue and the
 count start empty, and the host path discards a message of which it holds
 fewer than three beats.

@@ -1199,6 +1199,7 @@ VARIANTS = [
     ({"punt_out_latency": 1, "cfg_base": 8, "cfg_per_move": 2, "refresh_offset": -2,
       "cfg_verdict_at_done": True, "reset_sync": 1},
      {"latency": 4, "prescale_phase": 63, "restart_on_tref_reset": False, "restart_on_core_reset": True}),
+    ({"punt_out_latency": 4}, {}),
 ]
 
 CASES = {

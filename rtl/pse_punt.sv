@@ -356,6 +356,26 @@ module pse_punt
 
   assign write_data = write_beat == 2'd2 ? metadata : copy_data;
 
+  // WRITE STAGE
+  // Each beat is registered before it reaches the macros, so the copy and
+  // metadata selects end on flops and the macros see short paths on all 256
+  // write bits. A beat is readable from the cycle after its macro write.
+  logic                  store_clk;
+  logic                  store_valid;
+  logic [PTR_W-1:0]      written_ptr;        // beats below it are in the macros
+  logic [BEAT_W-1:0]     store_data;
+
+  pse_clock_gate u_gate_store (
+    .clk     (clk),
+    .enable  (writing),
+    .scan_en (scan_en),
+    .gclk    (store_clk)
+  );
+
+  always_ff @(posedge store_clk) begin
+    store_data <= write_data;
+  end
+
   // LIST AND ROOM COUNTS
   logic                  room_free;
   logic [ROOM_W-1:0]     room_taken;
@@ -372,6 +392,8 @@ module pse_punt
       room_used     <= '0;
       write_beat    <= '0;
       write_ptr     <= '0;
+      store_valid   <= 1'b0;
+      written_ptr   <= '0;
     end else begin
       list_count    <= list_count + PLACE_W'(list_push) - PLACE_W'(list_pop);
       reserved      <= (reserved | cfg_reserve) & ~cfg_done;
@@ -387,6 +409,8 @@ module pse_punt
         write_beat <= write_beat == 2'd2 ? 2'd0 : write_beat + 1'b1;
         write_ptr  <= write_ptr + 1'b1;
       end
+      store_valid   <= writing;
+      written_ptr   <= write_ptr;
     end
   end
 
@@ -408,8 +432,8 @@ module pse_punt
 
   assign read_next    = read_ptr + 1'b1;
   assign read_valid   = read_pending[read_ptr[0]];
-  assign head_written = read_ptr != write_ptr;
-  assign next_written = head_written & read_next != write_ptr;
+  assign head_written = read_ptr != written_ptr;
+  assign next_written = head_written & read_next != written_ptr;
 
   for (genvar m = 0; m < 2; m++) begin : g_queue
     logic             write_here;
@@ -422,15 +446,15 @@ module pse_punt
     assign head_here    = read_ptr[0] == 1'(m);
     assign beat         = head_here ? read_ptr : read_next;
     assign wanted       = head_here ? head_written & ~(read_valid & ~punt_valid) : next_written & read_valid;
-    assign write_here   = writing & write_ptr[0] == 1'(m);
+    assign write_here   = store_valid & written_ptr[0] == 1'(m);
     assign read_here[m] = wanted & ~write_here;
 
     pse_punt_ram u_punt (
       .clk   (clk),
       .ce    (write_here | read_here[m]),
       .we    (write_here),
-      .addr  (write_here ? write_ptr[PTR_W-2:1] : beat[PTR_W-2:1]),
-      .wdata (write_data),
+      .addr  (write_here ? written_ptr[PTR_W-2:1] : beat[PTR_W-2:1]),
+      .wdata (store_data),
       .rdata (queue_data[m])
     );
   end
