@@ -169,12 +169,22 @@ proc insert_clock_cell {block load master name x y} {
 # launch into it and capture from it, so that a macro is clocked together
 # with its own registers. A state macro takes its launching registers alone,
 # because the session update loop into its write pins is the block's slowest
-# path, and with all its registers it was clocked 110 ps before the loop.
+# path, and with all its registers it was clocked 110 ps before the loop. A
+# punt macro also takes its launching registers alone (below).
 # The 200 registers closest to the pin only serve a
 # macro without such registers. With the 200 closest alone, the state macros
 # were clocked 150 ps before the session flops that write them. The wire
 # delay is only estimated here, so the buffer first joins a net that should
 # reach the pin about 40 ps early, and the choice is corrected below.
+#
+# The punt macros are written from a register stage (store_data) with no
+# logic in between, so their write pins see the flops' clock-to-output alone,
+# about 30 ps at FF, against the macro's hold of 50 ps plus the 8 ps of hold
+# uncertainty. They are clocked about 28 ps at FF ahead of their registers,
+# 45 ps at SS where the tree's delays are 1.5 times those at FF, so that
+# those pins need no hold cells. Their read side, about 300 ps within the
+# cycle at SS, only gains from it.
+set punt_macro_lead 45.0
 set macro_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set registers [register_latencies]
 set latency_of [register_latency_by_name]
@@ -210,13 +220,16 @@ foreach root [lsort -unique [dict values $macro_clocks]] {
       }
     }
     set macro_master [[[$block findInst $name] getMaster] getName]
-    if {$macro_master eq "fakeram7_2048x39" && [dict size $launching]} {
+    if {$macro_master in {fakeram7_2048x39 fakeram7_64x256} && [dict size $launching]} {
       set own $launching
     }
     if {[dict size $own]} {
       set latencies [lsort -real [dict values $own]]
     }
     set target [lindex $latencies [expr {[llength $latencies] / 2}]]
+    if {$macro_master eq "fakeram7_64x256"} {
+      set target [expr {$target - $punt_macro_lead}]
+    }
     dict set own_count $name [dict size $own]
     set choice [choose_net $candidates $x $y [expr {$target - 40.0}]]
     set index [dict size $macros]
@@ -616,6 +629,115 @@ dict for {net_name net} $slow_nets {
 }
 close $split_report
 estimate_parasitics -placement
+
+# HEADER INPUT REGISTERS
+# The header inputs' minimum delay is 0 ps at the registers' mean clock
+# arrival, so a header input register clocked at the mean needs its hold
+# time and the 8 ps of hold uncertainty from the port's short path alone. In
+# run 19's base layout 782 hold cells stood between the header ports and the
+# 530 registers behind u_ingress/u_gate_input, whose hold slack at FF
+# without them read -26.0 ps (median, worst -38.3 ps) on sign-off's
+# extraction. The gate is joined to the ungated net that brings those
+# registers nearest 30 ps at SS before the mean of all registers, about
+# 20 ps at FF. The gate stands at the west edge, where run 19's tree had no
+# other net within 40 um, so nets within 120 um are tried, and the gate's
+# clock pin keeps 56 ps of slew at SS. Port registers may stand 44.4 ps from the mean, and the
+# second ECO round moves any that stand more than 36 ps early later again.
+# The setup side of the header inputs has over 300 ps to spare.
+proc gate_register_pins {gate} {
+  set pins {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^BUF} $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDFH|DFF)} $master]} {
+        lappend pins [get_pins [$iterm getName]]
+      }
+    }
+  }
+  return $pins
+}
+
+proc mean_slow_arrival {pins} {
+  sta::worst_slack_cmd max
+  set sum 0.0
+  foreach pin $pins {
+    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    set sum [expr {$sum + [sta::time_sta_ui [dict get [lindex [dict values $arrival] 0] slow]]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+set input_gate [$block findInst u_ingress/u_gate_input/u_icg]
+if {$input_gate eq "NULL"} {
+  error "the header input registers' clock gate u_ingress/u_gate_input/u_icg is not in the database"
+}
+set input_lead 30.0
+set input_pins [gate_register_pins $input_gate]
+set all_latencies [lmap register [register_latencies] {lindex $register 2}]
+set input_goal [expr {[tcl::mathop::+ {*}$all_latencies] / double([llength $all_latencies]) - $input_lead}]
+set input_clock [$input_gate findITerm CLK]
+set input_home [$input_clock getNet]
+set input_root [lindex [dict values $macro_clocks] 0]
+set input_candidates [ungated_nets $block $input_root]
+set input_home_latency ""
+foreach candidate $input_candidates {
+  if {[lindex $candidate 0] eq $input_home} {
+    set input_home_latency [lindex $candidate 3]
+  }
+}
+set input_mean [mean_slow_arrival $input_pins]
+set input_report [open $output_dir/cts_input_lead.rpt w]
+puts $input_report [format "registers %d goal_ps %.1f start %s mean_ps %.1f" [llength $input_pins] $input_goal \
+  [$input_home getName] $input_mean]
+set input_best [list [expr {abs($input_mean - $input_goal)}] $input_home]
+if {$input_home_latency ne ""} {
+  lassign [lrange [$input_clock getAvgXY] 1 2] gate_x gate_y
+  set below [expr {$input_mean - $input_home_latency}]
+  set near {}
+  foreach candidate $input_candidates {
+    if {[lindex $candidate 0] ne $input_home && [net_distance [lindex $candidate 4] $gate_x $gate_y] <= 120000} {
+      lappend near [list [expr {abs([lindex $candidate 3] + $below - $input_goal)}] $candidate]
+    }
+  }
+  foreach entry [lrange [lsort -real -index 0 $near] 0 5] {
+    set candidate [lindex $entry 1]
+    set net [lindex $candidate 0]
+    $input_clock disconnect
+    $input_clock connect $net
+    estimate_parasitics -placement
+    set mean [mean_slow_arrival $input_pins]
+    set slew [get_property [get_pins u_ingress/u_gate_input/u_icg/CLK] slew_max]
+    puts $input_report [format "  %s net_ps %.1f mean_ps %.1f gate_slew_ps %.1f" [$net getName] [lindex $candidate 3] \
+      $mean $slew]
+    if {$slew <= 56.0 && abs($mean - $input_goal) < [lindex $input_best 0]} {
+      set input_best [list [expr {abs($mean - $input_goal)}] $net]
+    }
+  }
+}
+$input_clock disconnect
+$input_clock connect [lindex $input_best 1]
+# A balancing buffer that the gate leaves without loads is taken out, and so
+# is each one above it that this leaves without loads.
+set net $input_home
+while {$net ne [lindex $input_best 1] && [llength [$net getITerms]] == 1} {
+  set driver [lindex [$net getITerms] 0]
+  set inst [$driver getInst]
+  if {![$driver isOutputSignal] || ![regexp {^BUF} [[$inst getMaster] getName]]} break
+  set up [[$inst findITerm A] getNet]
+  puts $input_report "removed [$inst getName] and [$net getName], left without loads"
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  set net $up
+}
+estimate_parasitics -placement
+puts $input_report [format "kept %s mean_ps %.1f" [[lindex $input_best 1] getName] [mean_slow_arrival $input_pins]]
+close $input_report
 
 # PORT BUDGETS FROM THE BUILT TREE
 set ::clock_tree_built 1

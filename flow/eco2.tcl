@@ -22,6 +22,7 @@ read_corner_liberty
 set_kit_dont_use
 set ::clock_tree_built 1
 set_kit_rc
+set_clock_wire_rc
 source [file join [file dirname [info script]] routing.tcl]
 set_global_routing_layer_adjustment M2-M7 0.25
 suppress_message RSZ 104
@@ -77,27 +78,50 @@ if {[llength $moved_nets]} {
 }
 close $report
 
-# PORT REGISTERS, LATE SIDE
+# PORT REGISTERS
 # Sign-off run 8 on run 10's narrowed databases read u_ingress/in_valid
 # 44.6 ps after the mean at SS (limit 44.4): its leaf, clkbuf_leaf_15, hangs
 # one buffer deeper (clkbuf_2_0_0) than its neighbours. A port register more
 # than 36 ps late at SS or FF is moved to a leaf within 30 um whose registers
 # stand nearer the mean (advance_late_port_registers); the 8 ps left to the
-# limit is for the routing of the changed nets.
+# limit is for the routing of the changed nets. Where that finds no leaf,
+# as for a gated register or a leaf whose port registers are all late, the
+# subtree moves by its driver's input to an earlier tap of the tree within
+# 40 um (retap_port_subtrees). Early port registers move to a later tap in
+# the same way: sign-off run 8 on run 10's base databases read 31 port
+# registers more than 44.4 ps before the mean at SS, under the split trunks
+# and the verdict output gate. Up to release 1.1 a buffer at the subtree's
+# driver delayed them, a delay cell in the clock network.
 set report [open $output_dir/eco2_port_skew.rpt w]
 set port_registers [port_register_pins]
 set port_means [list [mean_clock_arrival core_clk slow] [mean_clock_arrival core_clk fast]]
 puts $report [format "mean_ps SS %.1f FF %.1f" {*}$port_means]
 report_port_skew $port_registers $port_means before $report
 lassign [advance_late_port_registers $block $port_registers $port_means 36.0 30.0 $report] port_moved_nets port_touched_nets
+set ::tap_spefs [list $parasitics_dir/SS.spef $parasitics_dir/FF.spef]
+set ::tap_changed [concat $moved_nets $port_moved_nets]
 if {[llength $port_touched_nets]} {
   # A move that was put back leaves its nets' pins as the extraction has
   # them: those take sign-off's parasitics again, and only the changed nets
   # the estimate from their placement.
-  reannotate_after_moves $parasitics_dir/SS.spef $parasitics_dir/FF.spef \
-    [lsort -unique [concat $moved_nets $port_moved_nets]] $report
+  reannotate_after_moves {*}$::tap_spefs [lsort -unique $::tap_changed] $report
 }
-flush $report
+lassign [retap_port_subtrees $block $port_registers $port_means 36.0 56.0 40.0 8 $report] \
+  subtree_moved_nets subtree_touched_nets
+report_port_skew $port_registers $port_means after $report
+close $report
+
+# MACROS CLOCKED TOO EARLY FOR THEIR WRITE SIDE
+# Their read side keeps 40 ps, the hold of their inputs at FF may fall to
+# -15 ps, which the hold repair below mends on side branches, and their
+# clock pin keeps 65 ps of slew at SS, about 50 ps at TT where the limit is
+# 60. In run 19 a buffer in series before the macro's own clock buffer took
+# this offset, a delay cell in the clock network whose input net then broke
+# the slew limit in sign-off (clkbuf_macro_12/A, 341.5 ps at SS): the offset
+# now comes from a later tap within 40 um.
+set report [open $output_dir/eco2_late_macros.rpt w]
+lassign [retap_early_macros $block 5.0 40.0 -15.0 65.0 40.0 8 $report] macro_moved_nets macro_touched_nets
+close $report
 
 # REPAIR
 global_route -start_incremental
@@ -109,32 +133,6 @@ global_route -start_incremental
 # run 8, where the limit of 60 ps holds at TT. With 65 ps at SS this step
 # split nothing there; leaves are now split above 56 ps at SS.
 split_slow_clock_leaves $block 56.0 clkleaf_eco2 $output_dir/eco2_leaf_split.rpt
-
-# PORT REGISTERS, EARLY SIDE
-# Sign-off run 8 on run 10's base databases read 31 port registers more than
-# 44.4 ps before the mean at SS (u_verdict/verdict_room[3] at -45.8 ps): the
-# leaves under the split trunks and the subtree of the verdict output gate,
-# whose 112 port registers stood 40 to 46 ps early. Each such leaf or
-# subtree gets a buffer at its driver, made weaker step by step until its
-# port registers come within 36 ps of the mean (delay_early_port_registers).
-set port_buffers [delay_early_port_registers $block $port_registers $port_means 36.0 56.0 clkport_eco2 $report]
-report_port_skew $port_registers $port_means after $report
-close $report
-
-# Macros clocked too early for their write side (see eco2_procs.tcl). Their
-# read side keeps 40 ps, the hold of their inputs at FF may fall to -15 ps,
-# which the hold repair below then mends on side branches, and their clock
-# pin keeps 65 ps of slew at SS, about 50 ps at TT where the limit is 60.
-# With a floor of -5 ps, run 10's narrowed punt macro 0 stopped at a write
-# side of -12.5 ps, one drive short of -2.9 ps with its hold at -6.4 ps.
-# Up to three buffers stand in series: in run 12's narrowed outline one
-# buffer stopped at BUFx4, the next drive breaking the slew limit, with punt
-# macro 0's write side at -13.1 ps and its hold at +0.9 ps; a second buffer
-# took it to +9.5 ps with hold at -13.8 ps (a trial on run 12's first round
-# database, runs/state_pin_vias.rst).
-set report [open $output_dir/eco2_late_macros.rpt w]
-delay_early_macros $block 5.0 40.0 -15.0 65.0 3 $report
-close $report
 
 # The new buffers' wires are estimated from their placement, and a net that
 # the round leaves alone can gain capacitance from the new wires beside it,

@@ -393,19 +393,11 @@ proc swap_vt_on_failing_paths {block margin limit report} {
 # u_session/s10_forward into the write data of state macros 0 and 1, with the
 # macro clocked 46 ps before that flop, while macro 0's read side had 517 ps
 # to spare and its inputs 18.0 ps of hold at FF (macro 1: 431 ps and 9.7 ps).
-# A macro whose inputs miss setup at SS from registers gets a later clock:
-# a buffer is put between its own clock buffer (clkbuf_macro_N, which drives
-# the macro's clock pin alone) and the pin, and is then made weaker one drive
-# at a time. The strongest step that meets the write side is kept, or the
-# weakest that keeps the read side's margin, the hold of the macro's inputs
-# at FF above hold_floor and the clock pin's slew at SS within slew_limit;
-# where even the first step breaks one of them, the buffer is taken out
-# again. Where the weakest step stopped at the slew limit alone with the
-# write side still short, another buffer goes in series before the pin and
-# is weakened in the same way, up to max_stages buffers. Only the macro's own short clock net and the new one change, so the
-# tree's nets keep their wires and extraction. Paths from or to ports are
-# left out, since their budgets follow the tree. Returns the number of
-# buffers kept.
+# A macro whose inputs miss setup at SS from registers gets a later clock
+# from the tree itself: its own clock buffer (clkbuf_macro_N, which drives
+# the macro's clock pin alone) is moved to a later net of the same tree
+# within reach (retap_early_macros). Paths from or to ports are left out,
+# since their budgets follow the tree.
 proc macro_path_slack {path_ends} {
   foreach path_end $path_ends {
     if {[[$path_end pin] is_top_level_port] || [[get_property $path_end startpoint] is_top_level_port]} continue
@@ -426,80 +418,173 @@ proc macro_side_figures {name} {
   return [list $write $read $hold [get_property $clock_pin arrival_max_rise] [get_property $clock_pin slew_max]]
 }
 
-proc delay_early_macros {block margin read_margin hold_floor slew_limit max_stages report} {
-  set steps {BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2}
-  set kept_count 0
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+proc macro_tap_figures {name margin read_margin hold_floor slew_limit} {
+  lassign [macro_side_figures $name] write read hold arrival slew
+  if {$write eq "" || $read eq "" || $hold eq ""} {
+    return [list 0 -1e9 "no path"]
+  }
+  set fits [expr {$read >= $read_margin && $hold >= $hold_floor && $slew <= $slew_limit}]
+  return [list $fits [expr {min($write, $margin)}] \
+    [format "write %.1f read %.1f hold %.1f arrival %.1f slew %.1f" $write $read $hold $arrival $slew]]
+}
+
+# Each macro whose write side has less than margin tries the later nets
+# within span_um of its clock buffer, nearest in arrival first, and keeps the
+# one that brings the write side nearest the margin while its read side keeps
+# read_margin, the hold of its inputs at FF stays above hold_floor (the hold
+# repair below mends the rest on side branches) and its clock pin's slew at
+# SS stays within slew_limit. Returns {changed touched}: the nets whose pins
+# changed, and every net that a trial touched.
+proc retap_early_macros {block margin read_margin hold_floor slew_limit span_um trials report} {
+  set changed {}
+  set touched {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set name [$inst getName]
-    set clock_iterm [$inst findITerm clk]
-    set clock_net [$clock_iterm getNet]
+    set clock_net [[$inst findITerm clk] getNet]
     set driver [net_driver $clock_net]
     if {$driver eq "" || [llength [$clock_net getITerms]] != 2} {
       puts $report "macro $name clock net [$clock_net getName] is not a buffer's own net: left"
       continue
     }
-    lassign [macro_side_figures $name] write read hold arrival slew
-    if {$write eq "" || $read eq "" || $hold eq ""} continue
-    puts $report [format "macro %s driver %s write %.1f read %.1f hold %.1f arrival %.1f slew %.1f" \
-      $name [[$driver getInst] getName] $write $read $hold $arrival $slew]
-    if {$write >= $margin} continue
-    lassign [lrange [[$driver getInst] getLocation] 0 1] x y
-    set base_name clkpad_late_[[$driver getInst] getName]_
-    # Each stage puts one more buffer in series ahead of the clock pin and
-    # weakens it one drive at a time; a stage follows only when the last one
-    # stopped at the pin's slew limit alone with the write side still short.
-    for {set stage 0} {$stage < $max_stages} {incr stage} {
-      set pad_name [expr {$stage == 0 ? $base_name : "${base_name}s${stage}_"}]
-      # insert_buffer names the cell in the load's module and appends a number.
-      set pad [insert_buffer -buffer_cell [lindex $steps 0]_ASAP7_75t_L -load_pins [list [get_pins $name/clk]] \
-        -buffer_name $pad_name -net_name ${pad_name}net \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
-      set pad_driver [net_driver [$clock_iterm getNet]]
-      if {$pad_driver eq "" || [$pad_driver getInst] ne [sta::sta_to_db_inst $pad]} {
-        error "delay_early_macros: the buffer inserted at $name/clk does not drive it"
-      }
-      set pad_name [get_full_name $pad]
-      set kept ""
-      set stop ""
-      foreach step $steps {
-        set cell ${step}_ASAP7_75t_L
-        replace_cell $pad [lindex [get_lib_cells $cell] 0]
-        lassign [macro_side_figures $name] step_write step_read step_hold step_arrival step_slew
-        set fits [expr {$step_read >= $read_margin && $step_hold >= $hold_floor && $step_slew <= $slew_limit}]
-        puts $report [format "  %s %s write %.1f read %.1f hold %.1f arrival %.1f slew %.1f%s" $pad_name $cell \
-          $step_write $step_read $step_hold $step_arrival $step_slew [expr {$fits ? "" : " over a limit"}]]
-        if {!$fits} {
-          set stop [expr {$step_read >= $read_margin && $step_hold >= $hold_floor ? "slew" : "margin"}]
-          break
-        }
-        set kept $cell
-        if {$step_write >= $margin} {
-          set stop met
-          break
-        }
-      }
-      if {$kept eq ""} {
-        remove_buffers [list $pad]
-        puts $report "  $pad_name taken out"
-        break
-      }
-      if {[get_property $pad ref_name] ne $kept} {
-        replace_cell $pad [lindex [get_lib_cells $kept] 0]
-      }
-      if {$stage == 0} {
-        incr kept_count
-      }
-      if {$stop ne "slew"} break
+    set evaluate [list macro_tap_figures $name $margin $read_margin $hold_floor $slew_limit]
+    lassign [{*}$evaluate] fits score text
+    puts $report "macro $name driver [[$driver getInst] getName] $text"
+    if {$score >= $margin || $text eq "no path"} continue
+    set input [[$driver getInst] findITerm A]
+    set candidates [clock_tap_nets $block $input $span_um later]
+    set home [$input getNet]
+    lassign [try_clock_taps $input [lrange $candidates 0 [expr {$trials - 1}]] $evaluate $report] net nets
+    lappend touched {*}$nets
+    if {$net ne ""} {
+      lappend changed [$home getName] [$net getName]
     }
-    lassign [macro_side_figures $name] write read hold arrival slew
-    puts $report [format "  kept write %.1f read %.1f hold %.1f arrival %.1f slew %.1f" \
-      $write $read $hold $arrival $slew]
+    lassign [{*}$evaluate] fits score text
+    puts $report "  kept $text"
     flush $report
   }
-  puts $report "late_macro_buffers $kept_count"
-  return $kept_count
+  puts $report "late_macro_taps [expr {[llength $changed] / 2}]"
+  return [list [lsort -unique $changed] [lsort -unique $touched]]
+}
+
+# CLOCK TAPS
+# A clock cell (a macro's clock buffer, a leaf buffer or a clock gate) moves
+# by its clock input alone to another net of the same tree, one with a pin
+# within span_um of the cell, so that an offset comes from the tap that it
+# joins and not from a delay cell. Nets of the cell's own subtree are never
+# taken. Returns {arrival net} pairs, ordered by the arrival at SS at the
+# net's driver, those later than the present net's for direction later and
+# those earlier for earlier, nearest in arrival first.
+proc clock_cell_output {inst} {
+  if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+    return [$inst findITerm GCLK]
+  }
+  return [$inst findITerm Y]
+}
+
+proc clock_tap_nets {block input span_um direction} {
+  set inst [$input getInst]
+  set current [$input getNet]
+  set top [clock_tree_top_net $current]
+  set own {}
+  set nets [list [[clock_cell_output $inst] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $own [$net getName]]} continue
+    dict set own [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[regexp {^BUF} $master] || ([regexp {^ICG} $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+        lappend nets [[clock_cell_output [$iterm getInst]] getNet]
+      }
+    }
+  }
+  set current_driver [net_driver $current]
+  if {$current_driver eq ""} {
+    return {}
+  }
+  set current_arrival [get_property [iterm_pin $current_driver] arrival_max_rise]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set span [expr {$span_um * $dbu}]
+  lassign [lrange [$inst getLocation] 0 1] x y
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || $net eq $current || [dict exists $own [$net getName]]} continue
+    set driver [net_driver $net]
+    if {$driver eq "" || ![regexp {^(BUF|ICG)} [[[$driver getInst] getMaster] getName]]} continue
+    set near 0
+    foreach iterm [$net getITerms] {
+      lassign [lrange [$iterm getAvgXY] 1 2] px py
+      if {abs($px - $x) + abs($py - $y) <= $span} {
+        set near 1
+        break
+      }
+    }
+    if {!$near || [clock_tree_top_net $net] ne $top} continue
+    set arrival [get_property [iterm_pin $driver] arrival_max_rise]
+    if {($direction eq "later" && $arrival > $current_arrival) || ($direction eq "earlier" && $arrival < $current_arrival)} {
+      lappend found [list $arrival $net]
+    }
+  }
+  return [lsort -real -index 0 [expr {$direction eq "later" ? "-increasing" : "-decreasing"}] $found]
+}
+
+proc move_clock_input {input net} {
+  set pin [iterm_pin $input]
+  set from [$input getNet]
+  disconnect_pin [get_nets [$from getName]] $pin
+  connect_pin [get_nets [$net getName]] $pin
+  est::estimate_parasitic_net [get_nets [$from getName]]
+  est::estimate_parasitic_net [get_nets [$net getName]]
+}
+
+# Tries each candidate net and keeps the one with the best score among those
+# that fit, where it beats the present tap. evaluate is a command that gives
+# {fits score text}. A trial estimates the two nets that it touches from
+# their placement, and a trunk net so estimated moved every sink below it:
+# on run 19's first round database the state macros' clock pins read up to
+# 100 ps later after the port register trials than before them. Sign-off's
+# extraction is therefore read again after each cell's trials, and only the
+# nets whose pins changed (::tap_changed) keep the estimate. Returns {net
+# touched}: the net taken ("" where the cell stays) and every net that a
+# trial touched.
+set ::tap_changed {}
+set ::tap_spefs {}
+
+proc try_clock_taps {input candidates evaluate report} {
+  set home [$input getNet]
+  # The round adds and resizes cells only, so a cell that is the only load
+  # of its net stays, since its driver would be left without loads.
+  if {[llength [$home getITerms]] <= 2} {
+    puts $report "  [[$input getInst] getName] is the only load of [$home getName]: left"
+    return [list "" {}]
+  }
+  lassign [{*}$evaluate] fits best_score text
+  set best ""
+  set touched {}
+  foreach candidate $candidates {
+    lassign $candidate arrival net
+    move_clock_input $input $net
+    lappend touched [$home getName] [$net getName]
+    lassign [{*}$evaluate] fits score text
+    puts $report [format "  %s to %s (driver at %.1f): %s%s" [[$input getInst] getName] [$net getName] $arrival \
+      $text [expr {$fits ? "" : " over a limit"}]]
+    if {$fits && $score > $best_score + 0.05} {
+      set best $net
+      set best_score $score
+    }
+    move_clock_input $input $home
+  }
+  if {$best ne ""} {
+    move_clock_input $input $best
+    lappend ::tap_changed [$home getName] [$best getName]
+    puts $report "  [[$input getInst] getName] moved from [$home getName] to [$best getName]"
+  }
+  if {[llength $touched]} {
+    reannotate_after_moves {*}$::tap_spefs [lsort -unique $::tap_changed] $report
+  }
+  return [list $best $touched]
 }
 
 # PORT REGISTER SKEW
@@ -632,92 +717,133 @@ proc clock_net_input {net} {
   return $input
 }
 
-# Early port registers: a buffer is put between the driver of their clock
-# net and all its loads, at the driver, and made weaker one drive at a time
-# until the port registers below it come within target of the mean at both
-# corners. The net is the leaf, or the highest net above it (through
-# buffers and clock gates) whose port registers all stand more than
-# target - 10 ps early and whose subtree holds no macro clock. A step is
-# kept only while no port register below it goes more than target late and
-# no clock pin below the buffer sees more than slew_limit at SS.
-proc delay_early_port_registers {block registers means target slew_limit prefix report} {
-  set steps {BUFx24 BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2}
+# Port registers outside target: the subtree above them, the leaf or the
+# highest net above it (through buffers and clock gates) whose port
+# registers all stand beyond target - 10 ps on the same side and whose subtree
+# holds no macro clock, moves by the input of its driver (a buffer or a
+# clock gate) to an earlier or a later net of the same tree within span_um.
+# A tap is kept only where no port register below it goes outside target on
+# the other side and no clock pin below it sees more than slew_limit at SS.
+# In run 19 the 112 port registers of the verdict output gate's subtree
+# stood 57 to 60 ps after the mean at SS in the base outline, and moving
+# single registers to other leaves could not take them, since a gated
+# register has no other leaf. Returns {changed touched} as
+# retap_early_macros does.
+proc ports_outside {iterms means target} {
+  lassign $means mean_slow mean_fast
+  sta::worst_slack_cmd max
+  set count 0
+  foreach iterm $iterms {
+    set arrival [core_clock_arrival $iterm]
+    if {$arrival eq ""} continue
+    if {abs([lindex $arrival 0] - $mean_slow) > $target || abs([lindex $arrival 1] - $mean_fast) > $target} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc subtree_tap_figures {pins ports others allowed means target slew_limit side} {
+  set range [port_offset_range $ports $means]
+  if {$range eq ""} {
+    return [list 0 -1e9 "no port register"]
+  }
+  set slew 0.0
+  foreach iterm $pins {
+    set slew [expr {max($slew, [get_property [iterm_pin $iterm] slew_max])}]
+  }
+  set outside [ports_outside $others $means $target]
+  set low [expr {min([lindex $range 0], [lindex $range 2])}]
+  set high [expr {max([lindex $range 1], [lindex $range 3])}]
+  if {$side eq "late"} {
+    set fits [expr {$low >= -$target && $slew <= $slew_limit && $outside <= $allowed}]
+    set score [expr {-max($high, $target)}]
+  } else {
+    set fits [expr {$high <= $target && $slew <= $slew_limit && $outside <= $allowed}]
+    set score [expr {min($low, -$target)}]
+  }
+  return [list $fits $score [format "%s slew %.1f, others outside %d" [format_range $range] $slew $outside]]
+}
+
+# A move changes the load of the nets that the cell leaves and joins, and so
+# the arrival of every other sink on them: on run 19's narrowed first round
+# database, with only the moved subtree's port registers checked, the
+# verdict output registers went from +39 to +47.3 ps at SS. A tap is
+# therefore kept only where no other port register goes outside target, and
+# up to three passes take the port registers that are still outside it.
+proc retap_port_subtrees {block registers means target slew_limit span_um trials report} {
   set port_set {}
   foreach iterm $registers {
     dict set port_set $iterm 1
   }
-  set candidates {}
-  foreach iterm $registers {
-    set range [port_offset_range [list $iterm] $means]
-    if {$range eq "" || min([lindex $range 0], [lindex $range 2]) >= -$target} continue
-    set net [$iterm getNet]
-    while {1} {
+  set changed {}
+  set touched {}
+  set done {}
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set subtrees {}
+    foreach iterm $registers {
+      set range [port_offset_range [list $iterm] $means]
+      if {$range eq ""} continue
+      if {max([lindex $range 1], [lindex $range 3]) > $target} {
+        set side late
+      } elseif {min([lindex $range 0], [lindex $range 2]) < -$target} {
+        set side early
+      } else {
+        continue
+      }
+      set net [$iterm getNet]
+      while {1} {
+        set input [clock_net_input $net]
+        if {$input eq ""} break
+        set up [$input getNet]
+        lassign [clock_subtree $up] pins macro
+        set up_range [port_offset_range [ports_among $pins $port_set] $means]
+        if {$macro || $up_range eq ""} break
+        if {$side eq "late" && min([lindex $up_range 0], [lindex $up_range 2]) <= $target - 10.0} break
+        if {$side eq "early" && max([lindex $up_range 1], [lindex $up_range 3]) >= -($target - 10.0)} break
+        set net $up
+      }
+      if {![dict exists $done [$net getName]]} {
+        dict set subtrees [$net getName] [list $net $side]
+      }
+    }
+    if {![dict size $subtrees]} break
+    puts $report "pass $pass subtrees [dict size $subtrees]"
+    dict for {name entry} $subtrees {
+      dict set done $name 1
+      lassign $entry net side
       set input [clock_net_input $net]
-      if {$input eq ""} break
-      set up [$input getNet]
-      lassign [clock_subtree $up] pins macro
+      if {$input eq ""} {
+        puts $report "net $name ($side): no clock cell drives it, left"
+        continue
+      }
+      lassign [clock_subtree $net] pins macro
       set ports [ports_among $pins $port_set]
-      set up_range [port_offset_range $ports $means]
-      if {$macro || $up_range eq "" || max([lindex $up_range 1], [lindex $up_range 3]) > -($target - 10.0)} break
-      set net $up
-    }
-    dict set candidates [$net getName] $net
-  }
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set count 0
-  dict for {name net} $candidates {
-    lassign [clock_subtree $net] pins macro
-    set ports [ports_among $pins $port_set]
-    set before [port_offset_range $ports $means]
-    set driver [net_driver $net]
-    if {$driver eq "" || $before eq ""} continue
-    set loads [lmap iterm [$net getITerms] {
-      if {[$iterm getIoType] eq "OUTPUT"} continue
-      iterm_pin $iterm
-    }]
-    puts $report [format "net %s driver %s loads %d port_registers %d %s" $name \
-      [[$driver getInst] getName] [llength $loads] [llength $ports] [format_range $before]]
-    lassign [lrange [[$driver getInst] getLocation] 0 1] x y
-    set pad_name ${prefix}_${count}_
-    set pad [insert_buffer -buffer_cell [lindex $steps 0]_ASAP7_75t_L -load_pins $loads \
-      -buffer_name $pad_name -net_name ${pad_name}net \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
-    set pad_inst [sta::sta_to_db_inst $pad]
-    if {$pad_inst eq "NULL" || $pad_inst eq ""} {
-      error "delay_early_port_registers: insert_buffer gave no cell for $name"
-    }
-    set pad_net [[$pad_inst findITerm Y] getNet]
-    set kept ""
-    foreach step $steps {
-      set cell ${step}_ASAP7_75t_L
-      replace_cell $pad [lindex [get_lib_cells $cell] 0]
-      set range [port_offset_range $ports $means]
-      set slew 0.0
-      foreach iterm $pins {
-        set slew [expr {max($slew, [get_property [iterm_pin $iterm] slew_max])}]
+      set in_subtree {}
+      foreach iterm $ports {
+        dict set in_subtree $iterm 1
       }
-      set fits [expr {max([lindex $range 1], [lindex $range 3]) <= $target && $slew <= $slew_limit}]
-      puts $report [format "  %s %s %s slew %.1f%s" [$pad_inst getName] $cell [format_range $range] $slew \
-        [expr {$fits ? "" : " over a limit"}]]
-      if {!$fits} break
-      set kept $cell
-      if {min([lindex $range 0], [lindex $range 2]) >= -$target} break
-    }
-    if {$kept eq ""} {
-      remove_buffers [list $pad]
-      puts $report "  [$pad_inst getName] taken out"
-    } else {
-      if {[get_property $pad ref_name] ne $kept} {
-        replace_cell $pad [lindex [get_lib_cells $kept] 0]
+      set others [lmap iterm $registers {
+        if {[dict exists $in_subtree $iterm]} continue
+        set iterm
+      }]
+      set allowed [ports_outside $others $means $target]
+      set evaluate [list subtree_tap_figures $pins $ports $others $allowed $means $target $slew_limit $side]
+      puts $report "net $name ($side) driver [[$input getInst] getName] port_registers [llength $ports] [lindex [{*}$evaluate] 2]"
+      set direction [expr {$side eq "late" ? "earlier" : "later"}]
+      set candidates [clock_tap_nets $block $input $span_um $direction]
+      set home [$input getNet]
+      lassign [try_clock_taps $input [lrange $candidates 0 [expr {$trials - 1}]] $evaluate $report] taken nets
+      lappend touched {*}$nets
+      if {$taken ne ""} {
+        lappend changed [$home getName] [$taken getName]
       }
-      lappend ::split_clock_nets [$pad_net getName]
-      incr count
-      puts $report [format "  kept %s %s" $kept [format_range [port_offset_range $ports $means]]]
+      puts $report "  kept [lindex [{*}$evaluate] 2]"
+      flush $report
     }
-    flush $report
   }
-  puts $report "early_port_buffers $count"
-  return $count
+  puts $report "port_subtree_taps [expr {[llength $changed] / 2}]"
+  return [list [lsort -unique $changed] [lsort -unique $touched]]
 }
 
 # Late port registers: each one's clock pin is moved to a nearby leaf of the

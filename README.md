@@ -45,7 +45,7 @@ SIGNOFF PASS brownbul_pse_narrow: 30 passed; not applicable: antenna, rebuilt, l
 
 **Release 1.0 (commit 370ae04) must not be used.** Its route stage lengthened each state memory pin by 96 nm in the database, so the access vias of all 368 state memory signal pins of both outlines lie 13 nm beside the kit's pin square, and with the memory's own layout every state memory signal would be open (`runs/state_pin_vias.rst`, State before).
 
-The RTL was frozen at commit 6579902 and has changed since for DR-26 (`punt_ready` steers flop inputs only, with its reason and review in *brownbul_pse design review*) and for the enable of the parser's clock gate. Every further change needs a reason from a report, a review or a failing test, written in its commit message.
+The RTL was frozen at commit 6579902 and has changed since for DR-26 (`punt_ready` steers flop inputs only, with its reason and review in *brownbul_pse design review*), for the enable of the parser's clock gate (DR-27) and for the register stage in front of the punt macros' write pins (DR-28). Every further change needs a reason from a report, a review or a failing test, written in its commit message.
 
 ## Open items
 
