@@ -42,6 +42,12 @@ Commands
      - worst write and read slack of each state memory, setup at SS and hold at FF, from each outline's sign-off run (a report)
    * - ``make clock-census``
      - hold cells by class, clock network cells by kind, register and macro clock arrivals per clock gate subtree, and power by group at TT, from each outline's final layout and its sign-off run, in ``build/census/`` (a report)
+   * - ``scripts/hold_cell_ends.tcl``
+     - a census class's hold cells counted by the input ports behind them and the endpoints or macro masters ahead of them (``DB``, ``CELLS``, ``KIND``; a report)
+   * - ``scripts/hold_estimate.tcl``
+     - the hold slack at FF at every hold cell's output, on a stage's own estimate (``PARA=grt``) or on sign-off's extraction (``PARA=spef``), to compare a stage with sign-off (a report)
+   * - ``scripts/input_hold.tcl``
+     - each header input register's hold slack at FF on sign-off's extraction and the delay of the hold cells on its worst hold path (a report)
    * - ``make clock-tree-picture``
      - the routed base outline's clock tree, each clock net drawn from its driver to its sinks and coloured by its depth from the pin (``build/flow/base/clock_tree.png``)
    * - ``make own-checks``
@@ -78,9 +84,9 @@ Own checks
    * - SLVT share of the standard cells, at most 25%
      - ``scripts/vt_share.py``
      - a made-up netlist with half of its cells in SLVT
-   * - utilization as the plan defines it, 42% base and 48% narrowed within 0.1 points, both counting the base outline's scan-stage cells
+   * - utilization as the plan defines it, 42% base and 48% narrowed within 0.1 points, both counting the base outline's scan-stage cells; a miss that ``signoff/pending`` lists with its exact figure and target is reported as a listed miss
      - ``scripts/utilization.py``
-     - the base outline against 48%; a truncated database
+     - the base outline against 48%, also with the base outline's listed row; a truncated database
    * - every state memory signal pin's net has M4 on the kit's own pin square, and no M4 inside the memory's outline beyond it (sign-off takes a black box's pins from the database)
      - ``scripts/state_pin_contact.py``
      - a layout with one state memory net's wire destroyed; the kit's LEF with every pin moved 48 nm along its edge

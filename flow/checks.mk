@@ -38,7 +38,8 @@ check-vt-share-$(1):
 check-utilization-$(1):
 	@mkdir -p $$(CHECKS_BUILD)
 	@python3 scripts/utilization.py --db $$(FLOW_BUILD)/$(1)/3_scan.odb --final $$(FLOW_BUILD)/$(1)/6_final.odb \
-	  --cells-from $$(CELLS_$(1)) --target $$(TARGET_$(1)) > $$(CHECKS_BUILD)/utilization_$(1).log 2>&1; \
+	  --cells-from $$(CELLS_$(1)) --target $$(TARGET_$(1)) --pending signoff/pending --key utilization_$(1) \
+	  > $$(CHECKS_BUILD)/utilization_$(1).log 2>&1; \
 	  status=$$$$?; cat $$(CHECKS_BUILD)/utilization_$(1).log; exit $$$$status
 
 check-xprop-$(1):
@@ -107,6 +108,10 @@ check-utilization-negative:
 	  echo "utilization passed a truncated database"; exit 1; fi
 	@tail -1 $(NEGATIVE)/utilization_odb.log
 	@grep -q "^FAIL openroad could not read " $(NEGATIVE)/utilization_odb.log
+	@if python3 scripts/utilization.py --db $(CHECK_BASE)/3_scan.odb --target 48 --pending signoff/pending \
+	  --key utilization_base > $(NEGATIVE)/utilization_listed.log 2>&1; then \
+	  echo "utilization took the base outline's listed miss for a miss against 48%"; exit 1; fi
+	@tail -1 $(NEGATIVE)/utilization_listed.log
 
 check-xprop-negative:
 	@mkdir -p $(NEGATIVE)

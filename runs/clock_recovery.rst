@@ -263,3 +263,83 @@ The narrowed outline's second round route stopped on pins without access
 ``u_ingress/g_entry[9].data[151]/SE`` and a third pin) and was still routing
 when this record was written, so the narrowed outline of run 19 has no
 sign-off.
+
+Run 19's hold cells
+-------------------
+
+``make clock-census`` on run 19's base layout with the extraction of full
+sign-off run 15 (census outputs outside the repository) classes its 3,782
+``hold<N>`` cells as follows. ``scripts/hold_cell_ends.tcl`` then counts a
+class's cells by the ports behind them and the endpoints or macros ahead of
+them.
+
+================================================ ==============
+hold cells at FF, func, run 19 base              cells
+================================================ ==============
+scan hop (chain ends on SI, launched by a flop)  466
+register to register, same clock leaf            30
+register to register, same gate subtree          3
+register to register, across a gate subtree      614
+into a macro input                               1,877
+from or to a port                                791
+no hold path found                               1
+total                                            3,782
+================================================ ==============
+
+Of the cells into macro inputs, 1,377 end on the punt macros' write pins,
+on top of the 2,839 ``sidehold`` cells that the second round put on the
+same bus. Of the port cells, 782 stand between the header input ports
+(``hdr_data``, ``hdr_len``, ``hdr_port``) and their 530 input registers
+behind ``u_ingress/u_gate_input``. ``scripts/input_hold.tcl`` reads those
+registers' hold at FF on sign-off's extraction: without the delay of the
+hold cells on each one's worst path it would be -26.0 ps (median; -38.3 ps
+worst, -21.8 ps at the 90th percentile). The header inputs' minimum delay is
+0 ps at the registers' mean clock arrival, so a register clocked at the mean
+needs its hold time and the 8 ps of hold uncertainty from the port's short
+path alone.
+
+Global route's hold estimate was measured in the same way as the tree
+stage's (``scripts/hold_estimate.tcl``): at the 3,174 hold cells of run 19's
+global route that are still in its final base layout, sign-off's hold slack
+at FF less global route's own estimate is -1.6 ps (median), -22.2 ps at the
+10th percentile and +16.9 ps at the 90th. Global route's estimate is
+therefore not pessimistic as a whole, and its repair margin of 5 ps stays.
+The 40 ps by which it read the narrowed punt write pins short of sign-off
+in run 19 is a local difference at the late punt macros, which the register
+stage of DR-28 takes away.
+
+Changes for run 20
+------------------
+
+- RTL: DR-28 in *brownbul_pse design review*. Each punt beat is registered
+  (``store_data``, 265 flops behind a clock gate of its own) and written into
+  its macro in the next cycle, so the punt macros' 256 write pins are driven
+  from flops alone.
+- Clock tree stage: a punt macro's target is the median latency of its
+  launching registers alone, less 45 ps at SS (about 30 ps at FF), so that
+  the flops' clock-to-output covers the macro's 50 ps hold and the 8 ps of
+  uncertainty without hold cells.
+- Clock tree stage: the header input registers' gate joins the ungated net
+  that brings its 530 registers nearest 30 ps at SS before the mean of all
+  registers, within 120 um and with 56 ps of slew at the gate's clock pin. A
+  balancing buffer that this leaves without loads is taken out. On run 19's
+  tree stage database the gate went from ``delaynet_15`` to ``delaynet_14``,
+  its registers from 471.2 to 449.9 ps at SS (mean of all registers
+  476.0 ps), and ``delaybuf_15`` was taken out.
+- Second ECO round: a macro whose write side misses, and a subtree whose port
+  registers stand more than 36 ps from the mean, move by the clock input of
+  their driver (the macro's clock buffer, a leaf buffer or a clock gate) to
+  another tap of the same tree within 40 um, tried in turn on sign-off's
+  extraction. A tap is kept where the macro's read side keeps 40 ps and its
+  inputs' hold stays above -15 ps, or where the subtree's port registers
+  come within 36 ps without another port register going outside it. The
+  delay buffers in front of macros and port register subtrees are gone. A
+  trial estimates the two nets that it touches from their placement, and
+  the first version, which kept those estimates for the next cell's trials,
+  read the state macros' clock pins up to 100 ps late on run 19's first
+  round database. Sign-off's extraction is now read again after each cell's
+  trials. On run 19's first round databases the round put the port
+  registers within 26.5 ps (base, from 60.0 ps) and 35.5 ps (narrowed, from
+  73.2 ps) of the mean by two and four taps, among them the verdict output
+  gate, and moved lookup bank 0 of way 0 from -24.8 to +43.3 ps of write
+  slack.

@@ -50,6 +50,7 @@ The RTL was frozen at commit 6579902 and has changed since for DR-26 (`punt_read
 ## Open items
 
 - The main branch is ahead of release 1.1: the parser's clock gate takes its enable from a register (DR-27), the tree stage puts no delay cells in the clock network and repairs hold without margin, and the first ECO round takes out hold cells that sign-off's extraction shows are not needed. Its layouts are not released. Run 19 cut the tree stage's hold cells from 5,608 to 1,580 (base), but the second ECO round then clocks a punt macro later for its write side and pads the 256-bit punt write bus on side branches (`runs/clock_recovery.rst`). Full sign-off run 15 on run 19's base layout fails setup (-0.8 ps), hold (-3.8 ps), port skew (57.6 ps) and slew at one clock buffer. The recovery targets (at most 3,000 hold cells, no delay cells in the clock network, lower power and area) are not met yet.
+- Utilization of the scan-inserted netlist is 42.16% (base) and 48.19% (narrowed) against 42% and 48% with 0.1 points for the outline's rounding, since the register stage of DR-28 added 160 um2 after the outline was sized. The outline stays, and both rows stand in `signoff/pending` (`runs/clock_recovery.rst`, Changes for run 20).
 - Deck rule M4.W.5 breaks at the 24 nm M4 bars of the state memory pin vias, at all 368 state memory signal pins of each outline (DR-25, `signoff/pending`). No access on the kit's abstract avoids them (`runs/pin_access.rst`), and *brownbul_pse integration notes*, section State memory pins, gives their places. The narrowed outline's `drc` sample held no pin row, so its passing `drc` is no evidence that the bars are absent there (`runs/history.rst`, State memory pin vias).
 - The narrowed outline's margins are small, +3.6 ps of setup and +0.9 ps of hold at FF in full sign-off run 14 (`runs/history.rst`, Margins). It carries the base outline's scan chains, which its placement spreads out, and needs more hold cells than the base outline (`runs/history.rst`, Hold cell counts).
 - The flow's databases do not repeat to the bit at eight threads, and the cause of the different base figures of runs 12 and 13 from the clock tree stage on was not traced (`runs/history.rst`, Repeatability).
