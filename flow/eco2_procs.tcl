@@ -729,20 +729,6 @@ proc clock_net_input {net} {
 # single registers to other leaves could not take them, since a gated
 # register has no other leaf. Returns {changed touched} as
 # retap_early_macros does.
-proc ports_outside {iterms means target} {
-  lassign $means mean_slow mean_fast
-  sta::worst_slack_cmd max
-  set count 0
-  foreach iterm $iterms {
-    set arrival [core_clock_arrival $iterm]
-    if {$arrival eq ""} continue
-    if {abs([lindex $arrival 0] - $mean_slow) > $target || abs([lindex $arrival 1] - $mean_fast) > $target} {
-      incr count
-    }
-  }
-  return $count
-}
-
 proc subtree_tap_figures {pins ports others allowed means target slew_limit side} {
   set range [port_offset_range $ports $means]
   if {$range eq ""} {
@@ -752,25 +738,29 @@ proc subtree_tap_figures {pins ports others allowed means target slew_limit side
   foreach iterm $pins {
     set slew [expr {max($slew, [get_property [iterm_pin $iterm] slew_max])}]
   }
-  set outside [ports_outside $others $means $target]
+  set others_worst [range_worst [port_offset_range $others $means]]
   set low [expr {min([lindex $range 0], [lindex $range 2])}]
   set high [expr {max([lindex $range 1], [lindex $range 3])}]
   if {$side eq "late"} {
-    set fits [expr {$low >= -$target && $slew <= $slew_limit && $outside <= $allowed}]
+    set fits [expr {$low >= -$target && $slew <= $slew_limit && $others_worst <= $allowed}]
     set score [expr {-max($high, $target)}]
   } else {
-    set fits [expr {$high <= $target && $slew <= $slew_limit && $outside <= $allowed}]
+    set fits [expr {$high <= $target && $slew <= $slew_limit && $others_worst <= $allowed}]
     set score [expr {min($low, -$target)}]
   }
-  return [list $fits $score [format "%s slew %.1f, others outside %d" [format_range $range] $slew $outside]]
+  return [list $fits $score [format "%s slew %.1f, others within %.1f" [format_range $range] $slew $others_worst]]
 }
 
 # A move changes the load of the nets that the cell leaves and joins, and so
 # the arrival of every other sink on them: on run 19's narrowed first round
 # database, with only the moved subtree's port registers checked, the
-# verdict output registers went from +39 to +47.3 ps at SS. A tap is
-# therefore kept only where no other port register goes outside target, and
-# up to three passes take the port registers that are still outside it.
+# verdict output registers went from +39 to +47.3 ps at SS. With a check
+# that only counted the other port registers outside target, run 20's base
+# outline moved seven leaves of the header input gate and its worst early
+# register went from -36.4 to -42.5 ps at SS. A tap is therefore kept only
+# where every other port register stays within target, or within its worst
+# offset before the move where that is larger, and up to three passes take
+# the port registers that are still outside target.
 proc retap_port_subtrees {block registers means target slew_limit span_um trials report} {
   set port_set {}
   foreach iterm $registers {
@@ -827,7 +817,7 @@ proc retap_port_subtrees {block registers means target slew_limit span_um trials
         if {[dict exists $in_subtree $iterm]} continue
         set iterm
       }]
-      set allowed [ports_outside $others $means $target]
+      set allowed [expr {max($target, [range_worst [port_offset_range $others $means]])}]
       set evaluate [list subtree_tap_figures $pins $ports $others $allowed $means $target $slew_limit $side]
       puts $report "net $name ($side) driver [[$input getInst] getName] port_registers [llength $ports] [lindex [{*}$evaluate] 2]"
       set direction [expr {$side eq "late" ? "earlier" : "later"}]

@@ -255,14 +255,15 @@ The run ended with::
 ``drc`` is open on the pending M4.W.5 rows alone, as in release 1.1, and
 ``lock``, the bench, mutants, coverage, equivalence and the gate-level
 simulations pass on the new RTL. The run's ``--record`` figures stay in
-that clone: ``runs/signoff.csv`` keeps release 1.1's. The own checks, the
-clock census and the pin comparison were not run on run 19.
+that clone: ``runs/signoff.csv`` keeps release 1.1's. The own checks and
+the pin comparison were not run on run 19. The clock census of its base
+layout follows below.
 
 The narrowed outline's second round route stopped on pins without access
-(DRT-1231) three times (on ``u_ingress/g_entry[7].data[339]/SI``,
-``u_ingress/g_entry[9].data[151]/SE`` and a third pin) and was still routing
-when this record was written, so the narrowed outline of run 19 has no
-sign-off.
+(DRT-1231) four times (on ``u_ingress/g_entry[7].data[339]/SI``,
+``u_ingress/g_entry[9].data[151]/SE`` and two more pins), each time clearing
+one more net, and ended on its fifth attempt. Its GDS was written, but the
+narrowed outline of run 19 was not signed off.
 
 Run 19's hold cells
 -------------------
@@ -343,3 +344,69 @@ Changes for run 20
   73.2 ps) of the mean by two and four taps, among them the verdict output
   gate, and moved lookup bank 0 of way 0 from -24.8 to +43.3 ps of write
   slack.
+
+Run 20
+------
+
+Run 20 is the build of commit 76b14e6 from an empty build folder (a clean
+clone, ``make -j2 signoff``), with the changes above. The tree stage's
+figures are its own estimate, and the second round's are its estimate on
+sign-off's extraction of the first round's wiring.
+
+============================ ============ ============ ============ ============
+figure                       run 19 base  run 20 base  run 19 narr. run 20 narr.
+============================ ============ ============ ============ ============
+tree stage: hold cells       1,580        1,866        2,682        1,358
+tree stage: hold misses left 108          335          403          141
+tree stage: setup WNS (ps)   -18.9        -19.7        -1.1         -16.2
+tree stage: registers at SS  424.6-539.5  416.2-519.3  459.0-587.9  452.8-554.3
+global route: hold cells     3,832        3,369        5,380        1,771
+global route: setup WNS (ps) -65.4        -11.3        -35.3        -49.6
+first round: cells taken out 658          522          1,163        141
+first round: hold cells      3,613        3,073        5,825        2,191
+second round: ``sidehold``   2,839        52           2,420        56
+second round: registers, SS  394.6-515.0  407.5-516.3  446.7-639.6  449.0-548.8
+second round: mean at SS     444.5        475.0        491.9        500.4
+cell area after the round    9,476.8      9,291.8      9,736.3      9,212.8
+setup / hold, round estimate +7.0 / +1.7  +9.3 / +5.0  +0.1 / +5.0  -6.3 / +5.0
+============================ ============ ============ ============ ============
+
+The punt macros took the largest share of hold cells off. The tree stage
+put punt macro 0 of the base outline at 472.6 ps at SS against its target of
+417.9 ps, since no net within 40 um reached earlier, and global route
+repaired the hold that this cost at its write pins. Both narrowed punt
+macros stand 33 ps before their target, which costs nothing. The header
+input gate joined ``clktrunk_4_0_net`` (base, its registers from 486.5 to
+450.1 ps at SS against a goal of 447.6 ps) and ``clknet_leaf_0_core_clk``
+(narrowed, 499.4 to 484.8 ps against 482.0 ps).
+
+The first round's room rule took out 522 and 141 hold cells in one round
+each. A second round found fewer than ten cells that no other claimed path
+held.
+
+The second round's taps put the narrowed port registers within 36.8 ps of
+the mean at SS (from 54.3 ps, eleven taps in three passes). In the base
+outline the only port registers outside 36 ps were seven leaves of the
+header input gate, 36.4 ps early, and the taps that moved them later left
+the worst at -42.5 ps by the round's estimate, inside the limit of 44.4 ps
+but worse than before. Two faults of the tap trials showed here. The check
+counted the other port registers outside 36 ps and not how far out they
+stood, which is now a bound on each one's offset (commit after run 20). And
+a trial's estimate of the two nets that it touches stays on those nets
+during the cell's later trials, until the extraction is read again after
+the cell: a trial of the new check on run 20's base first round database
+moved the same seven leaves and gave the same -42.5 ps. Each trial needs
+its own restore, or trials that compare against an estimated baseline,
+before the taps can be trusted near a limit.
+
+The narrowed round left one setup miss at its estimate, ``u_punt/store_data
+[242]`` at -6.3 ps, the copy select into the new write stage, which the Vt
+swaps did not mend. The mean register arrival at SS is 475.0 and 500.4 ps
+by the round's estimate, 8 to 9 ps above release 1.1's 466.8 and 491.4 ps
+and 30.5 and 8.5 ps above run 19's. The spread at SS is 108.8 and
+99.8 ps, against 120.4 and 192.9 ps in run 19.
+
+Both second round routes stopped once on DRT-1231
+(``u_ingress/g_entry[6].data[375]/SE`` in the base outline,
+``u_lookup/bucket_way1[7]/SI`` in the narrowed one) and went on with that
+net cleared.

@@ -105,6 +105,14 @@ narrow ct19 f013113   4       clock tree        -1.1      -2        -27.6     no
 narrow gr19 f013113   4       global route      -35.3     -1,804    -73.8     0        --    9,452
 route 19    f013113   4       detailed route    -67.4     -4,468    -53.1     0        0     9,270
 eco 19      f013113   4       second ECO round  -0.8      -1        -3.8      --       0     9,477
+placement 7 2ffcc5f   4       detailed place    +1.6      0         +8.1      not run  --    8,332
+narrow p7   2ffcc5f   4       detailed place    +1.3      0         +8.9      not run  --    8,327
+cts 20      2ffcc5f   4       clock tree        -19.7     -987      -11.5     not run  --    9,102
+grt 20      2ffcc5f   4       global route      -11.3     -163      +0.5      0        --    9,291
+narrow ct20 2ffcc5f   4       clock tree        -16.2     -550      -5.8      not run  --    9,066
+narrow gr20 2ffcc5f   4       global route      -49.6     -441      -3.0      0        --    9,135
+route 20    2ffcc5f   4       detailed route    -43.3     -2,494    -11.2     0        0     9,291
+narrow rt20 2ffcc5f   4       detailed route    -49.7     -2,899    -23.7     0        0     9,135
 =========== ========= ======= ================= ========= ========= ========= ======== ===== ==========
 
 The routed rows use OpenRCX parasitics in the flow, without 178 nets whose
@@ -186,4 +194,10 @@ after the tree stage. Run 19 is the flow of commit 2e1d872. Its eco row
 is full sign-off run 15's figures on the base layout, which also misses the
 slew limit at one clock buffer input; the narrowed outline's second round
 route had not ended, and its rows stop at global route.
+
+Run 20 is the build of commit 76b14e6 from an empty build folder, with the
+punt write stage of DR-28 (commit 2ffcc5f), the tree stage's punt macro and
+header input leads and the second ECO round's taps (``clock_recovery.rst``,
+Run 20). Its route rows are the first ECO round's reading of sign-off's
+extraction of the routed layouts (``eco_before.rpt``).
 
