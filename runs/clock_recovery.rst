@@ -410,3 +410,93 @@ Both second round routes stopped once on DRT-1231
 (``u_ingress/g_entry[6].data[375]/SE`` in the base outline,
 ``u_lookup/bucket_way1[7]/SI`` in the narrowed one) and went on with that
 net cleared.
+
+Full sign-off run 16 on run 20's layouts (``make -j2 signoff`` in the clean
+clone, both outlines side by side) ended with::
+
+   SIGNOFF FAIL brownbul_pse (not signed off): 26 passed; failed: electrical; open: drc; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL brownbul_pse_narrow (not signed off): 27 passed; failed: drc, slack; not applicable: antenna, rebuilt, levels, faults, record
+
+The base outline meets setup and hold in both modes at SS and FF (+10.5 ps
+and +0.5 ps) and port register skew (``clocks`` passes). It misses the slew
+limit at one pin, ``clkbuf_macro_12/A`` (435.3 ps at SS against 320 ps),
+the input of state macro 2's clock buffer. The tree stage hung that buffer
+on ``net17487`` 175.2 um away (state macro 0's on ``net17489``, 237.8 um),
+since no net of the tree lay within 40 um of the state macros, and the
+macro trials run after the long trunk split, so nothing split that wire.
+``drc`` is open on the pending M4.W.5 rows alone.
+
+The narrowed outline passes ``clocks`` and ``electrical`` and misses setup by
+10.5 ps at SS on one endpoint (``u_punt/list_head[0]`` to
+``u_punt/store_data[242]``, the copy select into the new write stage; the
+round's estimate read -6.3 ps) and hold by 6.4 ps at FF on five scan hops
+in the punt output register (``u_punt/punt_data[9]`` to ``punt_data[21]/SI``),
+whose leaves the round's taps had moved (the round's estimate read +5.0 ps).
+Its ``drc`` sample held four M4.W.5 markers on state macro 3's pin edge for
+the first time, the same bars as the base outline's pending row, now listed
+for the narrowed outline too.
+
+======================================= ============== ============== ============== ==============
+figure (sign-off extraction)            release 1.1    run 20 base    release 1.1    run 20 narr.
+                                        base                          narrowed
+======================================= ============== ============== ============== ==============
+hold cells (``hold<N>`` + ``sidehold``) 5,860 + 33     3,073 + 52     6,127 + 569    2,191 + 56
+of them into the punt macros            2,425 (bus)    697            not counted    0
+from or to a port                       1,223          604            1,092          901
+scan hops                               955            495            458            393
+across a gate subtree                   611            645            794            442
+register arrival at SS, min-max         415.0-695.5    407.8-515.8    427.1-661.1    449.5-552.4
+register arrival at SS, mean            466.8          474.9          491.4          501.1
+delay cells in the clock network        28             0 (35 tree     25             0 (50 tree
+                                                       balancing)                    balancing)
+clock network cells / area (um2)        1,374 / 576.0  1,406 / 591.6  1,475 / 607.3  1,457 / 611.9
+clock network power at TT (mW)          4.80           5.02           5.00           5.16
+hold cell power at TT (mW)              0.12           0.08           0.10           0.07
+power at TT (mW)                        92.19          92.22          92.53          92.47
+cell area (um2)                         9,489.3        9,291.8        9,607.1        9,212.8
+setup / hold (ps)                       +10.4 / +3.7   +10.5 / +0.5   +3.6 / +0.9    -10.5 / -6.4
+======================================= ============== ============== ============== ==============
+
+Release 1.1's figures are those of State before (full sign-off run 14). The
+delay cells of release 1.1 are the HB4 cells, pads and the second round's
+macro and port register buffers of its census. Those of run 20 are none of
+those kinds, but the tree builder's level balancing put in 35 and 50
+``delaybuf`` buffers (CTS-0036), which the census counts with the tree
+buffers. The clock census and power census were run on run 20's layouts
+with sign-off run 16's extraction and power (outputs outside the
+repository), the FF shift view of the census was not run.
+
+Against the targets:
+
+- hold cells at most 3,000: met in the narrowed outline (2,247), missed in
+  the base outline (3,125) by the 697 cells at punt macro 0, which the tree
+  stage hung 55 ps after its target for want of an earlier net within
+  40 um;
+- register spread at SS at most 150 ps: met (108.0 and 102.9 ps);
+- mean register arrival no higher than release 1.1's: missed by 8.1 and
+  9.7 ps;
+- no delay cells in the clock network: met for the kinds of release 1.1,
+  open for the tree builder's balancing buffers;
+- lower power: missed in the base outline (92.22 against 92.19 mW), met in
+  the narrowed one (92.47 against 92.53 mW); the clock network takes 0.22
+  and 0.16 mW more than in release 1.1;
+- lower cell area: met (-197.5 and -394.3 um2);
+- margins no smaller than release 1.1's: base setup met, base hold missed
+  (+0.5 against +3.7 ps), narrowed outline failed.
+
+The own checks of ``make signoff`` in that clone stopped at the
+utilization check (42.16% against 42%), since commit 76b14e6 has no pending
+row for it, and the negative runs and the pin comparison with its negative
+run passed there. ``make -k own-checks`` of commit e26ac5d on run 20's
+results then passed every check on both outlines: scan shift through the
+nine chains, SLVT share (13.54% and 14.05%), the four-state simulation and
+state memory pin contact (368 of 368), with utilization reported as the
+listed miss of ``signoff/pending``.
+
+Run 20 is therefore not released. The next attempt has its causes from these
+reports: a punt macro's net may lie further than 40 um when no nearer one
+reaches its target, and the macro buffers' input wires are split after the
+macro trials; the second round's tap trials need a restore after each trial
+(or a comparison against an estimated baseline), and the narrowed copy
+select into ``store_data`` needs setup at the round (it is a full-cycle path
+from the punt list, placed across the block).

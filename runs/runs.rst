@@ -113,6 +113,8 @@ narrow ct20 2ffcc5f   4       clock tree        -16.2     -550      -5.8      no
 narrow gr20 2ffcc5f   4       global route      -49.6     -441      -3.0      0        --    9,135
 route 20    2ffcc5f   4       detailed route    -43.3     -2,494    -11.2     0        0     9,291
 narrow rt20 2ffcc5f   4       detailed route    -49.7     -2,899    -23.7     0        0     9,135
+eco 20      2ffcc5f   4       second ECO round  +10.5     0         +0.5      --       0     9,292
+narrow ec20 2ffcc5f   4       second ECO round  -10.5     -11       -6.4      --       0     9,213
 =========== ========= ======= ================= ========= ========= ========= ======== ===== ==========
 
 The routed rows use OpenRCX parasitics in the flow, without 178 nets whose
@@ -199,5 +201,7 @@ Run 20 is the build of commit 76b14e6 from an empty build folder, with the
 punt write stage of DR-28 (commit 2ffcc5f), the tree stage's punt macro and
 header input leads and the second ECO round's taps (``clock_recovery.rst``,
 Run 20). Its route rows are the first ECO round's reading of sign-off's
-extraction of the routed layouts (``eco_before.rpt``).
+extraction of the routed layouts (``eco_before.rpt``), and its eco rows full
+sign-off run 16's figures. The base row misses the slew limit at one clock
+buffer input, which the table does not show.
 

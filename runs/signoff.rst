@@ -726,3 +726,21 @@ pins, port register skew by 13.2 ps at SS (the verdict output registers), and
 slew at one clock buffer input. The narrowed outline of run 19 was not
 signed off (``clock_recovery.rst``).
 
+
+Run 16
+------
+
+Run 20's layouts (RTL of commit 2ffcc5f with DR-28, flow of commit 76b14e6),
+from ``make -j2 signoff`` in a clean clone beside the specification's lock,
+both outlines side by side (``-j 8`` and ``-j 7``, about 65 minutes);
+``lock`` passed in both::
+
+   SIGNOFF FAIL brownbul_pse (not signed off): 26 passed; failed: electrical; open: drc; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL brownbul_pse_narrow (not signed off): 27 passed; failed: drc, slack; not applicable: antenna, rebuilt, levels, faults, record
+
+The base outline meets setup (+10.5 ps) and hold (+0.5 ps) and misses slew
+at one clock buffer input (``clkbuf_macro_12/A``, 435.3 ps at SS). The
+narrowed outline misses setup by 10.5 ps at SS (one endpoint) and hold by
+6.4 ps at FF (five scan hops), and its ``drc`` sample drew M4.W.5 markers at
+a state memory pin edge. The run's ``--record`` figures stay in that clone:
+``runs/signoff.csv`` keeps release 1.1's (``clock_recovery.rst``, Run 20).

@@ -49,13 +49,13 @@ The RTL was frozen at commit 6579902 and has changed since for DR-26 (`punt_read
 
 ## Open items
 
-- The main branch is ahead of release 1.1: the parser's clock gate takes its enable from a register (DR-27), the tree stage puts no delay cells in the clock network and repairs hold without margin, and the first ECO round takes out hold cells that sign-off's extraction shows are not needed. Its layouts are not released. Run 19 cut the tree stage's hold cells from 5,608 to 1,580 (base), but the second ECO round then clocks a punt macro later for its write side and pads the 256-bit punt write bus on side branches (`runs/clock_recovery.rst`). Full sign-off run 15 on run 19's base layout fails setup (-0.8 ps), hold (-3.8 ps), port skew (57.6 ps) and slew at one clock buffer. The recovery targets (at most 3,000 hold cells, no delay cells in the clock network, lower power and area) are not met yet.
+- The main branch is ahead of release 1.1 and its layouts are not released. The parser's clock gate takes its enable from a register (DR-27), the punt macros are written from a register stage (DR-28), the tree stage and the ECO rounds put no delay cells of release 1.1's kinds into the clock network, and the first ECO round takes out hold cells that sign-off's extraction shows are not needed. Run 20 (commit 76b14e6, full sign-off run 16) has 3,125 and 2,247 hold cells (release 1.1: 5,893 and 6,696), a register spread at SS of 108 and 103 ps, 197.5 and 394.3 um2 less cell area, and 92.22 and 92.47 mW (release 1.1: 92.19 and 92.53). Its base outline fails slew at one macro clock buffer input and keeps only +0.5 ps of hold, its narrowed outline misses setup by 10.5 ps and hold by 6.4 ps, and the mean register arrival is 8 to 10 ps above release 1.1's (`runs/clock_recovery.rst`, Run 20).
 - Utilization of the scan-inserted netlist is 42.16% (base) and 48.19% (narrowed) against 42% and 48% with 0.1 points for the outline's rounding, since the register stage of DR-28 added 160 um2 after the outline was sized. The outline stays, and both rows stand in `signoff/pending` (`runs/clock_recovery.rst`, Changes for run 20).
-- Deck rule M4.W.5 breaks at the 24 nm M4 bars of the state memory pin vias, at all 368 state memory signal pins of each outline (DR-25, `signoff/pending`). No access on the kit's abstract avoids them (`runs/pin_access.rst`), and *brownbul_pse integration notes*, section State memory pins, gives their places. The narrowed outline's `drc` sample held no pin row, so its passing `drc` is no evidence that the bars are absent there (`runs/history.rst`, State memory pin vias).
+- Deck rule M4.W.5 breaks at the 24 nm M4 bars of the state memory pin vias, at all 368 state memory signal pins of each outline (DR-25, `signoff/pending`). No access on the kit's abstract avoids them (`runs/pin_access.rst`), and *brownbul_pse integration notes*, section State memory pins, gives their places. The narrowed outline's `drc` sample held no pin row up to release 1.1 (`runs/history.rst`, State memory pin vias). Full sign-off run 16 drew four markers there on state macro 3's pin edge, and the narrowed level has its own pending row now.
 - The narrowed outline's margins are small, +3.6 ps of setup and +0.9 ps of hold at FF in full sign-off run 14 (`runs/history.rst`, Margins). It carries the base outline's scan chains, which its placement spreads out, and needs more hold cells than the base outline (`runs/history.rst`, Hold cell counts).
 - The flow's databases do not repeat to the bit at eight threads, and the cause of the different base figures of runs 12 and 13 from the clock tree stage on was not traced (`runs/history.rst`, Repeatability).
 - The second ECO round's estimate and the routed result differ by a few ps, and the difference between the flow's hold of -3.0 ps and sign-off's +19.6 ps at the `u_ingress/in_data` inputs after run 11's base route was not traced (`runs/history.rst`, ECO rounds).
-- The clock tree stage's estimate of port register skew read up to 30 ps more than the SDC's own measure, so the second ECO round takes the last step on sign-off's extraction (`runs/history.rst`, Port register skew). The clock network still holds delay cells: HB4 cells in front of the cloned parser gate, BUFx2 pads in front of some macro clock buffers, one buffer in front of each macro that the second ECO round clocks later, and the port register buffers (seven in the base outline, four in the narrowed one).
+- The clock tree stage's estimate of port register skew read up to 30 ps more than the SDC's own measure, so the second ECO round takes the last step on sign-off's extraction (`runs/history.rst`, Port register skew). Release 1.1's clock network holds delay cells: HB4 cells in front of the cloned parser gate, BUFx2 pads in front of some macro clock buffers, one buffer in front of each macro that the second ECO round clocks later, and the port register buffers. The main branch's flow puts none of these in, but the tree builder's level balancing still inserts its own delay buffers (`delaybuf_*`, 35 and 50 in run 20), and the second round's tap trials reuse a trial's estimate of the nets that it touched (`runs/clock_recovery.rst`, Run 20).
 - Both bucket hash polynomials (0x233 and 0x3D9) are divisible by x+1, so a key's two bucket numbers always have equal parity and the table works as two independent halves. Capacity is not lost, but the hashes are less independent than two unrelated polynomials would be.
 - The idle-across-a-wrap run (`make bench-wrap`, 15 M cycles, 85 s) is outside the sign-off run list because of the 40 s budget. Mutants that only a wrap or a longer count reaches are listed in *Testbench*, section Mutants that the runs do not catch.
 - The flow's own extraction (OpenRCX) writes the plain slashes of flat names as dividers, so the route and finish stages' reports miss nets (about 1,000 in the narrowed outline). The ECO rounds repair on sign-off's extraction and read their own with `|` as the divider, which has every net.
@@ -70,7 +70,7 @@ The interface (`doc/interface.rst`) gives the ports, formats, configuration, ord
 
 ## Tools
 
-The project needs the tools of this machine image: the `signoff` command (the project's sign-off, in which only SIGNOFF PASS is signed off), OpenROAD with OpenSTA, Yosys with `read_slang`, SymbiYosys, OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, Icarus Verilog and KLayout, with the ASAP7 platform in `$FLOW_HOME/platforms/asap7`. Python 3 with pytest runs the model's tests (`model/requirements.txt`). `bash .ci/run` on a clean clone of commit fe9b4c3 with an empty HOME passed on this machine in 1,149 s.
+The project needs the tools of this machine image: the `signoff` command (the project's sign-off, in which only SIGNOFF PASS is signed off), OpenROAD with OpenSTA, Yosys with `read_slang`, SymbiYosys, OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, Icarus Verilog and KLayout, with the ASAP7 platform in `$FLOW_HOME/platforms/asap7`. Python 3 with pytest runs the model's tests (`model/requirements.txt`). `bash .ci/run` on a clean clone of commit e26ac5d with an empty HOME passed on this machine in 1,126 s.
 
 ## Build and test
 
