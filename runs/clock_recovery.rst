@@ -425,6 +425,9 @@ on ``net17487`` 175.2 um away (state macro 0's on ``net17489``, 237.8 um),
 since no net of the tree lay within 40 um of the state macros, and the
 macro trials run after the long trunk split, so nothing split that wire.
 ``drc`` is open on the pending M4.W.5 rows alone.
+``clock_tree_base_run20.png`` (``scripts/clock_tree_picture.py`` on run 20's
+final base database, drawn as the release 1.1 picture) shows those branches
+reaching the state macros at the east end from the middle of the block.
 
 The narrowed outline passes ``clocks`` and ``electrical`` and misses setup by
 10.5 ps at SS on one endpoint (``u_punt/list_head[0]`` to
