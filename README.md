@@ -70,7 +70,7 @@ The interface (`doc/interface.rst`) gives the ports, formats, configuration, ord
 
 ## Tools
 
-The project needs the tools of this machine image: the `signoff` command (the project's sign-off, in which only SIGNOFF PASS is signed off), OpenROAD with OpenSTA, Yosys with `read_slang`, SymbiYosys, OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, Icarus Verilog and KLayout, with the ASAP7 platform in `$FLOW_HOME/platforms/asap7`. Python 3 with pytest runs the model's tests (`model/requirements.txt`). `bash .ci/run` on a clean clone of commit e26ac5d with an empty HOME passed on this machine in 1,126 s.
+The project needs the tools of this machine image: the `signoff` command (the project's sign-off, in which only SIGNOFF PASS is signed off), OpenROAD with OpenSTA, Yosys with `read_slang`, SymbiYosys, OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, Icarus Verilog and KLayout, with the ASAP7 platform in `$FLOW_HOME/platforms/asap7`. Python 3 with pytest runs the model's tests (`model/requirements.txt`). `bash .ci/run` on a clean clone of commit 8427764 with an empty HOME passed on this machine in 1,010 s.
 
 ## Build and test
 
