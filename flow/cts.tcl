@@ -493,21 +493,50 @@ close $trunk_report
 # macro's buffer for delay alone. A correction of the first choice by its own
 # delay alone put the punt macros 62 ps late and hold repair then padded
 # their write data.
+#
+# Where no net within 40 um comes within 10 ps of the goal, up to three nets
+# between 40 and 60 um, nearest the goal, are tried as well: in run 20's
+# base outline punt macro 0 had none near enough, was clocked 55 ps after
+# its target, and took 697 hold cells at its write pins, while punt macro 1,
+# 15 um away, reached its target on a net 29 um from its own pin. Such a
+# farther net is kept only where the macro buffer's input slew at SS stays
+# within macro_input_slew. That pin is no clock pin of a register or macro
+# (sign-off holds those to 60 ps at TT) and its buffer restores the edge;
+# 80 ps is a quarter of Liberty's 320 ps. In this stage's trials on run 20's
+# base placement, punt macro 0 came within 8 ps of its target on a net
+# between 40 and 60 um away, where its buffer's input saw 61 ps.
+set macro_input_slew 80.0
+
 proc trial_nets {candidates x y goal count} {
   set near {}
+  set ring {}
+  set close_enough 0
   foreach candidate $candidates {
     set distance [net_distance [lindex $candidate 4] $x $y]
+    set miss [expr {abs([lindex $candidate 3] - $goal)}]
     if {$distance <= 40000} {
-      lappend near $candidate
+      lappend near [list $miss $candidate]
+      if {$miss <= 10.0} {
+        set close_enough 1
+      }
+    } elseif {$distance <= 60000} {
+      lappend ring [list $miss $candidate]
     }
   }
   if {![llength $near]} {
-    set near $candidates
+    set near [lmap candidate $candidates {list [expr {abs([lindex $candidate 3] - $goal)}] $candidate}]
+    set ring {}
   }
-  set ranked [lsort -real -index 0 [lmap candidate $near {
-    list [expr {abs([lindex $candidate 3] - $goal)}] $candidate
-  }]]
-  return [lmap entry [lrange $ranked 0 [expr {$count - 1}]] {lindex $entry 1}]
+  # Each net comes back with a flag: 1 for a farther one.
+  set chosen [lmap entry [lrange [lsort -real -index 0 $near] 0 [expr {$count - 1}]] {
+    list {*}[lindex $entry 1] 0
+  }]
+  if {!$close_enough} {
+    foreach entry [lrange [lsort -real -index 0 $ring] 0 2] {
+      lappend chosen [list {*}[lindex $entry 1] 1]
+    }
+  }
+  return $chosen
 }
 
 set initial [macro_latencies]
@@ -518,13 +547,22 @@ dict for {name macro} $macros {
   set offset [expr {[dict get $initial $name] - [lindex $choice 3]}]
   set current [[$buffer findITerm A] getNet]
   dict set best $name [list [expr {abs([dict get $initial $name] - $target)}] [list $current {*}[lrange $choice 1 end]]]
-  set others [lmap candidate [trial_nets $candidates_of($name) $x $y [expr {$target - $offset}] 6] {
+  set trial_list [trial_nets $candidates_of($name) $x $y [expr {$target - $offset}] 6]
+  # Five near nets and up to three farther ones.
+  set near_others {}
+  set far_others {}
+  foreach candidate $trial_list {
     if {[lindex $candidate 0] eq [lindex $choice 0]} continue
-    set candidate
-  }]
-  dict set trials $name [lrange $others 0 4]
+    if {[lindex $candidate 5]} {
+      lappend far_others $candidate
+    } else {
+      lappend near_others $candidate
+    }
+  }
+  dict set trials $name [concat [lrange $near_others 0 4] $far_others]
 }
-for {set trial 0} {$trial < 5} {incr trial} {
+set trial_report [open $output_dir/cts_macro_trials.rpt w]
+for {set trial 0} {$trial < 8} {incr trial} {
   set tried {}
   dict for {name macro} $macros {
     set candidate [lindex [dict get $trials $name] $trial]
@@ -539,12 +577,16 @@ for {set trial 0} {$trial < 5} {incr trial} {
   set measured [macro_latencies]
   dict for {name candidate} $tried {
     set error [expr {abs([dict get $measured $name] - [lindex [dict get $macros $name] 3])}]
-    if {$error < [lindex [dict get $best $name] 0]} {
+    set input_slew [get_property [get_pins [[lindex [dict get $macros $name] 0] getName]/A] slew_max]
+    puts $trial_report [format "trial %d %s %s latency_ps %.1f target_ps %.1f buffer_input_slew_ps %.1f" $trial $name \
+      [[lindex $candidate 0] getName] [dict get $measured $name] [lindex [dict get $macros $name] 3] $input_slew]
+    if {$error < [lindex [dict get $best $name] 0] && (![lindex $candidate 5] || $input_slew <= $macro_input_slew)} {
       lassign [dict get $macros $name] buffer x y
       dict set best $name [list $error [list {*}[lrange $candidate 0 3] [net_distance [lindex $candidate 4] $x $y]]]
     }
   }
 }
+close $trial_report
 dict for {name macro} $macros {
   lassign $macro buffer x y target choice pads
   set choice [lindex [dict get $best $name] 1]
@@ -858,6 +900,106 @@ dict for {name macro} $macros {
     [[[$buffer findITerm A] getNet] getName] [format_ps $write] [format_ps $read] [dict get $achieved $name]]
 }
 close $balance_report
+
+# FAR MACRO BUFFERS
+# The state macros in the east column stand about 200 um from the nearest
+# ungated net of the tree, since the registers around them are all gated. In
+# run 20's base outline state macro 2's buffer was joined to a net whose
+# nearest pin was 300 um away, and sign-off read 435.3 ps of slew at
+# clkbuf_macro_12/A (limit 320 ps). The wire of each macro buffer whose net
+# has no other pin within 60 um is therefore cut by repeaters, one every
+# 60 um at most, on the line from that pin to the buffer. A repeater that
+# would stand on a macro is put just outside it, towards the line's end. The
+# repeaters carry the macro's clock alone, so they are the wire's buffers and
+# not delay cells: the wire has the same length with them.
+proc macro_boxes {block} {
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
+proc outside_macros {boxes x y} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 - 2000 && $x < $x1 + 2000 && $y > $y0 - 2000 && $y < $y1 + 2000} {
+      # The nearest edge, 2 um out.
+      set moves [list [list [expr {$x - $x0 + 2000}] [expr {$x0 - 2000}] $y] \
+                      [list [expr {$x1 + 2000 - $x}] [expr {$x1 + 2000}] $y] \
+                      [list [expr {$y - $y0 + 2000}] $x [expr {$y0 - 2000}]] \
+                      [list [expr {$y1 + 2000 - $y}] $x [expr {$y1 + 2000}]]]
+      lassign [lindex [lsort -integer -index 0 $moves] 0] move x y
+    }
+  }
+  return [list $x $y]
+}
+
+proc chain_far_macro_buffers {block macros span report} {
+  set repeater [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+  set boxes [macro_boxes $block]
+  set made 0
+  dict for {name macro} $macros {
+    set buffer [lindex $macro 0]
+    set input [$buffer findITerm A]
+    set net [$input getNet]
+    lassign [lrange [$input getAvgXY] 1 2] x y
+    set nearest ""
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $input} continue
+      lassign [lrange [$iterm getAvgXY] 1 2] pin_x pin_y
+      set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $pin_x $pin_y]
+      }
+    }
+    if {$nearest eq ""} continue
+    lassign $nearest distance start_x start_y
+    if {$distance <= $span} {
+      puts $report [format "%s %s nearest_pin_um %.1f kept" [$buffer getName] [$net getName] [expr {$distance / 1000.0}]]
+      continue
+    }
+    set count [expr {int(ceil(double($distance) / $span)) - 1}]
+    set driven $net
+    set names {}
+    for {set index 1} {$index <= $count} {incr index} {
+      set fraction [expr {double($index) / ($count + 1)}]
+      lassign [outside_macros $boxes [expr {round($start_x + $fraction * ($x - $start_x))}] \
+        [expr {round($start_y + $fraction * ($y - $start_y))}]] cell_x cell_y
+      set cell_name clkrep_[$buffer getName]_$index
+      set cell [odb::dbInst_create $block $repeater $cell_name]
+      $cell setLocation $cell_x $cell_y
+      $cell setPlacementStatus PLACED
+      set output [odb::dbNet_create $block ${cell_name}_net]
+      $output setSigType CLOCK
+      [$cell findITerm A] connect $driven
+      [$cell findITerm Y] connect $output
+      set driven $output
+      lappend names $cell_name
+      incr made
+    }
+    $input disconnect
+    $input connect $driven
+    puts $report [format "%s %s nearest_pin_um %.1f repeaters %s" [$buffer getName] [$net getName] \
+      [expr {$distance / 1000.0}] [join $names ,]]
+  }
+  return $made
+}
+
+set chain_report [open $output_dir/cts_macro_chains.rpt w]
+if {[chain_far_macro_buffers $block $macros 60000 $chain_report]} {
+  estimate_parasitics -placement
+}
+set chained [macro_latencies]
+dict for {name macro} $macros {
+  set buffer [lindex $macro 0]
+  puts $chain_report [format "%s latency_ps %.1f buffer_input_slew_ps %.1f" $name [dict get $chained $name] \
+    [get_property [get_pins [$buffer getName]/A] slew_max]]
+}
+close $chain_report
 
 allow_delay_cells 1
 repair_timing -hold -hold_margin 0 -verbose

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] stage_report.tcl]
 source [file join [file dirname [info script]] eco_procs.tcl]
 source [file join [file dirname [info script]] eco2_procs.tcl]
 set output_dir $::env(OUTPUT_DIR)
+set clocks_sdc [file join [file dirname [info script]] .. constraints clocks.sdc]
 set parasitics_dir [expr {[info exists ::env(ECO2_PARASITICS)] ? $::env(ECO2_PARASITICS) : "$output_dir/eco2_parasitics/parasitics"}]
 set input_db [expr {[info exists ::env(ECO2_INPUT)] ? $::env(ECO2_INPUT) : "$output_dir/9_eco.odb"}]
 read_db $input_db
@@ -78,6 +79,22 @@ if {[llength $moved_nets]} {
 }
 close $report
 
+# CLOCK GATES WHOSE REGISTERS CAPTURE TOO EARLY
+# A gate whose registers capture with less than 10 ps tries later taps
+# within 40 um; its registers' launch side keeps 20 ps, the hold of their
+# inputs and of its enable at FF may fall to -15 ps, which the hold repair
+# below mends, and its clock pin keeps 56 ps of slew at SS. This comes
+# before the port register and macro taps, whose moved trunk nets keep their
+# placement estimate: on run 20's narrowed first round database the store
+# gate read -20.8 ps here (sign-off's extraction) but 10 ps or more after
+# those taps, and the round's final estimate read -6.3 ps again. There its
+# first later tap (delaynet_20) gave +2.2 ps of capture for -8.1 ps of hold.
+set report [open $output_dir/eco2_late_gates.rpt w]
+set ::tap_spefs [list $parasitics_dir/SS.spef $parasitics_dir/FF.spef]
+set ::tap_changed $moved_nets
+lassign [retap_early_gates $block 10.0 20.0 -15.0 56.0 40.0 8 $report] gate_moved_nets gate_touched_nets
+close $report
+
 # PORT REGISTERS
 # Sign-off run 8 on run 10's narrowed databases read u_ingress/in_valid
 # 44.6 ps after the mean at SS (limit 44.4): its leaf, clkbuf_leaf_15, hangs
@@ -98,8 +115,7 @@ set port_means [list [mean_clock_arrival core_clk slow] [mean_clock_arrival core
 puts $report [format "mean_ps SS %.1f FF %.1f" {*}$port_means]
 report_port_skew $port_registers $port_means before $report
 lassign [advance_late_port_registers $block $port_registers $port_means 36.0 30.0 $report] port_moved_nets port_touched_nets
-set ::tap_spefs [list $parasitics_dir/SS.spef $parasitics_dir/FF.spef]
-set ::tap_changed [concat $moved_nets $port_moved_nets]
+set ::tap_changed [concat $::tap_changed $port_moved_nets]
 if {[llength $port_touched_nets]} {
   # A move that was put back leaves its nets' pins as the extraction has
   # them: those take sign-off's parasitics again, and only the changed nets
@@ -133,6 +149,14 @@ global_route -start_incremental
 # run 8, where the limit of 60 ps holds at TT. With 65 ps at SS this step
 # split nothing there; leaves are now split above 56 ps at SS.
 split_slow_clock_leaves $block 56.0 clkleaf_eco2 $output_dir/eco2_leaf_split.rpt
+
+# Registers below a clock net that this round changed (the taps above and
+# the split leaves) take 8 ps more hold uncertainty for the hold repair
+# below (widen_hold_below_changed_nets, with run 20's -6.4 ps).
+set report [open $output_dir/eco2_moved_hold.rpt w]
+widen_hold_below_changed_nets $block [concat $::tap_changed $::split_clock_nets] \
+  [sdc_hold_uncertainty $clocks_sdc] 8.0 $report
+close $report
 
 # The new buffers' wires are estimated from their placement, and a net that
 # the round leaves alone can gain capacitance from the new wires beside it,

@@ -472,9 +472,10 @@ proc retap_early_macros {block margin read_margin hold_floor slew_limit span_um 
 # by its clock input alone to another net of the same tree, one with a pin
 # within span_um of the cell, so that an offset comes from the tap that it
 # joins and not from a delay cell. Nets of the cell's own subtree are never
-# taken. Returns {arrival net} pairs, ordered by the arrival at SS at the
-# net's driver, those later than the present net's for direction later and
-# those earlier for earlier, nearest in arrival first.
+# taken, nor a macro's own clock net. Returns {arrival net} pairs, ordered
+# by the arrival at SS at the net's driver, those later than the present
+# net's for direction later and those earlier for earlier, nearest in
+# arrival first.
 proc clock_cell_output {inst} {
   if {[regexp {^ICG} [[$inst getMaster] getName]]} {
     return [$inst findITerm GCLK]
@@ -513,6 +514,14 @@ proc clock_tap_nets {block input span_um direction} {
     if {[$net getSigType] ne "CLOCK" || $net eq $current || [dict exists $own [$net getName]]} continue
     set driver [net_driver $net]
     if {$driver eq "" || ![regexp {^(BUF|ICG)} [[[$driver getInst] getMaster] getName]]} continue
+    # A macro's clock net is its buffer's own and stays so.
+    set macro_net 0
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set macro_net 1
+      }
+    }
+    if {$macro_net} continue
     set near 0
     foreach iterm [$net getITerms] {
       lassign [lrange [$iterm getAvgXY] 1 2] px py
@@ -546,7 +555,12 @@ proc move_clock_input {input net} {
 # on run 19's first round database the state macros' clock pins read up to
 # 100 ps later after the port register trials than before them. Sign-off's
 # extraction is therefore read again after each cell's trials, and only the
-# nets whose pins changed (::tap_changed) keep the estimate. Returns {net
+# nets whose pins changed (::tap_changed) keep the estimate. Within one
+# cell's trials, the present net and every candidate are first estimated
+# from their placement and the present tap is scored on that estimate, so
+# that every trial is compared with the same state: in run 20 a trial's
+# nets kept their estimate when the cell moved back, and the next trial was
+# scored against sign-off's figure for the present tap. Returns {net
 # touched}: the net taken ("" where the cell stays) and every net that a
 # trial touched.
 set ::tap_changed {}
@@ -560,9 +574,20 @@ proc try_clock_taps {input candidates evaluate report} {
     puts $report "  [[$input getInst] getName] is the only load of [$home getName]: left"
     return [list "" {}]
   }
+  if {![llength $candidates]} {
+    return [list "" {}]
+  }
+  set touched [list [$home getName]]
+  est::estimate_parasitic_net [get_nets [$home getName]]
+  foreach candidate $candidates {
+    set net [lindex $candidate 1]
+    est::estimate_parasitic_net [get_nets [$net getName]]
+    lappend touched [$net getName]
+  }
+  set ::tap_bound ""
   lassign [{*}$evaluate] fits best_score text
+  puts $report "  [[$input getInst] getName] on [$home getName] at the trials' estimate: $text"
   set best ""
-  set touched {}
   foreach candidate $candidates {
     lassign $candidate arrival net
     move_clock_input $input $net
@@ -729,7 +754,9 @@ proc clock_net_input {net} {
 # single registers to other leaves could not take them, since a gated
 # register has no other leaf. Returns {changed touched} as
 # retap_early_macros does.
-proc subtree_tap_figures {pins ports others allowed means target slew_limit side} {
+set ::tap_bound ""
+
+proc subtree_tap_figures {pins ports others means target slew_limit side} {
   set range [port_offset_range $ports $means]
   if {$range eq ""} {
     return [list 0 -1e9 "no port register"]
@@ -739,6 +766,10 @@ proc subtree_tap_figures {pins ports others allowed means target slew_limit side
     set slew [expr {max($slew, [get_property [iterm_pin $iterm] slew_max])}]
   }
   set others_worst [range_worst [port_offset_range $others $means]]
+  if {$::tap_bound eq ""} {
+    set ::tap_bound $others_worst
+  }
+  set allowed [expr {max($target, $::tap_bound)}]
   set low [expr {min([lindex $range 0], [lindex $range 2])}]
   set high [expr {max([lindex $range 1], [lindex $range 3])}]
   if {$side eq "late"} {
@@ -758,9 +789,15 @@ proc subtree_tap_figures {pins ports others allowed means target slew_limit side
 # that only counted the other port registers outside target, run 20's base
 # outline moved seven leaves of the header input gate and its worst early
 # register went from -36.4 to -42.5 ps at SS. A tap is therefore kept only
-# where every other port register stays within target, or within its worst
-# offset before the move where that is larger, and up to three passes take
-# the port registers that are still outside target.
+# where every other port register stays within target, or within the worst
+# offset that they have with the cell at its present tap where that is
+# larger, and up to three passes take the port registers that are still
+# outside target. That bound (::tap_bound) is set by the first figures that
+# try_clock_taps takes, on the trials' estimate, so that a move is judged
+# against the same state: with the bound from sign-off's extraction before
+# the first move (36.9 ps on run 20's base first round database), the
+# trials of the cells after the first move started with the others at 38.2
+# and 38.4 ps, and no further move could fit.
 proc retap_port_subtrees {block registers means target slew_limit span_um trials report} {
   set port_set {}
   foreach iterm $registers {
@@ -817,8 +854,8 @@ proc retap_port_subtrees {block registers means target slew_limit span_um trials
         if {[dict exists $in_subtree $iterm]} continue
         set iterm
       }]
-      set allowed [expr {max($target, [range_worst [port_offset_range $others $means]])}]
-      set evaluate [list subtree_tap_figures $pins $ports $others $allowed $means $target $slew_limit $side]
+      set ::tap_bound ""
+      set evaluate [list subtree_tap_figures $pins $ports $others $means $target $slew_limit $side]
       puts $report "net $name ($side) driver [[$input getInst] getName] port_registers [llength $ports] [lindex [{*}$evaluate] 2]"
       set direction [expr {$side eq "late" ? "earlier" : "later"}]
       set candidates [clock_tap_nets $block $input $span_um $direction]
@@ -972,4 +1009,148 @@ proc report_port_skew {registers means label report} {
   puts $report [format "%s port_registers %d %s worst %.1f at %s" $label [llength $registers] \
     [format_range [port_offset_range $registers $means]] $worst $worst_name]
   return $worst
+}
+
+# HOLD ON MOVED CLOCK BRANCHES
+# A clock net whose pins this round changes is estimated from its placement
+# until it is routed, and so is every clock pin below it. In run 20's
+# narrowed outline the port register taps moved eight leaves of the punt
+# output gate onto one net (clknet_1_1__leaf_u_punt/output_clk, 22 loads),
+# the round repaired hold on that estimate with its 5 ps margin, and
+# sign-off read -6.4 ps at five scan hops between those leaves (Q to SI,
+# no logic between them). The registers on each changed clock net, and on
+# the leaves that its buffers drive, take the SDC's hold uncertainty plus
+# extra ps for the round's hold repair. Deeper registers are left
+# out: a trunk net's estimate moves all the registers below it together, and
+# with them counted, run 20's narrowed first round database gave 5,976
+# clock pins for 30 changed nets. Returns the number of clock pins so
+# marked.
+proc clock_pins_near {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    if {[regexp {^BUF} [$master getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} continue
+      foreach leaf_iterm [$output getITerms] {
+        set leaf_master [[$leaf_iterm getInst] getMaster]
+        if {![$leaf_master isBlock] && [regexp {^(SDFH|DFF)} [$leaf_master getName]]
+            && [[$leaf_iterm getMTerm] getName] eq "CLK"} {
+          lappend pins $leaf_iterm
+        }
+      }
+    } elseif {[regexp {^(SDFH|DFF)} [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+proc sdc_hold_uncertainty {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  if {![regexp -line {^set_clock_uncertainty -hold ([0-9.]+) \[all_clocks\]} $text -> value]} {
+    error "no hold uncertainty for all clocks in $path"
+  }
+  return $value
+}
+
+proc widen_hold_below_changed_nets {block net_names base extra report} {
+  set pins {}
+  foreach name [lsort -unique $net_names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "changed clock net $name is not in the database"
+    }
+    foreach iterm [clock_pins_near $net] {
+      dict set pins [$iterm getName] [iterm_pin $iterm]
+    }
+  }
+  if {[dict size $pins]} {
+    set_clock_uncertainty -hold [expr {$base + $extra}] [dict values $pins]
+  }
+  puts $report [format "changed_clock_nets %d clock_pins %d hold_uncertainty_ps %.1f" \
+    [llength [lsort -unique $net_names]] [dict size $pins] [expr {$base + $extra}]]
+  foreach name [lsort [dict keys $pins]] {
+    puts $report "pin $name"
+  }
+  return [dict size $pins]
+}
+
+# CLOCK GATES WHOSE REGISTERS CAPTURE TOO EARLY
+# The tree builder balances a gated subtree by its levels, and a gate's
+# registers can be clocked well before the registers that launch into them:
+# in sign-off run 16 on run 20's narrowed layout, u_punt/store_data[242]
+# (behind u_punt/u_gate_store) was clocked at 421 ps at SS and its path from
+# u_punt/list_head[0], clocked at 554 ps, missed setup by 10.5 ps, after the
+# round had made every cell on it SLVT. A gate whose registers capture with
+# less than margin moves by its clock input to a later tap of the tree
+# within span_um, kept where their launch side keeps launch_margin, the hold
+# of their inputs and of the gate's enable at FF stays at hold_floor or more
+# (so that the move needs no hold cells) and the gate's clock pin keeps
+# slew_limit at SS. Paths from ports are left out, since their budgets
+# follow the tree.
+proc gate_register_figures {gate margin launch_margin hold_floor slew_limit} {
+  set clock_pins [lmap iterm [lindex [clock_subtree [[$gate findITerm GCLK] getNet]] 0] {iterm_pin $iterm}]
+  if {![llength $clock_pins]} {
+    return [list 0 -1e9 "no register"]
+  }
+  set instances [lmap pin $clock_pins {get_full_name [$pin instance]}]
+  set data_pins {}
+  foreach name $instances {
+    foreach pin [get_pins $name/* -filter "direction == input"] {
+      if {[get_property $pin lib_pin_name] ne "CLK"} {
+        lappend data_pins $pin
+      }
+    }
+  }
+  set capture [macro_path_slack [find_timing_paths -path_delay max -scenes slow -group_path_count 40 \
+    -endpoint_path_count 1 -to $data_pins]]
+  set launch [macro_path_slack [find_timing_paths -path_delay max -scenes slow -group_path_count 40 \
+    -endpoint_path_count 1 -from $clock_pins]]
+  set enable [get_pins [$gate getName]/ENA]
+  set hold [macro_path_slack [find_timing_paths -path_delay min -scenes fast -group_path_count 40 \
+    -endpoint_path_count 1 -to [concat $data_pins [list $enable]]]]
+  set slew [get_property [get_pins [$gate getName]/CLK] slew_max]
+  if {$capture eq "" || $launch eq "" || $hold eq ""} {
+    return [list 0 -1e9 "no path"]
+  }
+  set fits [expr {$launch >= $launch_margin && $hold >= $hold_floor && $slew <= $slew_limit}]
+  return [list $fits [expr {min($capture, $margin)}] \
+    [format "capture %.1f launch %.1f hold %.1f slew %.1f" $capture $launch $hold $slew]]
+}
+
+proc retap_early_gates {block margin launch_margin hold_floor slew_limit span_um trials report} {
+  set changed {}
+  set touched {}
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  foreach gate $gates {
+    set input [$gate findITerm CLK]
+    if {[$input getNet] eq "NULL"} continue
+    set evaluate [list gate_register_figures $gate $margin $launch_margin $hold_floor $slew_limit]
+    lassign [{*}$evaluate] fits score text
+    if {$score >= $margin || $text eq "no path" || $text eq "no register"} continue
+    puts $report "gate [$gate getName] $text"
+    set candidates [clock_tap_nets $block $input $span_um later]
+    set home [$input getNet]
+    lassign [try_clock_taps $input [lrange $candidates 0 [expr {$trials - 1}]] $evaluate $report] net nets
+    lappend touched {*}$nets
+    if {$net ne ""} {
+      lappend changed [$home getName] [$net getName]
+    }
+    lassign [{*}$evaluate] fits score text
+    puts $report "  kept $text"
+    flush $report
+  }
+  puts $report "late_gate_taps [expr {[llength $changed] / 2}]"
+  return [list [lsort -unique $changed] [lsort -unique $touched]]
 }
