@@ -8,8 +8,8 @@ misses and configuration responses leave on the punt path. What is seen at
 the ports is specified in *brownbul_pse interface*. This plan says how the
 block is built and derives its sizes and margins.
 
-We build the block as one flat level in ASAP7 at 1.125 GHz. At about 47,000
-cells and 14 macros a flat run fits the machine, and it spares us a budget of
+The block is built as one flat level in ASAP7 at 1.125 GHz. At about 47,000
+cells and 14 macros a flat run fits the machine, and it spares a budget of
 the 888 ps clock across partition boundaries. One frozen, scan-inserted
 netlist is implemented in two outlines, the base one and a narrowed one that
 gives up a strip along the north edge.
@@ -263,7 +263,7 @@ A verdict place is counted from the frame's issue (cycle 2) until its verdict
 moves on the port (cycle 12 at the earliest), 11 cycles. At one frame per two
 cycles the frames issued in the last 10 cycles and the one being issued hold 6
 places with ``verdict_ready`` high, so fewer than 6 would throttle the block.
-We give 8, which keeps the full rate through a low on ``verdict_ready`` of
+The buffer has 8, which keeps the full rate through a low on ``verdict_ready`` of
 up to about four cycles. The output register is the eighth place and the
 other seven are flops in the refill zone. Configuration frames take a place,
 and refresh slots do not.
@@ -645,7 +645,7 @@ Macro grids
 Current and drop
 ~~~~~~~~~~~~~~~~
 
-We size the grid at the power of the sign-off workload, 92.1 mW in full
+The grid is sized at the power of the sign-off workload, 92.1 mW in full
 sign-off run 2, which is 131.6 mA in each net at 0.7 V. Sign-off adds the
 specification's SRAM figures (3, 2 and 1 mW) to each macro's Liberty
 power, so the macros draw 78.6 mW of it and the logic 13.5 mW. The SRAM
@@ -774,7 +774,7 @@ Clock tree and Vt
 The ``core_clk`` pin sits on the south edge at x = 337.360 um, at the mouth
 of the bank channel. From there the tree climbs the channel and spreads east
 and west along the long axis, to the header buffer in the west zone and to
-the session, verdict and punt logic in the east. We build it as follows:
+the session, verdict and punt logic in the east. It is built as follows:
 
 - The tree builder balances levels across all 64 clock gates and the
   ungated registers, so that a gate's subtree is as deep as its neighbours'.
@@ -834,7 +834,7 @@ synthesized total                   about 12,100  about 34,500
 The first synthesis gave far more, because the ORFS mapping for ASAP7 at this
 clock (no ABC, flat adders) and the two read ports of the header buffer cost
 more cells than estimated. ``STASH_DEPTH`` (4 to 16) is the sizing lever, and
-each stash entry costs about 500 cells. We measured:
+each stash entry costs about 500 cells. Measured:
 
 ============= ============= ============== ============== ======== ==============
 STASH_DEPTH   synthesized   placed, base   placed, narrow flops    run
@@ -848,7 +848,7 @@ macros, taps and end caps. Both runs are recorded in the placement record in
 ``runs/``. Every depth in the accepted range leaves the placed count above the
 specification's 47,000, so ``STASH_DEPTH`` is set to 4, the nearest, and the
 planned size of the block is corrected to about 51,000 placed cells before the
-clock tree. We pad and cut no function to reach a figure. The clock tree and
+clock tree. No function is padded or cut to reach a figure. The clock tree and
 hold repair add more: the first clock tree run on the depth-8 placement added
 about 8,800 hold buffers, so that figure, and not the placed one, will decide
 the final count.

@@ -89,8 +89,8 @@ front of the clone, which clocked its registers 227 ps after the mean, and
 hold repair padded the paths into them. DR-27 in *brownbul_pse design
 review* takes the enable from a register.
 
-The hold estimate ahead of routing. We read the hold slack at the output of
-every hold cell of release 1.1's base layout in three ways:
+The hold estimate ahead of routing. The hold slack at the output of
+every hold cell of release 1.1's base layout was read in three ways:
 
 ========================================================= ========== =========
 hold slack at FF at each hold cell                        median     p10 / p90

@@ -304,7 +304,7 @@ When the router stops on a pin without access (DRT-1231), the pin's net is
 listed in ``eco2_retry_nets.txt`` and the route starts again with that net
 cleared too, up to five times.
 
-We tried the round first on a copy of the run 6 base layout (``9_eco.odb``
+The round was first tried on a copy of the run 6 base layout (``9_eco.odb``
 with the SPEF of full sign-off run 4) in ``build/eco2dev``, with 8 threads::
 
    env OUTPUT_DIR=build/eco2dev/base ECO2_INPUT=.../run6/base/9_eco.odb \

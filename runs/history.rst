@@ -2,7 +2,7 @@ Run history and method notes
 ============================
 
 Release 1.1 is run 15, with its sign-off figures from full sign-off run 14.
-We keep here the figures of earlier runs behind them and the notes on how the
+This record keeps the figures of earlier runs behind them and the notes on how the
 post-route stages reach them. Each run's own record in ``runs/`` has the
 detail.
 

@@ -200,8 +200,8 @@ Not run or open
   against the outer strap's via stacks (*Clock tree, routing and GDS of the
   base outline*, section Detailed route), and the pin vias have not been
   routed there.
-- Sign-off was not run on a layout with the pin vias. We expect ``macros`` to
-  pass and ``drc`` to fail on rule M4.W.5, unless that rule is among those
+- Sign-off was not run on a layout with the pin vias. ``macros`` was
+  expected to pass and ``drc`` to fail on rule M4.W.5, unless that rule is among those
   that stock blocks break.
 - Sign-off's DRC takes the black boxes as their LEF pins, and how it draws
   them was not checked. Drawn on the M4 layer of the deck, the kit's pins and

@@ -5,7 +5,7 @@ Two placements were made. Placement 1 had ``STASH_DEPTH`` 8 and is
 described first. Placement 2 has ``STASH_DEPTH`` 4 and is the current one
 (last section).
 
-This run took the RTL through ORFS synthesis and our own stages to detailed
+This run took the RTL through ORFS synthesis and the project's own stages to detailed
 placement in both outlines: ``make flow`` (``flow/flow.mk``), with the
 synthesis stamp ``b1651009`` (a SHA-256 over ``rtl/*.sv``, ``flow/config.mk``
 and the synthesis command). Timing is at SS (0.63 V, 100 C) with ideal

@@ -3,7 +3,7 @@ Clock tree, routing and GDS of the base outline
 
 This run took the placed base outline (``STASH_DEPTH`` 4, 51,394 placed
 cells, 11,394 scan flops, 64 clock gates, func WNS -3.6 ps at SS with ideal
-clocks) through our own clock tree, global route, detailed route and fill
+clocks) through the project's own clock tree, global route, detailed route and fill
 stages to ``build/flow/base/6_final.odb`` and ``6_final.gds``, with
 ``make -o place gds`` (``flow/flow.mk``). Every stage ran at full size with
 8 threads. Timing is at SS and FF with 5% OCV, 10% on the SRAMs and the
