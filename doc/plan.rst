@@ -789,15 +789,35 @@ the session, verdict and punt logic in the east. It is built as follows:
   BUFx8 at its clock pin, which joins the register tree's net that puts the
   macro nearest the median clock arrival of its registers (a state macro
   counts its launching registers only, because the update loop into its
-  write pins is the slowest path). Each macro tries five nets within 40 um
-  and keeps the one that the estimate puts nearest. A macro whose read side
-  then lacks setup slack joins an earlier net. There are no delay cells in
-  front of a macro's buffer.
+  write pins is the slowest path). A punt macro counts its launching
+  registers, the ``store_data`` stage of DR-28, and is clocked 45 ps at SS
+  ahead of them, since its write pins see their clock-to-output alone. Each
+  macro tries five nets within 40 um, and up to three between 40 and 60 um
+  where none near comes within 10 ps of its goal, and keeps the one that the
+  estimate puts nearest. A macro whose read side then lacks setup slack
+  joins an earlier net. There are no delay cells in front of a macro's
+  buffer. The state macros in the east column have no ungated net within
+  60 um (the registers around them are gated), so their buffers' wires get a
+  repeater every 60 um at most.
+- The header input registers' gate joins the ungated net that clocks them
+  about 30 ps at SS before the mean of all registers, because the header
+  inputs' minimum delay counts from the mean and their short paths would
+  otherwise need hold cells.
 - Long trunk nets are split where their far load sees more than 30 ps of
   wire, and late repeater branches are joined one level up.
+- After routing, the second ECO round takes each remaining clock offset from
+  the tree itself, on sign-off's extraction: a clock cell (a macro's buffer,
+  a leaf buffer or a clock gate) moves by its clock input to a net of the
+  same tree within 40 um. Macros whose write side lacks setup move later,
+  subtrees of port registers that stand more than 36 ps from the mean move
+  towards it, and clock gates whose registers capture with less than 10 ps
+  move later, as the punt store gate does in the narrowed outline.
 
 Hold is repaired without margin at the tree stage, with 5 ps at global
 route, and with 5 ps in both post-route ECO rounds on sign-off's extraction.
+In the second round, the registers on a clock leaf that the round changed
+take 8 ps more hold uncertainty, since that leaf is estimated from its
+placement until it is routed.
 The first ECO round first takes out every hold cell with 10 ps more hold
 slack than its own delay. These margins come from release 1.1's base layout,
 where the tree stage's estimate read hold 22.9 ps below sign-off at the

@@ -503,3 +503,56 @@ macro trials; the second round's tap trials need a restore after each trial
 (or a comparison against an estimated baseline), and the narrowed copy
 select into ``store_data`` needs setup at the round (it is a full-cycle path
 from the punt list, placed across the block).
+
+Changes for run 21
+------------------
+
+Each change answers one of run 20's reports above. The tree stage's changes
+were tried on run 20's placement of both outlines (``flow/cts.tcl`` run alone
+on its ``5_detail_place.odb``), the second round's on run 20's first round
+databases with sign-off run 16's extraction of them (``flow/eco2.tcl`` run
+alone up to its unrouted database); those outputs stay outside the
+repository. Run 21 is the clean build of commit 254cf10 (``make -j2
+signoff`` in an empty build folder).
+
+- Far macro clock buffers (tree stage, ``chain_far_macro_buffers``). After
+  the macro balance, a macro buffer whose net has no other pin within 60 um
+  gets a BUFx16f every 60 um at most on the line from that pin, placed just
+  outside any macro on the way. On run 20's base placement this put three
+  repeaters on state macro 2's 232.9 um wire (the wire that read 435.3 ps of
+  slew at ``clkbuf_macro_12/A`` in sign-off run 16) and one on each of state
+  macros 0 and 1 (112.1 and 113.0 um); the buffers' input slews then read
+  23.6 to 24.6 ps at the stage's estimate. In the narrowed outline all four
+  state macros got one (60.4 to 115.2 um).
+- Farther nets for the macro trials (tree stage, ``trial_nets``). Where no
+  net within 40 um comes within 10 ps of a macro's goal, up to three nets
+  between 40 and 60 um are tried too, and one is kept only where the macro
+  buffer's input slew at SS stays within 80 ps. On run 20's base placement
+  punt macro 0 went from 472.6 to 411.0 ps against its target of 417.9 ps
+  (punt macro 1: 409.5 ps), and the tree stage's hold buffers from 1,866 to
+  1,263; its mean register arrival at SS read 478.2 ps (481.2 ps in run 20).
+  In the narrowed outline the punt macros read 429.5 and 414.3 ps against
+  463.8 ps (run 20: 430.7 and 428.9 ps) and the stage's hold buffers were
+  1,369 (run 20: 1,358).
+- Clock gates whose registers capture too early (second round,
+  ``retap_early_gates``, before the port register and macro taps). On run
+  20's narrowed first round database the store gate's registers read -20.8 ps
+  of capture setup; its first later tap (``delaynet_20``) gave +2.2 ps for
+  -8.1 ps of hold at their inputs, which the round's hold repair mends. The
+  base outline's store gate (-5.3 ps) found no tap within its limits and
+  stayed; its way-1 bucket gate moved (capture +9.2 to +42.4 ps, hold +4.6
+  ps).
+- Tap trials on one estimate (``try_clock_taps``). The present net and every
+  candidate are estimated from their placement before the first trial and
+  the present tap is scored on that, so that each trial meets the same
+  state; the port register bound (``::tap_bound``) comes from that score. A
+  macro's own clock net is no longer a candidate (the way-1 bucket gate had
+  tried ``clkbuf_macro_4_net``).
+- Hold on moved clock branches (``widen_hold_below_changed_nets``). The
+  registers on each clock net that the round changed, and on the leaves that
+  its buffers drive, get 16 ps of hold uncertainty (the SDC's 8 ps and 8 ps
+  more) for the round's hold repair, for run 20's -6.4 ps at five scan hops
+  below the punt output gate's moved leaves. With every register below a
+  changed net counted instead, the narrowed trial gave 5,976 clock pins and
+  852 side-branch hold cells (56 in run 20), so deeper registers are left
+  out.
