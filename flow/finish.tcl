@@ -60,6 +60,14 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $output_dir/6_final.spef
 read_spef -corner slow $output_dir/6_final.spef
 read_spef -corner fast $output_dir/6_final.spef
+# The port budgets count from the register nearest the mean clock arrival,
+# which the SDC picks when it is read (-reference_pin). Read before routing,
+# it picks that register on arrivals without wires. On run 20's base routed
+# database this stage's report read -23.4 ps of hold at FF at
+# u_ingress/in_data[411], and +16.7 ps with the SDC read again here, where
+# the worst hold (-11.2 ps) then equalled the first ECO round's on
+# sign-off's extraction. The SDC is therefore read again on the extraction.
+read_sdc $::env(FLOW_SDC)
 report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 1 > $output_dir/final_paths.rpt
 report_checks -path_delay min -scenes fast -group_path_count 40 -endpoint_path_count 1 \

@@ -556,3 +556,42 @@ signoff`` in an empty build folder).
   changed net counted instead, the narrowed trial gave 5,976 clock pins and
   852 side-branch hold cells (56 in run 20), so deeper registers are left
   out.
+
+The flow's hold at the header inputs
+------------------------------------
+
+After run 11's base route the flow read -3.0 ps of hold at
+``u_ingress/in_data`` where sign-off read +19.6 ps, and the difference had
+not been traced. Run 20's base outline shows it again on one layout: the
+route stage's report (``route_hold.rpt``, OpenRCX extraction) read -23.4 ps
+at FF at ``u_ingress/in_data[411]``, and the first ECO round's report of the
+same routed database on sign-off's extraction (``eco_before.rpt``) read a
+worst hold of -11.2 ps with no ``in_data`` endpoint among the worst.
+
+The port budgets of the SDC count from the register nearest the mean clock
+arrival, which the SDC picks when it is read (``-reference_pin``). The route
+stage reads the SDC before routing and before any parasitics, so it picks
+that register on arrivals without wires. A session on run 20's base
+``8_route.odb`` and ``8_route.spef`` (outputs outside the repository) read
+the SDC that way and then again after the SPEF:
+
+================================ ================ ================
+hold at FF                       SDC read before  SDC read again
+                                 the SPEF         after the SPEF
+================================ ================ ================
+``u_ingress/in_data[411]/D``     -23.4 ps         +16.7 ps
+``u_ingress/in_data[403]/D``     -23.0 ps         +17.1 ps
+``u_ingress/in_data[483]/D``     -19.7 ps         +20.5 ps
+worst hold                       -23.4 ps         -11.2 ps
+================================ ================ ================
+
+With the SDC read again, the flow's session gives the first ECO round's
+worst hold on sign-off's extraction (-11.2 ps), so the difference comes from
+the budgets' reference register and not from the extraction. The route and
+finish stages only report, and they now read the SDC again after their
+extraction. The global route stage, which repairs hold, reads the SDC in the
+same place, but there the second reading changed nothing: the stage run
+alone on run 21's base tree database gave the same unrepaired figures with
+the SDC read again after the global route's estimate (worst hold -23.8 ps
+at FF, 722 misses, TNS -5,747.7 ps), so it stays as it is. The tree stage
+and both ECO rounds read the SDC after their parasitics.
