@@ -776,7 +776,7 @@ of the bank channel. From there the tree climbs the channel and spreads east
 and west along the long axis, to the header buffer in the west zone and to
 the session, verdict and punt logic in the east. It is built as follows:
 
-- The tree builder balances levels across all 64 clock gates and the
+- The tree builder balances levels across all 65 clock gates and the
   ungated registers, so that a gate's subtree is as deep as its neighbours'.
   Leaf clusters hold at most 12 sinks within 30 um, since 20 sinks in 50 um
   gave 143 ps of slew in the bank rows. Clock wires are estimated on M5.

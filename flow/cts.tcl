@@ -25,8 +25,8 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TREE
-# Levels are balanced across the 68 clock gates, so that gated and free
-# registers are clocked together. The tree gets no non-default rule, since
+# Levels are balanced across the 65 clock gates and their 5 clones from
+# placement, so that gated and free registers are clocked together. The tree gets no non-default rule, since
 # with one the repair after the tree can stop on ODB-0445. Dummy loads are
 # left out because with two corners loaded the tree builder finds no master
 # for them (CTS-0118). Leaf clusters are kept to 12 sinks within 30 um: with

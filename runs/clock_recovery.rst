@@ -595,3 +595,42 @@ alone on run 21's base tree database gave the same unrepaired figures with
 the SDC read again after the global route's estimate (worst hold -23.8 ps
 at FF, 722 misses, TNS -5,747.7 ps), so it stays as it is. The tree stage
 and both ECO rounds read the SDC after their parasitics.
+
+The tree builder's balancing buffers
+------------------------------------
+
+The tree builder balances each clock gate's branch against the deepest one
+with delay buffers (``delaybuf_*``, CTS-0033). In run 21's base tree stage
+there are 35: a chain of five from the ``core_clk`` pin in front of the
+ungated registers' own tree (``clkbuf_regs_0_core_clk``), and 30 in front
+of clock gates, macro buffers and leaves (narrowed: 50 in all). ``clock_tree_synthesis -delay_buffer_derate 0.5`` on run
+20's base placement left the count at 35, so the option does not reach this
+balancing.
+
+Two trials took such a buffer out where its loads could join a net of the
+ungated tree within 50 um whose driver arrives as late as the buffer's
+output, the net of the tree within reach nearest in arrival, with the loads'
+arrival at SS moved by at most 8 ps (the tree stage alone on run 21's
+placement, outputs outside the repository):
+
+============================================ ============ ============ ============
+tree stage at SS (base / narrowed)           run 21       loads        loads and the
+                                                          checked      other sinks
+                                                                       checked
+============================================ ============ ============ ============
+delay buffers taken out                      0 / 0        11 / 11      7 / 8
+latest register arrival (ps)                 519.3 /      542.5 /      543.3 /
+                                             555.0        621.7        559.5
+mean register arrival (ps)                   478.2 /      479.4 /      479.3 /
+                                             510.7        513.2        509.9
+hold buffers of the stage                    1,263 /      1,496 /      1,322 /
+                                             1,369        1,407        1,338
+============================================ ============ ============ ============
+
+With the moved loads alone checked, joining them moved the other sinks of
+the chosen nets. With those checked as well, the narrowed outline came out
+close to run 21, but the base outline's latest register still rose by
+24 ps and its hold buffers by 59, which was not traced before the end of
+this work. Neither version is in the flow, and the five buffers at the root
+stay in both trials: no net within 50 um of them arrives as late. The
+balancing buffers remain an open item of the delay cell target.
