@@ -514,6 +514,12 @@ proc clock_tap_nets {block input span_um direction} {
     if {[$net getSigType] ne "CLOCK" || $net eq $current || [dict exists $own [$net getName]]} continue
     set driver [net_driver $net]
     if {$driver eq "" || ![regexp {^(BUF|ICG)} [[[$driver getInst] getMaster] getName]]} continue
+    # A net with its driver alone has no wire and no route guide, and the
+    # incremental route left one without wires: in run 21's narrowed
+    # outline the late macro taps joined clkbuf_macro_6 and clkbuf_macro_7
+    # to net15524, the output of a buffer (max_length15270) that the tree
+    # stage had left without loads, and the net stayed unrouted.
+    if {[llength [$net getITerms]] < 2} continue
     # A macro's clock net is its buffer's own and stays so.
     set macro_net 0
     foreach iterm [$net getITerms] {
