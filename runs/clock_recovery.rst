@@ -634,3 +634,123 @@ close to run 21, but the base outline's latest register still rose by
 this work. Neither version is in the flow, and the five buffers at the root
 stay in both trials: no net within 50 um of them arrives as late. The
 balancing buffers remain an open item of the delay cell target.
+
+Run 21
+------
+
+Run 21 is the build of commit 254cf10 (RTL of commit 2ffcc5f) from an empty
+build folder in a clean clone beside the specification's lock, with ``make
+-j2 signoff``. Its narrowed second ECO round stopped in its route: the late
+macro taps had joined ``clkbuf_macro_6`` and ``clkbuf_macro_7`` to
+``net15524``, the output of a tree buffer (``max_length15270``) that the
+tree stage had left without loads, so the net had no route guide, the
+incremental route left it without wires, and the route session's check
+stopped on it (``loaded nets without parasitics in 9_eco2.spef: 1``).
+Commit e6bbff2 keeps nets with their driver alone out of the taps. The
+build then went on in the same folder from the second ECO round of both
+outlines, with e6bbff2's ``flow/eco2_procs.tcl`` and every other flow file
+as in commit 254cf10. Before that, a restart that would have taken the later
+commits' tree-stage comment and route and finish stage reports was stopped
+one minute into the tree stage; it overwrote the tree stage's log and trunk
+split report of both outlines. The narrowed ones were replaced by those of
+the tree stage run alone on the same placement, whose stage report and
+macro reports are the same files; the base ones are lost (that run's base
+stage report differs from run 21's in the TNS's last digit). Full sign-off
+run 17 then ran on both outlines side by side::
+
+   SIGNOFF OPEN brownbul_pse (not signed off): 27 passed; open: drc; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL brownbul_pse_narrow (not signed off): 27 passed; failed: slack; open: drc; not applicable: antenna, rebuilt, levels, faults, record
+
+The base outline meets every check but its pending M4.W.5 item (12 markers
+at state memory pin via bars in the windows drawn): setup +12.8 ps, hold
++4.3 ps at FF, clock pin slew 51.1 ps at TT, port register skew 34.2 ps at
+SS, IR drop 0.81%. Its slew at the state macros' clock buffers is within the
+limit now that their wires have repeaters: ``clock_tree_base_run21.png``
+(``scripts/clock_tree_picture.py`` on run 21's base ``6_final.odb``) shows
+them on the lines to the east column.
+
+The narrowed outline misses setup by 6.5 ps at SS at two endpoints
+(``u_ingress/issue_entry[0]`` into ``u_parser/cfg_mru[0]``) and hold by
+8.1 ps at FF at 64 of lookup macro w1_b0's write data pins (from
+``u_config/hand``), in func and shift alike.
+
+- The setup miss is the header buffer's entry select into the parser
+  registers, through a buffer tree of four BUFx5/BUFx6f levels with 16 to
+  22 loads each (73 to 109 ps a level at SS). Sign-off's extraction of the
+  routed layout read -43.9 ps at ``u_parser/cfg_rate[10]`` (``eco_before``),
+  the first ECO round repaired its worst setup to -2.3 ps at its estimate,
+  and after its route, which routes every net again from its guides,
+  sign-off's extraction read -92.0 ps at the same endpoint. The second
+  round's Vt swaps (545 cells to SLVT) took its estimate to -19.6 ps, and
+  the routed result is -6.5 ps.
+- The hold miss follows a late macro tap: the second round moved w1_b0's
+  clock buffer from ``clknet_leaf_11_core_clk`` to the trunk net
+  ``clknet_2_2__leaf_core_clk_regs`` for its write side (+82.0 ps of write
+  setup at -13.5 ps of hold, within the -15 ps floor), and the round's hold
+  repair mended its inputs to +5 ps on that trunk net's placement estimate.
+  The 8 ps of extra hold uncertainty on changed clock nets covers registers
+  only, not macro clock pins.
+
+Figures of run 21 against release 1.1, from ``make clock-census``'s SS
+func and FF func views and its power census on run 21's layouts with full
+sign-off run 17's extraction and power (outputs outside the repository; the
+FF shift view was not run), and full sign-off run 17 for power, area and
+margins:
+
+======================================= ============== ============== ============== ==============
+figure                                  release 1.1    run 21 base    release 1.1    run 21 narr.
+                                        base                          narrowed
+======================================= ============== ============== ============== ==============
+hold cells (``hold<N>`` + ``sidehold``) 5,860 + 33     2,253 + 53     6,127 + 569    2,067 + 502
+register arrival at SS, min-max         415.0-695.5    398.5-511.0    427.1-661.1    455.4-562.2
+register arrival at SS, mean            466.8          469.9          491.4          505.0
+delay cells in the clock network        28             0 (35 tree     25             0 (49 tree
+                                                       balancing)                    balancing)
+clock network cells / area (um2)        1,374 / 576.0  1,414 / 594.0  1,475 / 607.3  1,464 / 613.9
+clock network power at TT (mW)          4.80           5.09           5.00           5.22
+hold cell power at TT (mW)              0.12           0.07           0.10           0.08
+power at TT (mW)                        92.19          92.28          92.53          92.56
+cell area (um2)                         9,489.3        9,206.7        9,607.1        9,238.9
+setup / hold (ps)                       +10.4 / +3.7   +12.8 / +4.3   +3.6 / +0.9    -6.5 / -8.1
+======================================= ============== ============== ============== ==============
+
+Against the targets:
+
+- hold cells at most 3,000: met in both outlines (2,306 and 2,569), with
+  punt macro 0 clocked ahead of its register stage (the tree stage's hold
+  buffers fell from 1,866 to 1,263); 405 and 465 hold cells end on macro
+  inputs in all, not broken down by macro here;
+- register spread at SS at most 150 ps: met (112.5 and 106.8 ps);
+- mean register arrival no higher than release 1.1's: missed by 3.1 and
+  13.6 ps (runs 19, 20 and 21 all missed it). The tree builder balances
+  every gated branch to the latest one with delay buffers (The tree
+  builder's balancing buffers, above), so the mean follows the deepest gated
+  subtree; only a designed trunk would move it;
+- no delay cells in the clock network: met for the kinds of release 1.1,
+  open for the tree builder's balancing buffers (35 and 49);
+- lower power: missed by 0.09 and 0.03 mW. The clock network takes 0.29
+  and 0.22 mW more than in release 1.1; DR-28's register stage adds 265
+  clocked flops and their leaves, and the tree's balancing buffers stay;
+- lower cell area: met (-282.6 and -368.2 um2);
+- margins no smaller than release 1.1's: met in the base outline (+12.8 /
+  +4.3 ps against +10.4 / +3.7 ps), failed in the narrowed one.
+
+Run 21 is therefore not released. Its causes for the next attempt: the
+first ECO round's full route, which undid its own setup repair on the header
+buffer's select tree in the narrowed outline; the second round's macro taps
+onto trunk nets, whose placement estimate missed the hold at the macro's
+inputs by 13 ps or more (the extra hold uncertainty should cover macro clock
+pins as well); and a designed trunk for the mean arrival and the balancing
+buffers.
+
+Two more weaknesses showed in run 21's reports. The port register taps move
+the leaves of one net one at a time (commit 254cf10's second round, tried
+on run 20's base first round database, moved seven leaves of the header
+input gate off
+``clknet_2_3__leaf_u_ingress/input_clk``), and each move makes the leaves
+left on that net earlier, so the last one ends further out than the first
+(-43.0 ps at the round's estimate against -36.9 ps before); a move of the
+net's own driver would take them together. The tree stage left
+``max_length15270`` in the narrowed outline without loads, after its trunk
+split and repeater balance moved them away; such a buffer costs power and
+no check finds it.

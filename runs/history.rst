@@ -6,6 +6,136 @@ This record keeps the figures of earlier runs behind them and the notes on how t
 post-route stages reach them. Each run's own record in ``runs/`` has the
 detail.
 
+Release 1.1 figures
+-------------------
+
+The targets against release 1.1's results (run 15, full sign-off run 14),
+with the run of each figure, as the README gave them up to release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - base outline
+     - narrowed outline
+     - run
+   * - throughput
+     - at least 562 Mpps (``bench_mpps``)
+     - 562.8 Mpps at 0.888 ns
+     - same
+     - full sign-off run 14
+   * - latency, no contention
+     - at most 13 cycles
+     - 12 cycles
+     - same
+     - same run
+   * - setup, func, SS with 5% OCV
+     - no negative slack
+     - met, +10.4 ps
+     - met, +3.6 ps at ``u_parser/lk_key[22]``
+     - same run
+   * - hold, func and shift, SS to FF
+     - no negative slack
+     - met, worst +3.7 ps at FF
+     - met, worst +0.9 ps at FF
+     - same run
+   * - hold buffers
+     - small repair at the 2,864 macro inputs (plan)
+     - 5,860 hold cells, 156 of them ending on an SRAM pin
+     - 6,127, 5 on an SRAM pin
+     - second ECO round of run 15
+   * - state memory paths
+     - no negative slack
+     - write +10.4 / read +28.9 ps at SS, +6.9 / +175.0 ps hold at FF
+     - +17.2 / +15.1 ps, +5.7 / +201.4 ps
+     - full sign-off run 14, ``make state-ram-paths``
+   * - slew, capacitance
+     - Liberty's limits
+     - met
+     - met
+     - same run
+   * - clock pin slew
+     - 60 ps at TT
+     - met, 51.6 ps
+     - met, 50.4 ps
+     - same run
+   * - port register skew
+     - 5% of the period (44.4 ps)
+     - met, 26.1 ps at SS, 24.1 ps TT, 25.7 ps FF
+     - met, 39.3 ps at SS, 36.9 ps TT, 38.1 ps FF
+     - same run
+   * - static IR drop
+     - at most 3% per rail
+     - VDD 0.91%, VSS 0.96%
+     - VDD 1.18%, VSS 0.84%
+     - same run; ``runs/ir_drop.rst``
+   * - SRAM views
+     - the kit's LEF
+     - met: ``macros`` passes, the database holds the kit's ``fakeram7_2048x39``
+     - same
+     - same run
+   * - state memory pins
+     - every signal on the memory's own pin
+     - 368 of 368 pins reached on the kit's squares, no M4 inside the memory beyond them
+     - same
+     - ``make own-checks``, run 15
+   * - DRC, LVS, grid
+     - no class of error beyond a stock block's
+     - ``lvs``, ``grid``, ``placement`` and ``routing`` pass; ``drc`` open on M4.W.5 (22 markers, 11 pin via bars, in the 240 of 1,200 windows drawn)
+     - ``lvs``, ``grid``, ``placement``, ``routing`` pass; ``drc`` drew 210 of 1,050 windows, none at a pin row, and found nothing (``--seed 2`` on run 12's layout drew 210 others and found M4.W.5 at 21 bars)
+     - full sign-off run 14; ``--only drc --seed 2`` in run 11
+   * - SLVT share
+     - at most 25% of cells
+     - 11.45% of 61,644 cells
+     - 11.78% of 62,558 cells
+     - ``make own-checks``, run 15
+   * - scan chains
+     - nine chains, full scan
+     - nine chains of 3 to 1,424 flops (11,395 scan flops), each pattern back after its length, with the scan_en protocol asserted
+     - same chains
+     - ``make own-checks``, run 15
+   * - no unknown control output after reset
+     - four-state simulation
+     - none in 1,194 cycles of the final netlist
+     - same
+     - ``make own-checks``, run 15
+   * - utilization
+     - 42% base, 48% narrowed
+     - 42.02%
+     - 48.03%
+     - ``make own-checks``, run 15
+   * - die area
+     - at most 113,000 um2 (base)
+     - 112,936 um2
+     - 99,020 um2
+     - full sign-off run 14
+   * - kept pins in the narrowed outline
+     - west, east, south equal; north order and pitch
+     - --
+     - 532 west, 130 east and 23 south pins equal, 259 north pins 18.630 um lower in order and pitch
+     - ``make compare-pins``, run 15
+   * - power at TT
+     - --
+     - 92.2 mW
+     - 92.5 mW
+     - full sign-off run 14
+   * - size
+     - about 47,000 cells
+     - 48,605 synthesized, 61,644 after the ECO rounds
+     - 62,558
+     - run 15
+   * - mutants
+     - 85% of 30, 70% of 20 control
+     - pass
+     - pass
+     - full sign-off run 14
+   * - coverage
+     - 90% of lines and branches
+     - pass (100% of lines, 98.3% of branches)
+     - pass
+     - full sign-off run 14
+
 State memory pin vias
 ---------------------
 

@@ -115,6 +115,14 @@ route 20    2ffcc5f   4       detailed route    -43.3     -2,494    -11.2     0 
 narrow rt20 2ffcc5f   4       detailed route    -49.7     -2,899    -23.7     0        0     9,135
 eco 20      2ffcc5f   4       second ECO round  +10.5     0         +0.5      --       0     9,292
 narrow ec20 2ffcc5f   4       second ECO round  -10.5     -11       -6.4      --       0     9,213
+cts 21      2ffcc5f   4       clock tree        -22.3     -1,079    -12.2     not run  --    9,042
+grt 21      2ffcc5f   4       global route      -52.9     -1,528    +4.7      0        --    9,163
+narrow ct21 2ffcc5f   4       clock tree        -16.0     -627      -5.5      not run  --    9,068
+narrow gr21 2ffcc5f   4       global route      -16.1     -33       +4.4      0        --    9,184
+route 21    2ffcc5f   4       detailed route    -25.2     -299      -4.8      0        0     9,163
+narrow rt21 2ffcc5f   4       detailed route    -47.1     -2,737    -20.9     0        0     9,184
+eco 21      2ffcc5f   4       second ECO round  +12.8     0         +4.3      --       0     9,207
+narrow ec21 2ffcc5f   4       second ECO round  -6.5      -10       -8.1      --       0     9,239
 =========== ========= ======= ================= ========= ========= ========= ======== ===== ==========
 
 The routed rows use OpenRCX parasitics in the flow, without 178 nets whose
@@ -204,4 +212,14 @@ Run 20). Its route rows are the first ECO round's reading of sign-off's
 extraction of the routed layouts (``eco_before.rpt``), and its eco rows full
 sign-off run 16's figures. The base row misses the slew limit at one clock
 buffer input, which the table does not show.
+
+Run 21 is the build of commit 254cf10 from an empty build folder, with the
+tree stage's repeaters for far macro buffers and farther nets for the macro
+trials and the second round's gate taps, one-estimate tap trials and extra
+hold uncertainty on changed clock leaves (``clock_recovery.rst``, Changes
+for run 21). Its narrowed second round route stopped on an unrouted clock
+net, and both outlines were taken on from the second round with the change
+of commit e6bbff2 (``clock_recovery.rst``, Run 21). Its route rows are the
+first ECO round's reading of sign-off's extraction (``eco_before.rpt``) and
+its eco rows full sign-off run 17's figures.
 

@@ -744,3 +744,23 @@ narrowed outline misses setup by 10.5 ps at SS (one endpoint) and hold by
 6.4 ps at FF (five scan hops), and its ``drc`` sample drew M4.W.5 markers at
 a state memory pin edge. The run's ``--record`` figures stay in that clone:
 ``runs/signoff.csv`` keeps release 1.1's (``clock_recovery.rst``, Run 20).
+
+Run 17
+------
+
+Run 21's layouts (RTL of commit 2ffcc5f, flow of commit 254cf10 with the
+second round of commit e6bbff2), from ``make -j2 signoff`` in a clean clone
+beside the specification's lock, both outlines side by side (``-j 8`` and
+``-j 7``, about 45 minutes); ``lock`` passed in both::
+
+   SIGNOFF OPEN brownbul_pse (not signed off): 27 passed; open: drc; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL brownbul_pse_narrow (not signed off): 27 passed; failed: slack; open: drc; not applicable: antenna, rebuilt, levels, faults, record
+
+The base outline meets setup (+12.8 ps) and hold (+4.3 ps) and every other
+check but its pending M4.W.5 item (12 markers). The narrowed outline misses
+setup by 6.5 ps at SS (two parser endpoints) and hold by 8.1 ps at FF (64
+write data pins of lookup macro w1_b0), and ``drc`` drew four M4.W.5
+markers on state macro 3's pin edge. The run's ``--record`` figures stay in
+that clone: ``runs/signoff.csv`` keeps release 1.1's (``clock_recovery.rst``,
+Run 21).
+
