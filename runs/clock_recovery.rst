@@ -669,6 +669,14 @@ limit now that their wires have repeaters: ``clock_tree_base_run21.png``
 (``scripts/clock_tree_picture.py`` on run 21's base ``6_final.odb``) shows
 them on the lines to the east column.
 
+The own checks of ``make signoff`` passed on both outlines: SLVT share
+13.83% and 13.55%, the four-state simulation (1,194 cycles, no unknown
+control output), state memory pin contact 368 of 368, scan shift through the
+nine chains of 3 to 1,458 flops, and utilization as the listed miss of
+``signoff/pending``; their negative runs failed as they must, and the pin
+comparison and its negative run passed. ``make signoff`` itself ended with
+an error, since the narrowed outline's sign-off failed.
+
 The narrowed outline misses setup by 6.5 ps at SS at two endpoints
 (``u_ingress/issue_entry[0]`` into ``u_parser/cfg_mru[0]``) and hold by
 8.1 ps at FF at 64 of lookup macro w1_b0's write data pins (from
