@@ -1029,8 +1029,11 @@ proc report_port_skew {registers means label report} {
 # extra ps for the round's hold repair. Deeper registers are left
 # out: a trunk net's estimate moves all the registers below it together, and
 # with them counted, run 20's narrowed first round database gave 5,976
-# clock pins for 30 changed nets. Returns the number of clock pins so
-# marked.
+# clock pins for 30 changed nets. A macro whose clock buffer joins a changed
+# net counts too: in run 21's narrowed outline lookup macro w1_b0's buffer
+# moved onto a trunk net, the round repaired its write data's hold to +5 ps
+# on that net's estimate, and sign-off read -8.1 ps at 64 of its pins.
+# Returns the number of clock pins so marked.
 proc clock_pins_near {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -1043,7 +1046,9 @@ proc clock_pins_near {net} {
       if {$output eq "NULL"} continue
       foreach leaf_iterm [$output getITerms] {
         set leaf_master [[$leaf_iterm getInst] getMaster]
-        if {![$leaf_master isBlock] && [regexp {^(SDFH|DFF)} [$leaf_master getName]]
+        if {[$leaf_master isBlock] && [[$leaf_iterm getMTerm] getName] eq "clk"} {
+          lappend pins $leaf_iterm
+        } elseif {![$leaf_master isBlock] && [regexp {^(SDFH|DFF)} [$leaf_master getName]]
             && [[$leaf_iterm getMTerm] getName] eq "CLK"} {
           lappend pins $leaf_iterm
         }

@@ -762,3 +762,19 @@ net's own driver would take them together. The tree stage left
 ``max_length15270`` in the narrowed outline without loads, after its trunk
 split and repeater balance moved them away; such a buffer costs power and
 no check finds it.
+
+Changes after run 21
+--------------------
+
+Both are in the flow from the commits named and not yet in a full build.
+
+- The route and finish stages read the SDC again after their extraction
+  (commit a5abdc5, The flow's hold at the header inputs above). They only
+  report.
+- The extra hold uncertainty of the second round covers the clock pins of
+  macros whose clock buffer hangs on a changed net (commit after 5d7e699).
+  The second round alone on run 21's narrowed first round database (outputs
+  outside the repository) marked 317 clock pins, six of them macros'
+  (lookup macro w1_b0 among them), in place of 311, took 618 side-branch
+  hold cells in place of 502, and kept its estimate of setup at -19.6 ps
+  and of hold at +5.0 ps.
