@@ -772,7 +772,7 @@ Both are in the flow from the commits named and not yet in a full build.
   (commit a5abdc5, The flow's hold at the header inputs above). They only
   report.
 - The extra hold uncertainty of the second round covers the clock pins of
-  macros whose clock buffer hangs on a changed net (commit after 5d7e699).
+  macros whose clock buffer hangs on a changed net (commit 80a075c).
   The second round alone on run 21's narrowed first round database (outputs
   outside the repository) marked 317 clock pins, six of them macros'
   (lookup macro w1_b0 among them), in place of 311, took 618 side-branch

@@ -38,7 +38,7 @@ The own checks (SLVT, utilization, scan, four-state simulation, state memory pin
 - Deck rule M4.W.5 at the 24 nm M4 bars of the 368 state memory pin vias of each outline (DR-25; pending rows of both levels; `runs/pin_access.rst`, three attempts; *brownbul_pse integration notes*, State memory pins).
 - The narrowed outline's margins are small (`runs/history.rst`, Margins); the flow's databases do not repeat to the bit at eight threads, and runs 12 and 13 differed from the tree stage on, untraced (`runs/history.rst`, Repeatability).
 - The route and finish stages' reports read hold at the header inputs about 40 ps low, since they read the SDC, which picks the port budgets' reference register, before extraction; from commit a5abdc5 they read it again after it, not yet in a build (`runs/clock_recovery.rst`, The flow's hold at the header inputs). The tree stage's port skew estimate reads up to 30 ps more than the SDC's measure (`runs/history.rst`, Port register skew).
-- Weaknesses seen in run 21: the first ECO round's full route undoes its own setup repair (narrowed parser paths, -2.3 ps estimated, -92.0 ps routed); second-round taps onto trunk nets miss hold at a macro's inputs on the trunk's placement estimate; port register taps move leaves one at a time off a shared net, which makes the leaves left on it earlier; the tree stage can leave a clock buffer without loads (`runs/clock_recovery.rst`, Run 21).
+- Weaknesses seen in run 21: the first ECO round's full route undoes its own setup repair (narrowed parser paths, -2.3 ps estimated, -92.0 ps routed); second-round taps onto trunk nets missed hold at a macro's inputs on the trunk's placement estimate (the extra hold uncertainty covers macro clock pins from commit 80a075c, not yet in a build); port register taps move leaves one at a time off a shared net, which makes the leaves left on it earlier; the tree stage can leave a clock buffer without loads (`runs/clock_recovery.rst`, Run 21).
 - Both bucket hash polynomials (0x233, 0x3D9) are divisible by x+1, so the table works as two halves of equal parity: no capacity lost, less independent hashes.
 - `make bench-wrap` (idle across a counter wrap, 85 s) is outside the sign-off run list's 40 s budget; the mutants that only it reaches are listed in *Testbench*, Mutants that the runs do not catch.
 - OpenRCX writes the slashes of flat names as dividers, so the route and finish stages' reports miss about 1,000 nets; the ECO rounds work on sign-off's extraction (`runs/history.rst`, Net names at the finish stage).
