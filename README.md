@@ -50,4 +50,4 @@ The own checks (SLVT, utilization, scan, four-state simulation, state memory pin
 
 ## Tools, build and test
 
-The project needs this machine image's tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD with OpenSTA, Yosys with `read_slang`, SymbiYosys, OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Verilator, Icarus Verilog, KLayout, and Python 3 with pytest (`model/requirements.txt`). `make test` is the test command (model tests, every testbench run, the parser clock gate proof and its fault run); `make signoff` builds both outlines to GDS and runs sign-off, the own checks with their negative runs and the pin comparison. `bash .ci/run` on a clean clone of commit e6bbff2 with an empty HOME passed on this machine in 1,060 s.
+The project needs this machine image's tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD with OpenSTA, Yosys with `read_slang`, SymbiYosys, OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Verilator, Icarus Verilog, KLayout, and Python 3 with pytest (`model/requirements.txt`). `make test` is the test command (model tests, every testbench run, the parser clock gate proof and its fault run); `make signoff` builds both outlines to GDS and runs sign-off, the own checks with their negative runs and the pin comparison. `bash .ci/run` on a clean clone of commit 30d6c8f with an empty HOME passed on this machine in 866 s.
