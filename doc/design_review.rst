@@ -78,11 +78,13 @@ the ports into *brownbul_pse interface*.
        would free, and a response can wait for punt room while
        ``punt_ready`` is low.
      - A configuration frame checks for a response place before it takes
-       the ingress. An insert with a full stash is answered with TABLE_FULL,
-       and a frame that finds no room is dropped and counted.
-     - testbench runs ``+test=config`` (full stash then insert) and
-       ``+test=contention`` (``punt_ready`` low during configuration, traffic
-       keeps flowing)
+       the ingress. An insert that finds both its buckets and the stash full
+       is answered with TABLE_FULL, and a frame that finds no room is
+       dropped and counted.
+     - testbench runs ``+test=config`` (full stash then insert),
+       ``+test=stash_full`` (inserts with the stash full, placed where a
+       bucket has a free slot) and ``+test=contention`` (``punt_ready`` low
+       during configuration, traffic keeps flowing)
    * - DR-5
      - high
      - A punt macro stacked over a bank needs 84 + 2 + 46.8 = 132.8 um, more

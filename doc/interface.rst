@@ -355,7 +355,8 @@ Fields are big-endian. Unused bits and bytes are ignored.
 ======= ============== ==========================================================
 opcode  name           action
 ======= ============== ==========================================================
-0x01    INSERT         add key with index; refused if present or stash full
+0x01    INSERT         add key with index; refused if present, or if both
+                       buckets and the stash are full
 0x02    DELETE         remove key; the response gives the index it had
 0x03    WRITE_PARAMS   set mru, rate, burst, police and block of index; fill
                        the bucket; stamp the time; clear counters if flag 0
@@ -369,7 +370,7 @@ status  name          meaning
 ======= ============= ===================================================
 0       OK            done
 1       KEY_PRESENT   INSERT of a key that is in the table or stash
-2       TABLE_FULL    INSERT with every stash entry in use
+2       TABLE_FULL    INSERT with both buckets and every stash entry full
 3       NOT_FOUND     DELETE of a key that is not present
 4       BAD_OP        unknown opcode
 ======= ============= ===================================================
@@ -404,9 +405,10 @@ entry. At most one matches, because an insert of a present key is refused.
 An INSERT runs in this order, and the response counts the moves:
 
 #. If the key is in either bucket or the stash, the status is KEY_PRESENT.
-#. If no stash entry is free, the status is TABLE_FULL and nothing changes.
 #. If the way 0 bucket has a free slot, the entry goes to its lowest free
    slot. Otherwise, if the way 1 bucket has one, it goes there.
+#. Otherwise, if no stash entry is free, the status is TABLE_FULL and
+   nothing changes.
 #. Otherwise the entry in hand is written into slot ``k mod 2`` of its way
    ``w`` bucket, where ``k`` counts moves from 0 and ``w`` starts at 0, and
    the entry that stood there becomes the entry in hand. ``w`` flips, and

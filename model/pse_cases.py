@@ -571,6 +571,64 @@ def case_contention():
     return case
 
 
+# INSERTS WHILE THE STASH IS FULL
+
+def case_stash_full():
+    case = Case("stash_full")
+    case.power_on(watchdog=30_000)
+
+    # eight keys of one bucket pair, one at a time: four in the table, four in the stash
+    crowd = [case.colliding(300 + i, 610, 96, i % 3, mru=1492) for i in range(8)]
+    for session in crowd:
+        case.insert(session)
+        case.idle()
+    case.read_stats()
+    case.idle()
+
+    # with the stash full: both buckets empty, a full way 0 bucket and an
+    # empty way 1 bucket, a way 0 bucket with one free slot, the crowd's
+    # bucket numbers in the other ways, and both buckets full
+    alone = case.colliding(900, 200, 7, 1, mru=1492)
+    second_way = case.colliding(901, 610, 500, 0, mru=1492)
+    beside = case.colliding(902, 200, 11, 2, mru=1492)
+    crossed = case.colliding(903, 96, 610, 0, mru=1492)
+    refused = case.colliding(904, 610, 96, 1, mru=1492)
+    table = m.Table()
+    for session in crowd:
+        table.insert(session.key, session.index)
+    expected = [(m.ST_OK, m.LOC_WAY0), (m.ST_OK, m.LOC_WAY1), (m.ST_OK, m.LOC_WAY0),
+                (m.ST_OK, m.LOC_WAY0), (m.ST_TABLE_FULL, m.LOC_NONE)]
+    for session, (status, location) in zip((alone, second_way, beside, crossed, refused), expected):
+        index = session.index if status == m.ST_OK else 0
+        assert table.insert(session.key, session.index) == (status, index, location, 0)
+        case.insert(session)
+        case.idle()
+        case.events.append(f"insert with the stash full: status {status} location {location}")
+    case.read_stats()
+    case.idle()
+
+    # every placed key hits, the refused one misses and is punted
+    placed = crowd + [alone, second_way, beside, crossed]
+    for session in placed + [refused]:
+        case.write_params(session)
+    case.idle()
+    for session in placed + [refused]:
+        case.send(data(session, 64), 2)
+    case.idle()
+
+    # a table entry of the crowd deleted: the refused key takes its slot,
+    # while the stash stays full
+    leaver = next(s for s in crowd if table.find(s.key)[0] == m.LOC_WAY1)
+    case.delete(leaver, 2)
+    case.insert(refused, 2)
+    case.send(data(leaver, 64), 2)
+    case.send(data(refused, 64), 2)
+    case.read_stats(2)
+    case.idle()
+    case.end()
+    return case
+
+
 # ISSUE TIMING AND VERDICT BACKPRESSURE
 
 def case_timing():
@@ -1207,6 +1265,7 @@ CASES = {
     "punts": case_punts,
     "config": case_config,
     "contention": case_contention,
+    "stash_full": case_stash_full,
     "timing": case_timing,
     "policer": case_policer,
     "core_reset": case_core_reset,

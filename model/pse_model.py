@@ -228,14 +228,14 @@ class Table:
             if CHOICES["key_present_reports_entry"]:
                 return ST_KEY_PRESENT, found[2], found[0], 0
             return ST_KEY_PRESENT, index, LOC_NONE, 0
-        if None not in self.stash:
-            return ST_TABLE_FULL, 0, LOC_NONE, 0
         pair = buckets(key)
         for way in (0, 1):
             bucket = self.ways[way][pair[way]]
             if None in bucket:
                 bucket[bucket.index(None)] = (key, index)
                 return ST_OK, index, way, 0
+        if None not in self.stash:
+            return ST_TABLE_FULL, 0, LOC_NONE, 0
         hand = (key, index)
         way = 0
         for move in range(MAX_MOVES):
@@ -726,7 +726,10 @@ class Engine:
                 "location": LOC_NONE, "status": ST_OK}
         moves = 0
         if opcode == OP_INSERT:
+            stash_full = None not in self.table.stash
             status, index, location, moves = self.table.insert(request["key"], request["index"])
+            if stash_full:
+                self.events.append((c, f"insert with the stash full: status {status} location {location}"))
             meta.update(status=status, rsp_index=index, location=location, moves=moves)
         elif opcode == OP_DELETE:
             status, index, location = self.table.delete(request["key"])

@@ -271,7 +271,7 @@ module pse_config
           status       <= ST_KEY_PRESENT;
           result_index <= lk_index;
           location     <= hit_location;
-        end else if (state == DECIDE && stash_full) begin
+        end else if (state == DECIDE && stash_full && !place) begin
           status       <= ST_TABLE_FULL;
           result_index <= '0;
         end else if (place) begin

@@ -137,6 +137,22 @@ def test_insert_way_order_relocation_stash_and_full():
     assert table.insert(keys[12], 13)[0] == m.ST_OK
 
 
+def test_insert_with_the_stash_full_takes_a_free_slot():
+    table = m.Table()
+    crowd = [forced(1 << 89 | k, (7, 8)) for k in range(8)]
+    for number, key in enumerate(crowd):
+        assert table.insert(key, number)[0] == m.ST_OK
+    assert table.stash_used() == 4
+    free = forced(1 << 89 | 100, (30, 31))
+    assert table.insert(free, 100) == (m.ST_OK, 100, m.LOC_WAY0, 0)
+    second = forced(1 << 89 | 101, (7, 40))
+    assert table.insert(second, 101) == (m.ST_OK, 101, m.LOC_WAY1, 0)
+    refused = forced(1 << 89 | 102, (7, 8))
+    assert table.insert(refused, 102) == (m.ST_TABLE_FULL, 0, m.LOC_NONE, 0)
+    assert table.lookup(free) == (True, 100) and table.lookup(refused) == (False, 0)
+    assert table.stash_used() == 4
+
+
 def test_relocation_of_one_move():
     table = m.Table()
     a = forced(1 << 89 | 100, (10, 60))
