@@ -13,10 +13,13 @@ chip needs around the block.
 
 These notes describe release 1.1 (commit 815bcb2): the layouts of run 15,
 built from an empty folder, on the kit's unchanged state memory abstract.
-The narrowed outline is signed off (SIGNOFF PASS in full sign-off run 14 and
-under ``signoff run --release``). The base outline is not: it passes every
-check except deck rule M4.W.5 at the state memory pin vias (DR-25; see State
-memory pins), and its release run fails on that item alone. The views
+Neither outline is signed off or DRC-clean: both break deck rule M4.W.5 at
+the same 24 nm M4 bars of the 368 state memory pin vias (DR-25; see State
+memory pins). The base outline passes every other check, and its release
+run fails on that item alone. The narrowed outline's SIGNOFF PASS in full
+sign-off run 14 and under ``signoff run --release`` came from DRC window
+samples that drew no pin row; the bars are there, and foundry DRC would
+stop its GDS as it would the base one's. The views
 figures below are those of run 15's layouts.
 The items that concern the chip are listed under Known weaknesses. Figures
 named "run 2", "run 10", "run 12" or "run 14" below come from those
@@ -390,8 +393,8 @@ Known weaknesses
   the mean (ten such buffers in the base outline of layout run 12), so their clock to
   output is about 23 ps longer than in run 10's views.
 - The state memory pin vias break deck rule M4.W.5 at every state memory
-  signal pin (DR-25; see State memory pins), which keeps the block from
-  sign-off. How the pin vias appear in each hand-off view other than the
+  signal pin in both outlines (DR-25; see State memory pins), which keeps
+  both from sign-off. How the pin vias appear in each hand-off view other than the
   GDS and the DEF was not checked.
 - The timing models cover ``func`` only. Scan shift at the chip is timed
   from ``brownbul_pse_shift.sdc`` and the netlist.

@@ -6,7 +6,7 @@ One slice of the PPPoE session termination engine of a BNG line card. It parses 
 
 ## Targets and results
 
-Release 1.1 (commit 815bcb2, run 15, full sign-off run 14): the narrowed outline is **SIGNOFF PASS**, the base outline SIGNOFF OPEN on deck rule M4.W.5 alone, so the block as a whole is **not signed off**. Figures that rest on the SRAMs use the typical-only fakeram views.
+Release 1.1 (commit 815bcb2, run 15, full sign-off run 14): **neither outline is signed off or DRC-clean**. Both break deck rule M4.W.5 at the same 24 nm M4 bars of the 368 state memory pin vias. The base outline is SIGNOFF OPEN on that rule alone; the narrowed outline's SIGNOFF PASS rests on a DRC window sample that drew no state memory pin row, and is not a sign-off. Figures that rest on the SRAMs use the typical-only fakeram views.
 
 | target | specification | base | narrowed |
 |---|---|---|---|
@@ -15,7 +15,7 @@ Release 1.1 (commit 815bcb2, run 15, full sign-off run 14): the narrowed outline
 | slew, capacitance; clock pin slew at TT | Liberty's; 60 ps | met; 51.6 ps | met; 50.4 ps |
 | port register skew | 44.4 ps | 26.1 ps at SS | 39.3 ps at SS |
 | static IR drop, VDD / VSS | 3% | 0.91% / 0.96% | 1.18% / 0.84% |
-| DRC, LVS, grid, routing | no error class beyond a stock block's | `drc` open on M4.W.5, the rest pass | pass |
+| DRC, LVS, grid, routing | no error class beyond a stock block's | M4.W.5 missed at the 368 pin via bars (`drc` open), the rest pass | M4.W.5 missed at the same 368 bars (not drawn by the sample), the rest pass |
 | state memory pins on the memory's own pins | 368 | 368 | 368 |
 | SLVT share; utilization | 25%; 42% / 48% | 11.45%; 42.02% | 11.78%; 48.03% |
 | scan chains; four-state simulation | nine, full scan; no unknown control output | pass; pass | pass; pass |
@@ -27,7 +27,7 @@ The own checks (SLVT, utilization, scan, four-state simulation, state memory pin
 
 ## Releases
 
-- **1.1** (commit 815bcb2, run 15): both outlines on the kit's unchanged state memory abstract. `make signoff-release` gives SIGNOFF PASS for the narrowed outline and SIGNOFF FAIL for the base one, whose pending M4.W.5 item may not stay open under `--release` (`runs/state_pin_vias.rst`, Release 1.1).
+- **1.1** (commit 815bcb2, run 15): both outlines on the kit's unchanged state memory abstract; neither is DRC-clean or signed off, since both miss M4.W.5 at the 368 state memory pin via bars. `make signoff-release` gives SIGNOFF FAIL for the base outline on that item; its SIGNOFF PASS for the narrowed outline comes from a window sample without a pin row (`runs/state_pin_vias.rst`, Release 1.1).
 - **1.0** (commit 370ae04) **must not be used**: every state memory signal pin is open (`runs/state_pin_vias.rst`, State before).
 
 ## Open items
