@@ -52,7 +52,8 @@ during the table clear that follows it, and until the first credit has been
 returned.
 
 ``hdr_data``, ``hdr_len`` and ``hdr_port`` are sampled in the cycle in which
-``hdr_valid`` is high. Bytes beyond the frame's length are don't-care.
+``hdr_valid`` is high. The class is taken from the 64 bytes as presented,
+whatever ``hdr_len``, which enters only the runt rule of session frames.
 
 Verdict out and punt out
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -125,8 +126,8 @@ A frame of class 0x88B5 that is tagged or arrives on another port is
 Frame outcomes
 --------------
 
-Every PPPoE frame is looked up, discovery frames included. A hit gives the
-session index stored with the key.
+Every PPPoE frame except a malformed one is looked up, discovery frames
+included. A hit gives the session index stored with the key.
 
 ========== ======= =============================================== ===========
 class      lookup  outcome                                          state write
@@ -195,9 +196,9 @@ the stored tokens and ``now`` the issue time:
 
 The refill is exact: no fraction of a token is lost between frames, because
 the stored time advances by whole ticks and each tick earns exactly ``rate``
-tokens. A session configured with rate ``r`` passes ``r x 256 / 204.8``
-bytes per microsecond in the long run, with a burst of at most ``burst x 16``
-bytes on top.
+tokens. A session configured with rate ``r`` passes ``r / 256`` bytes per
+tick (``r / 52.43`` bytes per microsecond) in the long run, with a burst of
+at most ``burst x 16`` bytes on top.
 
 A refresh pass keeps idle records from seeing a wrapped time. One issue slot
 in every 4,096 core cycles is given to a refresh of one record, in the order
@@ -255,6 +256,7 @@ zero        14:0    0
 =========== ======= ==========================================================
 
 For not_pppoe and config frames, hit, index, protocol and session_id are 0.
+A malformed frame has hit and index 0 and its other fields as parsed.
 Sequence numbers are 16 bits, start at 0 after a core reset, and advance by
 one for every frame received, configuration frames included.
 
@@ -360,7 +362,8 @@ opcode  name           action
 0x02    DELETE         remove key; the response gives the index it had
 0x03    WRITE_PARAMS   set mru, rate, burst, police and block of index; fill
                        the bucket; stamp the time; clear counters if flag 0
-0x04    READ_COUNTERS  return packets and bytes of index; clear them if flag 0
+0x04    READ_COUNTERS  return packets and bytes of index; clear them if flag 0;
+                       refill the bucket and stamp the time, as a refresh does
 0x05    READ_STATS     return punt_drops, cfg_drops and stash_used
 other   --             no action, status BAD_OP
 ======= ============== ==========================================================
@@ -469,15 +472,21 @@ changes.
   or four or more, never three.
 * A frame is issued only while the verdict FIFO (8 entries) can take the
   verdicts of every frame in flight, this one included.
-* A refresh slot is requested every 4,096 cycles, counted from the end of
-  the bank clear. It needs no verdict room, and it waits while a
-  configuration operation holds the ingress.
+* The first refresh slot is pending in the 4,095th cycle after the cycle of
+  the first credit, and the next ones every 4,096 cycles. A refresh slot
+  needs no verdict room, and it waits while a configuration operation holds
+  the ingress. A refresh slot that falls due while a configuration frame
+  waits for its issue goes ahead of it, and the configuration frame then
+  waits until that slot has passed its cycle 10.
 * Without contention a frame's verdict is on ``verdict_data`` in cycle 12,
-  so the latency from header in to verdict out is 12 cycles.
+  so the latency from header in to verdict out is 12 cycles. Every frame's
+  verdict, a configuration frame's included, is on ``verdict_data`` ten
+  cycles after its issue unless verdicts ahead of it wait.
 * A punted frame is admitted in its cycle 7 if fewer than 4 admission places
   are in use and fewer than 42 messages of queue room are reserved at the
   start of that cycle. Places and room held for a waiting configuration
-  frame count as in use.
+  frame count as in use. A reservation made in the same cycle counts as in
+  use.
 * The beat writer starts the oldest admitted message in the cycle after its
   admission at the earliest, writes its three beats in three consecutive
   cycles, and can start the next message in the cycle after the third beat.
@@ -489,9 +498,13 @@ changes.
   in the cycle after each release, and releases that meet are returned in
   consecutive cycles.
 * A configuration frame that is the oldest waiting item checks for room and
-  reserves it in the first cycle in which it could otherwise be issued. It is
-  issued once the last earlier frame has passed its cycle 10, and no item is
-  issued after it until its response has taken its admission place.
+  reserves it in the first cycle in which it could otherwise be issued, and
+  not before the cycle after the beat writer has written the third beat of
+  the previous configuration response. It is issued once the last earlier
+  item has passed its cycle 10, and the next item can be issued from the
+  cycle after its response takes its admission place. A configuration frame
+  without room leaves the header buffer (is issued) in the cycle of its
+  check.
 * ``punt_data`` moves at most one beat a cycle. From the fourth cycle after
   the beat writer's last write until it writes again, a beat moves in every
   cycle in which ``punt_ready`` is high and a beat is queued, so queued
@@ -528,7 +541,11 @@ core_rst_n 8 core cycles  Empties the header buffer, the pipeline, the verdict
                           the sequence number, refill time, refresh pointer
                           and drop counters. After release the eight banks are
                           cleared in 256 cycles, then 12 credits are returned,
-                          one per cycle. Session records are kept.
+                          one per cycle. Session records are kept. The reset
+                          acts three cycles after ``core_rst_n`` falls. Until
+                          then the ports run on, beats that move have moved
+                          and record writes land. The first credit comes 259
+                          cycles after ``core_rst_n`` rises.
 tref_rst_n 4 tref cycles  Stops the time reference. The refill time holds its
                           value while the reset lasts, apart from one toggle
                           edge (1/64 tick) that the reset itself can cause, and

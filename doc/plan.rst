@@ -390,10 +390,10 @@ The minimum lengths are those of *brownbul_pse interface*, section Resets,
 counted while the clock of the domain runs:
 
 - ``core_rst_n``, 8 core cycles. The logic needs one cycle to sample the
-  pin at any phase, two synchronizer stages, one register stage of reset
-  fan-out and one cycle of reset at each register, 5 in all. The other 3
-  cover the port parser, which clears its credit count from the same pin
-  through its synchronizer.
+  pin at any phase, two synchronizer stages, whose output drives the reset
+  of every register directly, and one cycle of reset at each register, 4 in
+  all. The other 4 cover the port parser, which clears its credit count
+  from the same pin through its synchronizer.
 - ``tref_rst_n``, 4 ``tref_clk`` cycles. One to sample the pin, two
   synchronizer stages and one cycle at the toggle flop.
 
