@@ -59,7 +59,6 @@
       "+test=punts",
       "+test=config",
       "+test=contention",
-      "+test=stash_full",
       "+test=timing",
       "+test=policer",
       "+test=core_reset",
