@@ -153,6 +153,46 @@ def test_insert_with_the_stash_full_takes_a_free_slot():
     assert table.stash_used() == 4
 
 
+def test_full_slice_under_churn_refuses_only_keys_without_room():
+    # 2,048 random sessions, then 40,000 replacements (delete one, insert a
+    # new random key at its index). An insert is refused only where both of
+    # its buckets and the stash are full.
+    rng = random.Random(30)
+    table = m.Table()
+
+    def new_key():
+        return m.make_key(rng.getrandbits(48) & ~(1 << 40), rng.randrange(1, 0xFFFF), rng.randrange(4096), 0)
+
+    placed_with_full_stash = 0
+
+    def insert(key, index):
+        nonlocal placed_with_full_stash
+        pair = m.buckets(key)
+        slot = any(None in table.ways[way][pair[way]] for way in (0, 1))
+        stash_full = None not in table.stash
+        status = table.insert(key, index)[0]
+        assert status == (m.ST_OK if slot or not stash_full else m.ST_TABLE_FULL)
+        placed_with_full_stash += status == m.ST_OK and stash_full
+        return status
+
+    keys = {}
+    for index in range(2048):
+        key = new_key()
+        if insert(key, index) == m.ST_OK:
+            keys[index] = key
+    refused = 0
+    for _ in range(40_000):
+        index = rng.choice(list(keys))
+        assert table.delete(keys.pop(index))[0] == m.ST_OK
+        key = new_key()
+        if insert(key, index) == m.ST_OK:
+            keys[index] = key
+        else:
+            refused += 1
+    # with this seed the stash is first full after 20,890 replacements
+    assert placed_with_full_stash > 1000 and refused > 0
+
+
 def test_relocation_of_one_move():
     table = m.Table()
     a = forced(1 << 89 | 100, (10, 60))
