@@ -19,6 +19,20 @@ proc iterm_pin {iterm} {
   return [get_pins [$iterm getName]]
 }
 
+# OpenSTA's net of a database net name. The database keeps the escapes of
+# names derived from generate blocks (clknet_leaf_42_u_ingress/g_entry\[5\].entry_clk),
+# which get_nets does not match: run 22's base second round found none for
+# such a leaf, and the port register move around it went on with an empty
+# net until the estimate stopped. The name is matched without the escapes,
+# and anything but one net stops the round.
+proc sta_net {name} {
+  set nets [get_nets -quiet [string map {"\\[" "\[" "\\]" "\]"} $name]]
+  if {[llength $nets] != 1} {
+    error "sta_net: [llength $nets] nets match $name"
+  }
+  return $nets
+}
+
 # CLOCK GATES OF ONE GROUP
 # The gates whose instance names match pattern serve registers of one kind
 # (the four punt lists). A gate whose clock pin is clocked more than
@@ -71,8 +85,8 @@ proc balance_gate_group {block pattern tolerance report} {
       continue
     }
     set pin [iterm_pin $clk]
-    disconnect_pin [get_nets [$net getName]] $pin
-    connect_pin [get_nets [$best_net getName]] $pin
+    disconnect_pin [sta_net [$net getName]] $pin
+    connect_pin [sta_net [$best_net getName]] $pin
     puts $report [format "gate %s arrival %.1f earliest %.1f moved from %s to %s estimate %.1f" \
       [$gate getName] $arrival $earliest [$net getName] [$best_net getName] $best_arrival]
     lappend changed [$net getName] [$best_net getName]
@@ -90,7 +104,7 @@ proc reannotate_after_moves {slow_spef fast_spef changed report} {
   estimate_parasitics -placement
   read_corner_spefs $slow_spef $fast_spef
   foreach name $changed {
-    est::estimate_parasitic_net [get_nets $name]
+    est::estimate_parasitic_net [sta_net $name]
     puts $report "net $name estimated from placement"
   }
   # Timing is brought up to date here. Without it, a trial's repair_design
@@ -548,10 +562,10 @@ proc clock_tap_nets {block input span_um direction} {
 proc move_clock_input {input net} {
   set pin [iterm_pin $input]
   set from [$input getNet]
-  disconnect_pin [get_nets [$from getName]] $pin
-  connect_pin [get_nets [$net getName]] $pin
-  est::estimate_parasitic_net [get_nets [$from getName]]
-  est::estimate_parasitic_net [get_nets [$net getName]]
+  disconnect_pin [sta_net [$from getName]] $pin
+  connect_pin [sta_net [$net getName]] $pin
+  est::estimate_parasitic_net [sta_net [$from getName]]
+  est::estimate_parasitic_net [sta_net [$net getName]]
 }
 
 # Tries each candidate net and keeps the one with the best score among those
@@ -584,10 +598,10 @@ proc try_clock_taps {input candidates evaluate report} {
     return [list "" {}]
   }
   set touched [list [$home getName]]
-  est::estimate_parasitic_net [get_nets [$home getName]]
+  est::estimate_parasitic_net [sta_net [$home getName]]
   foreach candidate $candidates {
     set net [lindex $candidate 1]
-    est::estimate_parasitic_net [get_nets [$net getName]]
+    est::estimate_parasitic_net [sta_net [$net getName]]
     lappend touched [$net getName]
   }
   set ::tap_bound ""
@@ -971,10 +985,10 @@ proc advance_late_port_registers {block registers means target span_um report} {
       set on_from [ports_among [clock_sinks $from] $port_set]
       set pin [iterm_pin $iterm]
       lappend touched [$from getName] [$to getName]
-      disconnect_pin [get_nets [$from getName]] $pin
-      connect_pin [get_nets [$to getName]] $pin
-      est::estimate_parasitic_net [get_nets [$from getName]]
-      est::estimate_parasitic_net [get_nets [$to getName]]
+      disconnect_pin [sta_net [$from getName]] $pin
+      connect_pin [sta_net [$to getName]] $pin
+      est::estimate_parasitic_net [sta_net [$from getName]]
+      est::estimate_parasitic_net [sta_net [$to getName]]
       set after [port_offset_range [list $iterm] $means]
       set others [port_offset_range [concat $on_to [lsearch -all -inline -not $on_from $iterm]] $means]
       set keep [expr {$after ne "" && [range_worst $after] <= $target && [range_worst $after] < [range_worst $range]
@@ -987,10 +1001,10 @@ proc advance_late_port_registers {block registers means target span_um report} {
         set moved 1
         break
       }
-      disconnect_pin [get_nets [$to getName]] $pin
-      connect_pin [get_nets [$from getName]] $pin
-      est::estimate_parasitic_net [get_nets [$from getName]]
-      est::estimate_parasitic_net [get_nets [$to getName]]
+      disconnect_pin [sta_net [$to getName]] $pin
+      connect_pin [sta_net [$from getName]] $pin
+      est::estimate_parasitic_net [sta_net [$from getName]]
+      est::estimate_parasitic_net [sta_net [$to getName]]
     }
     if {!$moved} {
       puts $report "register [$iterm getName] [format_range $range]: no leaf taken"
