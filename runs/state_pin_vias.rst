@@ -499,8 +499,9 @@ its own output folder) printed::
 
 Under ``--release`` nothing may stay open, so the pending M4.W.5 item fails,
 and it is the only check that fails; the narrowed level passes every check.
-Release 1.1 is these layouts and views: the narrowed outline signed off, the
-base outline not, on M4.W.5 alone.
+Release 1.1 is these layouts and views. Neither outline is DRC-clean or
+signed off: both carry the same 368 M4.W.5 pin via bars, and the narrowed
+outline's PASS rests on a window sample that drew no pin row.
 
 Not run or open
 ---------------
