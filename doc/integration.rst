@@ -13,6 +13,11 @@ chip needs around the block.
 
 These notes describe release 1.1 (commit 815bcb2): the layouts of run 15,
 built from an empty folder, on the kit's unchanged state memory abstract.
+Release 1.1's configuration unit refuses every INSERT while the four stash
+entries are in use, however empty the key's buckets, so it should not go
+into a chip; commit 908e92e fixes the rule (*brownbul_pse interface*,
+Insert and relocation), and run 22's layouts carry the fix, with no views made
+from them yet.
 Neither outline is signed off or DRC-clean: both break deck rule M4.W.5 at
 the same 24 nm M4 bars of the 368 state memory pin vias (DR-25; see State
 memory pins). The base outline passes every other check, and its release

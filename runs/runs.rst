@@ -7,7 +7,7 @@ on. Area is the cell area without taps and fill that the stage report gives.
 The commit is that of the RTL and netlist. Records: ``placement.rst``,
 ``clock_tree.rst``, ``routing_base.rst``, ``clock_tree_closure.rst`` for
 placement 4 onwards, ``eco.rst`` for the post-route ECO stage,
-``pin_access.rst`` and ``ir_drop.rst``, ``history.rst`` for the figures of earlier runs and method notes, and ``signoff.rst`` for the full
+``pin_access.rst`` and ``ir_drop.rst``, ``insert_fix.rst`` for run 22, ``history.rst`` for the figures of earlier runs and method notes, and ``signoff.rst`` for the full
 sign-off runs. The narrowed rows start from the base outline's scan-inserted
 netlist of placement 4.
 
@@ -123,6 +123,14 @@ route 21    2ffcc5f   4       detailed route    -25.2     -299      -4.8      0 
 narrow rt21 2ffcc5f   4       detailed route    -47.1     -2,737    -20.9     0        0     9,184
 eco 21      2ffcc5f   4       second ECO round  +12.8     0         +4.3      --       0     9,207
 narrow ec21 2ffcc5f   4       second ECO round  -6.5      -10       -8.1      --       0     9,239
+cts 22      908e92e   4       clock tree        -14.8     -859      -23.4     not run  --    9,117
+grt 22      908e92e   4       global route      -47.7     -249      +4.7      0        --    9,208
+narrow ct22 908e92e   4       clock tree        -35.5     -1,793    -27.1     not run  --    9,058
+narrow gr22 908e92e   4       global route      -122.4    -8,883    +4.8      0        --    9,183
+route 22    908e92e   4       detailed route    -52.0     -547      -12.0     0        0     9,208
+narrow rt22 908e92e   4       detailed route    -41.3     -460      -37.5     0        0     9,183
+eco 22      908e92e   4       second ECO round  +15.8     0         +2.4      --       0     9,273
+narrow ec22 908e92e   4       second ECO round  +16.8     0         +3.0      --       0     9,226
 =========== ========= ======= ================= ========= ========= ========= ======== ===== ==========
 
 The routed rows use OpenRCX parasitics in the flow, without 178 nets whose
@@ -222,4 +230,10 @@ net, and both outlines were taken on from the second round with the change
 of commit e6bbff2 (``clock_recovery.rst``, Run 21). Its route rows are the
 first ECO round's reading of sign-off's extraction (``eco_before.rpt``) and
 its eco rows full sign-off run 17's figures.
+
+Run 22 is the build of commit 908e92e (the INSERT rule fix) from an empty
+build folder, with the second ECO round of commit ea2cbe6
+(``insert_fix.rst``, Run 22). Its route rows are the first ECO round's
+reading of sign-off's extraction (``eco_before.rpt``) and its eco rows full
+sign-off run 18's figures.
 

@@ -764,3 +764,16 @@ markers on state macro 3's pin edge. The run's ``--record`` figures stay in
 that clone: ``runs/signoff.csv`` keeps release 1.1's (``clock_recovery.rst``,
 Run 21).
 
+Run 18
+------
+
+Run 22's layouts (RTL of commit 908e92e with the INSERT rule fix, second
+ECO round of commit ea2cbe6), both outlines, each with ``--record`` in a
+clean clone beside the specification's lock; ``lock`` passed in both::
+
+   SIGNOFF FAIL brownbul_pse (not signed off): 26 passed; failed: clocks; open: drc; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN brownbul_pse_narrow (not signed off): 28 passed; open: drc; not applicable: antenna, rebuilt, levels, faults, record
+
+The base outline misses port register skew (68.7 ps at SS at the tref
+toggle synchronizer's first stage) and both carry the pending M4.W.5 item.
+Figures and the own checks: ``insert_fix.rst``, Full sign-off run 18.
