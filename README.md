@@ -6,7 +6,7 @@ One slice of the PPPoE session termination engine of a BNG line card. It parses 
 
 ## Targets and results
 
-Run 22 (RTL of commit 908e92e, flow of commit ea2cbe6, full sign-off run 18) is the current layout of both outlines, with the INSERT rule fixed (below). Full sign-off run 18 gives `SIGNOFF OPEN brownbul_pse_narrow` (28 passed; open: drc, on M4.W.5 alone) and `SIGNOFF FAIL brownbul_pse` (26 passed; failed: clocks, port register skew 68.7 ps at SS against 44.4 ps at the tref toggle synchronizer's first stage; open: drc). Neither outline is signed off: both break deck rule M4.W.5 at the 24 nm M4 bars of the 368 state memory pin vias. Figures that rest on the SRAMs use the typical-only fakeram views. No release is declared from run 22: its views and release runs were not made.
+Run 22 (RTL of commit 908e92e, flow of commit ea2cbe6, full sign-off run 18) is the current layout of both outlines, with the INSERT rule fixed (below). Full sign-off run 18 gives `SIGNOFF OPEN brownbul_pse_narrow` (28 passed; open: drc, on M4.W.5 alone) and `SIGNOFF FAIL brownbul_pse` (26 passed; failed: clocks, a port register skew of 68.7 ps at SS, limit 44.4 ps, at the tref toggle synchronizer's first stage; open: drc). Neither outline is signed off: both break deck rule M4.W.5 at the 24 nm M4 bars of the 368 state memory pin vias. Figures that rest on the SRAMs use the typical-only fakeram views. No release is declared from run 22: its views and release runs were not made.
 
 | target | specification | base | narrowed |
 |---|---|---|---|
