@@ -150,6 +150,38 @@ global_route -start_incremental
 # split nothing there; leaves are now split above 56 ps at SS.
 split_slow_clock_leaves $block 56.0 clkleaf_eco2 $output_dir/eco2_leaf_split.rpt
 
+# Port registers after the split: early ones behind clock buffers in series,
+# late ones whose leaf can go one stage up (eco2_procs.tcl, EARLY PORT
+# REGISTERS and PORT REGISTERS AFTER THE LEAF SPLIT). The buffers come
+# first: insert_buffer stops on the estimator's state once a pin has been
+# moved (EST-0104). The moved leaves' nets, the split's and the buffers'
+# new nets, and the nets that those left, then take the estimate from their
+# placement, and every other net sign-off's extraction again. The round
+# stops where a port register is still over the limit at its own estimate,
+# since sign-off would then fail the clocks check: in run 22 the base
+# outline went on with the toggle synchronizer's first stage at 51.5 ps.
+set port_skew_limit 44.4
+set report [open $output_dir/eco2_port_skew_final.rpt w]
+report_port_skew $port_registers $port_means after_split $report
+delay_early_port_registers $block $port_registers $port_means 36.0 10.0 56.0 6 clkdelay_eco2 $report
+set ::tap_changed [concat $::tap_changed \
+  [advance_late_port_leaves $block $port_registers $port_means 36.0 56.0 $report]]
+set split_changed {}
+foreach name [lsort -unique $::split_clock_nets] {
+  lappend split_changed $name
+  set input [clock_net_input [$block findNet $name]]
+  if {$input ne ""} {
+    lappend split_changed [[$input getNet] getName]
+  }
+}
+reannotate_after_moves {*}$::tap_spefs [lsort -unique [concat $::tap_changed $split_changed]] $report
+set port_worst [report_port_skew $port_registers $port_means final $report]
+close $report
+if {$port_worst > $port_skew_limit} {
+  error [format "port register skew %.1f ps at the round's estimate, over the limit of %.1f ps (eco2_port_skew_final.rpt)" \
+    $port_worst $port_skew_limit]
+}
+
 # Registers below a clock net that this round changed (the taps above and
 # the split leaves) take 8 ps more hold uncertainty for the hold repair
 # below (widen_hold_below_changed_nets, with run 20's -6.4 ps).

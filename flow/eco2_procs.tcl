@@ -1179,3 +1179,159 @@ proc retap_early_gates {block margin launch_margin hold_floor slew_limit span_um
   puts $report "late_gate_taps [expr {[llength $changed] / 2}]"
   return [list [lsort -unique $changed] [lsort -unique $touched]]
 }
+
+# PORT REGISTERS AFTER THE LEAF SPLIT
+# The slow leaf split (split_slow_clock_leaves) comes after the port register
+# taps, and each new buffer adds its delay to the registers below it. In run
+# 22's base outline u_core_reset_sync/meta stood 36.8 ps after the mean at
+# SS on clknet_leaf_39_core_clk_regs, whose driver stands 93 um away at the
+# die's edge; the split gave it a buffer of its own, and sign-off read it
+# 50.1 ps late (limit 44.4). A port register still later than target here
+# has its leaf's driver (a buffer) moved to the net above the buffer that
+# drives its present net, one stage up, and kept there where the leaf's port
+# registers then stand within target on both sides, its clock pins keep
+# slew_limit at SS, and every other port register stays within target or
+# within the worst offset that they had before the move. Returns the names
+# of the nets whose pins changed.
+proc advance_late_port_leaves {block registers means target slew_limit report} {
+  set port_set {}
+  foreach iterm $registers {
+    dict set port_set $iterm 1
+  }
+  set changed {}
+  set done {}
+  foreach iterm $registers {
+    set range [port_offset_range [list $iterm] $means]
+    if {$range eq "" || max([lindex $range 1], [lindex $range 3]) <= $target} continue
+    set leaf [$iterm getNet]
+    if {[dict exists $done [$leaf getName]]} continue
+    dict set done [$leaf getName] 1
+    set input [clock_net_input $leaf]
+    if {$input eq "" || ![regexp {^BUF} [[[$input getInst] getMaster] getName]]} {
+      puts $report "register [$iterm getName] [format_range $range]: its leaf has no buffer driver, left"
+      continue
+    }
+    set home [$input getNet]
+    set up_input [clock_net_input $home]
+    if {$up_input eq "" || ![regexp {^BUF} [[[$up_input getInst] getMaster] getName]]} {
+      puts $report "register [$iterm getName] [format_range $range]: no buffer above [$home getName], left"
+      continue
+    }
+    # The round adds and resizes cells only, so a buffer that is the only
+    # load of its net stays, since its driver would be left without loads.
+    if {[llength [$home getITerms]] <= 2} {
+      puts $report "register [$iterm getName] [format_range $range]: [[$input getInst] getName] is the only load of [$home getName], left"
+      continue
+    }
+    set up [$up_input getNet]
+    lassign [clock_subtree $leaf] pins macro
+    set ports [ports_among $pins $port_set]
+    set others [lmap other $registers {
+      if {[lsearch -exact $ports $other] >= 0} continue
+      set other
+    }]
+    set others_before [range_worst [port_offset_range $others $means]]
+    move_clock_input $input $up
+    set after [port_offset_range $ports $means]
+    set others_after [range_worst [port_offset_range $others $means]]
+    set slew 0.0
+    foreach pin $pins {
+      set slew [expr {max($slew, [get_property [iterm_pin $pin] slew_max])}]
+    }
+    set keep [expr {$after ne "" && [range_worst $after] <= $target && $slew <= $slew_limit
+      && $others_after <= max($target, $others_before)}]
+    puts $report [format "register %s: %s from %s to %s: %s -> %s, slew %.1f, others within %.1f -> %.1f%s" \
+      [$iterm getName] [[$input getInst] getName] [$home getName] [$up getName] [format_range $range] \
+      [format_range $after] $slew $others_before $others_after [expr {$keep ? "" : ", put back"}]]
+    if {$keep} {
+      lappend changed [$home getName] [$up getName]
+    } else {
+      move_clock_input $input $home
+    }
+    flush $report
+  }
+  puts $report "late_leaves_moved_up [expr {[llength $changed] / 2}]"
+  return [lsort -unique $changed]
+}
+
+# EARLY PORT REGISTERS
+# A port register still earlier than -target once the taps and the leaf
+# split are done gets clock buffers in series in front of its clock pin:
+# the early port registers of each leaf, in groups of at most 12 within
+# 40 um, move to a new buffer at their centroid, and further buffers go in
+# front of that one, until the group's earliest register stands within aim
+# of the mean. A buffer is not added where the group's latest register
+# would then pass target, by the delay that the last buffer added (15 ps
+# before the first). In run 22's base outline the time reference toggle
+# synchronizer's first stage (u_timebase/u_toggle_sync/meta) stands at the
+# die's lower edge, with no leaf of the register tree within 60 um; its
+# buffer hung on an early trunk branch (95.0 ps before the mean at SS), the
+# only later tap within 40 um took it to 51.5 ps at the round's estimate,
+# and sign-off read 68.7 ps (limit 44.4). The buffers are the tree's own
+# BUFx12f. Tried on run 22's final base database with sign-off run 18's
+# extraction, each added 16 to 22 ps at SS: 28 buffers in 11 groups took the
+# worst port register from 68.7 to 35.6 ps at that estimate, the core reset
+# synchronizer's move one stage up (above) included. The new nets join ::split_clock_nets, so that they are marked as
+# clock nets and their registers take the wider hold uncertainty of
+# widen_hold_below_changed_nets. Returns the number of buffers added.
+proc delay_early_port_registers {block registers means target aim slew_limit max_stages prefix report} {
+  set dbu [$block getDbUnitsPerMicron]
+  set by_net {}
+  foreach iterm $registers {
+    set range [port_offset_range [list $iterm] $means]
+    if {$range eq "" || min([lindex $range 0], [lindex $range 2]) >= -$target} continue
+    dict lappend by_net [[$iterm getNet] getName] $iterm
+  }
+  set added 0
+  set group 0
+  dict for {name iterms} $by_net {
+    foreach members [group_by_place $iterms 12 [expr {40 * $dbu}]] {
+      set range [port_offset_range $members $means]
+      puts $report "net $name group $group port_registers [llength $members] [format_range $range]"
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $members {
+        lassign [lrange [$iterm getAvgXY] 1 2] member_x member_y
+        incr sum_x $member_x
+        incr sum_y $member_y
+      }
+      set location [list [expr {$sum_x / [llength $members] / double($dbu)}] \
+        [expr {$sum_y / [llength $members] / double($dbu)}]]
+      set load_pins [lmap iterm $members {iterm_pin $iterm}]
+      set step 15.0
+      for {set stage 0} {$stage < $max_stages} {incr stage} {
+        set low [expr {min([lindex $range 0], [lindex $range 2])}]
+        set high [expr {max([lindex $range 1], [lindex $range 3])}]
+        if {$low >= -$aim} break
+        if {$high + $step > $target} {
+          puts $report [format "  stops: the latest register at %+.1f and %.1f ps a buffer" $high $step]
+          break
+        }
+        set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $load_pins \
+          -buffer_name ${prefix}_${group}_$stage -net_name ${prefix}_${group}_${stage}_net -location $location]
+        set cell [sta::sta_to_db_inst $buffer]
+        if {$cell eq "NULL" || $cell eq ""} {
+          error "insert_buffer gave no cell for ${prefix}_${group}_$stage"
+        }
+        lappend ::split_clock_nets [[[$cell findITerm Y] getNet] getName]
+        incr added
+        set load_pins [list [iterm_pin [$cell findITerm A]]]
+        set after [port_offset_range $members $means]
+        set step [expr {max([lindex $after 0] - [lindex $range 0], [lindex $after 2] - [lindex $range 2])}]
+        set slew 0.0
+        foreach iterm $members {
+          set slew [expr {max($slew, [get_property [iterm_pin $iterm] slew_max])}]
+        }
+        puts $report [format "  %s: %s, slew %.1f" [$cell getName] [format_range $after] $slew]
+        if {$slew > $slew_limit} {
+          error "[$cell getName] leaves its registers at $slew ps of slew at SS (limit $slew_limit)"
+        }
+        set range $after
+      }
+      flush $report
+      incr group
+    }
+  }
+  puts $report "early_port_buffers $added"
+  return $added
+}
