@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] platform.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] stage_report.tcl]
 set output_dir $::env(OUTPUT_DIR)
-read_db $output_dir/9_eco2.odb
+read_db $output_dir/9_eco3.odb
 read_corner_liberty
 set_kit_dont_use
 set ::clock_tree_built 1

@@ -144,7 +144,8 @@ ci-flow:
 
 .PHONY: cts global-route detail-route eco-parasitics eco eco-route finish gds cts-narrow global-route-narrow \
         detail-route-narrow eco-parasitics-narrow eco-narrow eco-route-narrow finish-narrow gds-narrow \
-        eco2-parasitics eco2 eco2-route eco2-parasitics-narrow eco2-narrow eco2-route-narrow
+        eco2-parasitics eco2 eco2-route eco2-parasitics-narrow eco2-narrow eco2-route-narrow \
+        eco3-parasitics eco3 eco3-parasitics-narrow eco3-narrow
 
 ROUTE_TCL := flow/corners.tcl flow/stage_report.tcl flow/routing.tcl $(SDC_FILES)
 SIGNOFF_CONFIG_base   := signoff/brownbul_pse.toml
@@ -203,8 +204,24 @@ eco2-route$(2): eco2$(2)
 	    env FLOW_VARIANT=$(1) OUTPUT_DIR=$$(FLOW_BUILD)/$(1) FLOW_SDC=$$(FLOW_SDC) $$(OPENROAD) flow/eco2_route.tcl; \
 	    status=$$$$?; [ $$$$status -eq 3 ] || exit $$$$status; done; echo "eco2_route: five stops on DRT-1231 or route markers"; exit 1'
 
-finish$(2): eco2-route$(2)
-	$$(call stage-rule,$(1),finish,finish.tcl,$$(FLOW_BUILD)/$(1)/9_eco2.odb $$(ROUTE_TCL),6_final.odb)
+# The hold round reads sign-off's extraction of the second round's routed
+# database, repairs hold where it is missed there and routes only the nets
+# that it changes; where nothing is missed it copies the database unchanged
+# (flow/eco3.tcl).
+eco3-parasitics$(2): eco2-route$(2)
+	@$$(STAGE) $$(FLOW_BUILD)/$(1)/eco3_parasitics.stamp --log $$(FLOW_BUILD)/$(1)/eco3_parasitics.log \
+	  --inputs $$(FLOW_BUILD)/$(1)/9_eco2.odb $$(SIGNOFF_CONFIG_$(1)) signoff/brownbul_pse.limits.toml \
+	  --outputs $$(FLOW_BUILD)/$(1)/eco3_parasitics/parasitics/SS.spef $$(FLOW_BUILD)/$(1)/eco3_parasitics/parasitics/FF.spef -- \
+	  signoff run $$(SIGNOFF_CONFIG_$(1)) -j 8 -D odb=$$(FLOW_BUILD)/$(1)/9_eco2.odb --only parasitics \
+	    --out $$(FLOW_BUILD)/$(1)/eco3_parasitics
+
+eco3$(2): eco3-parasitics$(2)
+	$$(call stage-rule,$(1),eco3,eco3.tcl,$$(FLOW_BUILD)/$(1)/9_eco2.odb \
+	  $$(FLOW_BUILD)/$(1)/eco3_parasitics/parasitics/SS.spef \
+	  $$(FLOW_BUILD)/$(1)/eco3_parasitics/parasitics/FF.spef flow/eco_procs.tcl flow/eco2_procs.tcl $$(ROUTE_TCL),9_eco3.odb)
+
+finish$(2): eco3$(2)
+	$$(call stage-rule,$(1),finish,finish.tcl,$$(FLOW_BUILD)/$(1)/9_eco3.odb $$(ROUTE_TCL),6_final.odb)
 
 gds$(2): finish$(2)
 	$$(call gds-rule,$(1))
