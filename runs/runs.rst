@@ -7,7 +7,7 @@ on. Area is the cell area without taps and fill that the stage report gives.
 The commit is that of the RTL and netlist. Records: ``placement.rst``,
 ``clock_tree.rst``, ``routing_base.rst``, ``clock_tree_closure.rst`` for
 placement 4 onwards, ``eco.rst`` for the post-route ECO stage,
-``pin_access.rst`` and ``ir_drop.rst``, ``insert_fix.rst`` for run 22, ``history.rst`` for the figures of earlier runs and method notes, and ``signoff.rst`` for the full
+``pin_access.rst`` and ``ir_drop.rst``, ``insert_fix.rst`` for run 22, ``port_skew_fix.rst`` for run 23, ``history.rst`` for the figures of earlier runs and method notes, and ``signoff.rst`` for the full
 sign-off runs. The narrowed rows start from the base outline's scan-inserted
 netlist of placement 4.
 
@@ -237,3 +237,7 @@ build folder, with the second ECO round of commit ea2cbe6
 reading of sign-off's extraction (``eco_before.rpt``) and its eco rows full
 sign-off run 18's figures.
 
+Run 23 takes run 22's build folder on from the second ECO round of both
+outlines with commit 1280e88 (port registers after the leaf split); its
+figures are full sign-off run 19's and stand in ``port_skew_fix.rst``, Full
+sign-off run 19, without rows here.

@@ -6,24 +6,24 @@ One slice of the PPPoE session termination engine of a BNG line card. It parses 
 
 ## Targets and results
 
-Run 22 (RTL of commit 908e92e, flow of commit ea2cbe6, full sign-off run 18) is the current layout of both outlines, with the INSERT rule fixed (below). Full sign-off run 18 gives `SIGNOFF OPEN brownbul_pse_narrow` (28 passed; open: drc, on M4.W.5 alone) and `SIGNOFF FAIL brownbul_pse` (26 passed; failed: clocks, a port register skew of 68.7 ps at SS, limit 44.4 ps, at the tref toggle synchronizer's first stage; open: drc). Neither outline is signed off: both break deck rule M4.W.5 at the 24 nm M4 bars of the 368 state memory pin vias. Figures that rest on the SRAMs use the typical-only fakeram views. No release is declared from run 22: its views and release runs were not made.
+Run 23 (RTL of commit 908e92e, flow of commit 1280e88, full sign-off run 19) is the current layout of both outlines, with the INSERT rule fixed (below) and the port register taps completed after the leaf split. Full sign-off run 19 gives `SIGNOFF OPEN brownbul_pse` (27 passed; open: drc, on M4.W.5 alone) and `SIGNOFF FAIL brownbul_pse_narrow` (27 passed; failed: slack, a hold miss of 7.1 ps at FF at 10 punt endpoints; open: drc). Neither outline is signed off: both break deck rule M4.W.5 at the 24 nm M4 bars of the 368 state memory pin vias. The hold round that follows the second ECO round (commit 4552c86) was written for the narrowed miss and has not been run to its end. The base outline's views were made and its release run fails on the M4.W.5 item alone; no release is declared from run 23. Figures that rest on the SRAMs use the typical-only fakeram views.
 
 | target | specification | base | narrowed |
 |---|---|---|---|
 | throughput; latency | 562 Mpps; at most 13 cycles | 562.8 Mpps; 12 cycles | same |
-| setup / hold, func and shift, SS and FF, 5% OCV | no negative slack | +15.8 / +2.4 ps | +16.8 / +3.0 ps |
-| slew, capacitance; clock pin slew at TT | Liberty's; 60 ps | met; 53.0 ps | met; 50.5 ps |
-| port register skew | 44.4 ps | **68.7 ps at SS, missed** (19 of 946 registers; 52.3 ps at TT) | 37.6 ps at SS |
-| static IR drop, VDD / VSS | 3% | 0.94% / 0.88% | 1.14% / 0.97% |
+| setup / hold, func and shift, SS and FF, 5% OCV | no negative slack | +15.8 / +2.6 ps | +5.2 / **-7.1 ps, missed** (10 endpoints) |
+| slew, capacitance; clock pin slew at TT | Liberty's; 60 ps | met; 52.9 ps | met; 50.5 ps |
+| port register skew | 44.4 ps | 37.7 ps at SS | 34.5 ps at SS |
+| static IR drop, VDD / VSS | 3% | 0.94% / 0.88% | 1.15% / 0.98% |
 | DRC, LVS, grid, routing | no error class beyond a stock block's | M4.W.5 missed at the 368 pin via bars (12 markers drawn), the rest pass | M4.W.5 missed at the same 368 bars (4 markers drawn), the rest pass |
 | state memory pins on the memory's own pins | 368 | 368 | 368 |
 | SLVT share; utilization | 25%; 42% / 48% | 15.44%; 42.16% (listed miss) | 12.67%; 48.19% (listed miss) |
 | scan chains; four-state simulation | nine, full scan; no unknown control output | pass; pass | pass; pass |
 | die area; kept pins | 113,000 um2; west, east, south equal | 112,936 um2 | 99,020 um2; equal |
 | mutants; coverage | 85% and 70%; 90% | 100% and 100%; 100% lines, 98.3% branches | same |
-| power at TT; cells | --; about 47,000 | 92.4 mW; 59,521 | 92.6 mW; 58,574 |
+| power at TT; cell area | --; -- | 92.5 mW; 9,287.3 um2 | 92.6 mW; 9,226.6 um2 |
 
-The two sign-off runs, the own checks with their negative runs and the pin comparison ran on run 22's layouts as the commands and targets that `make signoff` runs, started one by one so that the base outline's sign-off could start while the narrowed one was still routed; the record is `runs/insert_fix.rst`, and release 1.1's figures are in `runs/history.rst`, Release 1.1 figures.
+The DRC, grid, LVS and routing, state memory pin, SLVT, utilization, scan, four-state, area and mutant rows are run 22's (full sign-off run 18 and its own checks, `runs/insert_fix.rst`); sign-off run 19 passed the same sign-off items again except the narrowed hold, and the own checks, their negative runs and the pin comparison were not run on run 23's layouts. The record is `runs/port_skew_fix.rst`; release 1.1's figures are in `runs/history.rst`, Release 1.1 figures.
 
 ## Releases
 
@@ -32,7 +32,7 @@ The two sign-off runs, the own checks with their negative runs and the pin compa
 
 ## Open items
 
-- The base outline's port register skew: the tref toggle synchronizer's first stage (`u_timebase/u_toggle_sync/meta`) is clocked 68.7 ps before the port registers' mean at SS. The second ECO round's port taps left it at 51.5 ps at their own estimate and went on (`runs/insert_fix.rst`, Full sign-off run 18).
+- The narrowed outline misses hold by 7.1 ps at FF (10 endpoints into `u_punt/answer_punt_drops`) after the second round moved the `punt_drops` leaf one stage up; the hold round of commit 4552c86 is in the flow but has not been run on it, and the narrowed outline's views, release run and own checks on run 23 are not made (`runs/port_skew_fix.rst`).
 - With the stash full, an INSERT whose two buckets are both full is refused, although an 8-move relocation would place it: in the model's churn test, 106 of 1,353 inserts made with a full stash, each placeable by moves. The stash empties only by DELETE of its own keys (`runs/insert_fix.rst`, What the rule still refuses).
 - Deck rule M4.W.5 at the 24 nm M4 bars of the 368 state memory pin vias of each outline (DR-25; pending rows of both levels; `runs/pin_access.rst`, three attempts; *brownbul_pse integration notes*, State memory pins).
 - Utilization 42.16% / 48.19% against 42% / 48% after DR-28's 160 um2 on the frozen outline: rows `utilization_base` and `utilization_narrow` in `signoff/pending`.
@@ -49,4 +49,4 @@ The two sign-off runs, the own checks with their negative runs and the pin compa
 
 ## Tools, build and test
 
-The project needs this machine image's tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD with OpenSTA, Yosys with `read_slang`, SymbiYosys, OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Verilator, Icarus Verilog, KLayout, and Python 3 with pytest (`model/requirements.txt`). `make test` is the test command (model tests, every testbench run, the parser clock gate proof and its fault run); `make signoff` builds both outlines to GDS and runs sign-off, the own checks with their negative runs and the pin comparison. `bash .ci/run` on a clean clone of commit 3f9e4a8 with an empty HOME passed on this machine in 1,477 s; the later commits change the README alone.
+The project needs this machine image's tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD with OpenSTA, Yosys with `read_slang`, SymbiYosys, OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Verilator, Icarus Verilog, KLayout, and Python 3 with pytest (`model/requirements.txt`). `make test` is the test command (model tests, every testbench run, the parser clock gate proof and its fault run); `make signoff` builds both outlines to GDS and runs sign-off, the own checks with their negative runs and the pin comparison. `bash .ci/run` on a clean clone of commit 3f9e4a8 with an empty HOME passed on this machine in 1,477 s; the later commits change the flow's ECO rounds and the documents, which the test command does not read.
