@@ -16,8 +16,11 @@ built from an empty folder, on the kit's unchanged state memory abstract.
 Release 1.1's configuration unit refuses every INSERT while the four stash
 entries are in use, however empty the key's buckets, so it should not go
 into a chip; commit 908e92e fixes the rule (*brownbul_pse interface*,
-Insert and relocation), and run 22's layouts carry the fix, with no views made
-from them yet.
+Insert and relocation), and run 23's layouts carry the fix. Of these, the
+base outline has views (``make views-base``) and its release run fails on
+M4.W.5 alone; the narrowed outline misses hold by 7.1 ps at FF and has no
+views. No release carries the fix yet, and the figures below are release
+1.1's.
 Neither outline is signed off or DRC-clean: both break deck rule M4.W.5 at
 the same 24 nm M4 bars of the 368 state memory pin vias (DR-25; see State
 memory pins). The base outline passes every other check, and its release

@@ -811,13 +811,21 @@ the session, verdict and punt logic in the east. It is built as follows:
   same tree within 40 um. Macros whose write side lacks setup move later,
   subtrees of port registers that stand more than 36 ps from the mean move
   towards it, and clock gates whose registers capture with less than 10 ps
-  move later, as the punt store gate does in the narrowed outline.
+  move later, as the punt store gate does in the narrowed outline. After the
+  slow leaf split, a port register still more than 36 ps early goes behind
+  clock buffers in series until it is within 10 ps of the mean, and one
+  still more than 36 ps late has its leaf's buffer moved one stage up; the
+  round stops where a port register is over the 44.4 ps limit at its own
+  estimate.
 
 Hold is repaired without margin at the tree stage, with 5 ps at global
 route, and with 5 ps in both post-route ECO rounds on sign-off's extraction.
 In the second round, the registers on a clock leaf that the round changed
 take 8 ps more hold uncertainty, since that leaf is estimated from its
-placement until it is routed.
+placement until it is routed. A hold round after it reads sign-off's
+extraction of the routed second round and repairs hold with 5 ps where it
+is missed there, routing only the nets that it changes; where nothing is
+missed it leaves the database as it is.
 The first ECO round first takes out every hold cell with 10 ps more hold
 slack than its own delay. These margins come from release 1.1's base layout,
 where the tree stage's estimate read hold 22.9 ps below sign-off at the
