@@ -2,7 +2,7 @@
 
 One slice of the PPPoE session termination engine of a BNG line card. It parses the first 64 bytes of each frame (Ethernet, up to two VLAN tags, PPPoE and PPP), looks the subscriber up among 2,048 sessions in a two-way cuckoo table with a stash, checks the MRU, polices and counts the session and returns a 128-bit verdict; control frames, lookup misses and configuration responses go to the CPU on the punt path. It is built in ASAP7 at 1.125 GHz with 14 SRAM macros, in a base and a narrowed outline from one netlist.
 
-![routed base outline, run 22](runs/brownbul_pse_routed.png)
+![routed base outline, run 23](runs/brownbul_pse_routed.png)
 
 ## Targets and results
 
