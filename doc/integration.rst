@@ -11,28 +11,21 @@ narrowed one that gives up a strip along the north edge. What is seen at the
 ports is specified in *brownbul_pse interface*. These notes give what the
 chip needs around the block.
 
-These notes describe release 1.1 (commit 815bcb2): the layouts of run 15,
-built from an empty folder, on the kit's unchanged state memory abstract.
-Release 1.1's configuration unit refuses every INSERT while the four stash
-entries are in use, however empty the key's buckets, so it should not go
-into a chip; commit 908e92e fixes the rule (*brownbul_pse interface*,
-Insert and relocation), and run 23's layouts carry the fix. Of these, the
-base outline has views (``make views-base``) and its release run fails on
-M4.W.5 alone; the narrowed outline misses hold by 7.1 ps at FF and has no
-views. No release carries the fix yet, and the figures below are release
-1.1's.
-Neither outline is signed off or DRC-clean: both break deck rule M4.W.5 at
-the same 24 nm M4 bars of the 368 state memory pin vias (DR-25; see State
-memory pins). The base outline passes every other check, and its release
-run fails on that item alone. The narrowed outline's SIGNOFF PASS in full
-sign-off run 14 and under ``signoff run --release`` came from DRC window
-samples that drew no pin row; the bars are there, and foundry DRC would
-stop its GDS as it would the base one's. The views
-figures below are those of run 15's layouts.
+These notes describe release 1.2: the layouts of run 23, built with commit
+4552c86 from the RTL of commit 908e92e, which fixes release 1.1's INSERT rule
+(*brownbul_pse interface*, Insert and relocation). Release 1.1 refuses every
+INSERT while the four stash entries are in use, however empty the key's
+buckets, and should not go into a chip.
+Neither outline of release 1.2 is signed off or DRC-clean: both break deck
+rule M4.W.5 at the same 24 nm M4 bars of the 368 state memory pin vias
+(DR-25; see State memory pins). Full sign-off gives SIGNOFF OPEN on that
+item alone for both outlines (run 19 base, run 20 narrowed), and the release
+runs on the views fail on it alone; foundry DRC would stop either GDS at the
+bars.
 The items that concern the chip are listed under Known weaknesses. Figures
-named "run 2", "run 10", "run 12" or "run 14" below come from those
-sign-off runs' reports, and "run 15 layouts" are release 1.1's. Figures
-named "views" come from ``make views`` on the layouts that they name.
+named "run 19" or "run 20" below come from those full sign-off runs'
+reports on release 1.2's layouts (run 19 base, run 20 narrowed), and
+figures named "views" from ``make views`` on the same layouts.
 
 Hand-off views
 --------------
@@ -83,28 +76,29 @@ Clocks
 
 Insertion delay is the mean clock arrival at the block's registers from its
 clock pin, with the ``BUFx4_ASAP7_75t_R`` driver that sign-off puts on the
-pin (run 2). The SRAMs are clocked from the register tree and are not
-counted in the mean.
+pin (runs 19 and 20). The SRAMs are clocked from the register tree and are
+not counted in the mean.
 
-============ ======= ============ ========= ========= ========= =============
-clock        period  pin          SS        TT        FF        relation
-============ ======= ============ ========= ========= ========= =============
-``core_clk`` 888 ps  south, M7,   448.6 ps  348.2 ps  292.5 ps
-                     x = 337.360
-``tref_clk`` 3.2 ns  south, M7,   55.5 ps   41.1 ps   33.1 ps   asynchronous
-                     x = 514.576                                to core_clk
-============ ======= ============ ========= ========= ========= =============
+======================== ======= ============ ========= ========= ========= =============
+clock                    period  pin          SS        TT        FF        relation
+======================== ======= ============ ========= ========= ========= =============
+``core_clk``, base       888 ps  south, M7,   472.6 ps  367.6 ps  309.0 ps
+                                 x = 337.360
+``core_clk``, narrowed   888 ps  the same     463.4 ps  360.7 ps  303.5 ps
+``tref_clk``, base       3.2 ns  south, M7,   55.3 ps   41.0 ps   33.0 ps   asynchronous
+                                 x = 514.576                                to core_clk
+======================== ======= ============ ========= ========= ========= =============
 
-With an ideal edge at the pin, as in the timing models, the mean arrival of
-``core_clk`` is 424.4 ps at SS and 293.3 ps at FF in the base outline and
-444.2 ps and 304.4 ps in the narrowed one, and that of ``tref_clk`` 45.3 ps
-and 28.4 ps in both (views of release 1.1, the run 15 layouts). The table above is from run 2, with the
-driver on the pin. In release 1.1's layouts, with the driver on the pin and
-sign-off's extraction, the registers' arrival spreads from 415.0 to 695.5 ps
-at SS and from 266.1 to 425.3 ps at FF in the base outline, and from 427.1
-to 661.1 ps and 280.1 to 414.1 ps in the narrowed one (``make
-clock-census``). The latest are the 16 registers behind the clone of the
-parser's clock gate.
+The ``tref_clk`` figures are the base outline's; the narrowed outline's are
+within 0.3 ps of them. With an ideal edge at the pin, as in the timing
+models, the mean arrival of ``core_clk`` is 434.2 ps at SS and 295.9 ps at
+FF in the base outline and 425.5 ps and 290.5 ps in the narrowed one, and
+that of ``tref_clk`` 45.4 ps and 28.5 ps in both (views). With the driver
+on the pin and sign-off's extraction, the ``core_clk`` registers' arrival
+spreads from 377.2 to 523.9 ps at SS and from 239.9 to 353.1 ps at FF in
+the base outline, and from 398.8 to 523.9 ps and 249.2 to 340.5 ps in the
+narrowed one (``make clock-census`` on release 1.2's layouts with the
+extraction of runs 19 and 20).
 
 Every port budget below counts from the mean arrival. The chip's tree must
 therefore bring the ``core_clk`` edge to the port registers of the port
@@ -164,40 +158,40 @@ header inputs enter one. ``punt_ready`` ends on flops only (DR-26 of
 The timing models give the same budgets at the pin. Clock to output is at
 a 5 fF load, and setup and hold are relative to the clock edge at the
 block's pin. The tables below were printed by ``scripts/port_arcs.py`` from
-the views of release 1.1, the run 15 layouts (the worse of rise and fall for
-each pin, the range over the pins of a group). The models themselves are the reference.
+the views of release 1.2 (the worse of rise and fall for each pin, the range
+over the pins of a group). The models themselves are the reference.
 
 Base outline:
 
 ================= =================== =================== ============
 ports             SS                  FF                  arc
 ================= =================== =================== ============
-header in         -228.0 to -108.8 ps -196.6 to -137.7 ps setup
-header in         195.8 to 302.5 ps   177.1 to 229.4 ps   hold
-``hdr_credit``    695.7 ps            454.9 ps            clock to out
-verdict out       637.7 to 772.0 ps   416.2 to 533.1 ps   clock to out
-``verdict_ready`` -144.5 ps           -104.2 ps           setup
-``verdict_ready`` 319.7 ps            229.6 ps            hold
-punt out          543.0 to 670.6 ps   343.8 to 411.3 ps   clock to out
-``punt_ready``    -110.4 ps           -97.0 ps            setup
-``punt_ready``    308.4 ps            215.6 ps            hold
+header in         -268.6 to -166.3 ps -210.7 to -137.0 ps setup
+header in         233.9 to 323.0 ps   193.1 to 240.5 ps   hold
+``hdr_credit``    696.0 ps            453.9 ps            clock to out
+verdict out       659.5 to 809.0 ps   423.5 to 557.1 ps   clock to out
+``verdict_ready`` -113.5 ps           -79.8 ps            setup
+``verdict_ready`` 290.7 ps            195.4 ps            hold
+punt out          558.6 to 650.9 ps   351.2 to 403.5 ps   clock to out
+``punt_ready``    -138.9 ps           -99.0 ps            setup
+``punt_ready``    327.2 ps            228.1 ps            hold
 ================= =================== =================== ============
 
 Narrowed outline:
 
-================= =================== =================== ============
-ports             SS                  FF                  arc
-================= =================== =================== ============
-header in         -252.9 to -118.5 ps -210.7 to -143.9 ps setup
-header in         206.7 to 329.3 ps   184.3 to 244.3 ps   hold
-``hdr_credit``    742.8 ps            494.3 ps            clock to out
-verdict out       692.4 to 838.9 ps   453.9 to 581.8 ps   clock to out
-``verdict_ready`` -163.8 ps           -108.9 ps           setup
-``verdict_ready`` 323.3 ps            214.8 ps            hold
-punt out          594.5 to 728.9 ps   383.8 to 441.7 ps   clock to out
-``punt_ready``    -129.8 ps           -117.0 ps           setup
-``punt_ready``    329.8 ps            240.3 ps            hold
-================= =================== =================== ============
+================= ================== =================== ============
+ports             SS                 FF                  arc
+================= ================== =================== ============
+header in         -211.2 to -75.2 ps -183.9 to -110.6 ps setup
+header in         131.2 to 286.2 ps  145.0 to 216.5 ps   hold
+``hdr_credit``    792.5 ps           514.3 ps            clock to out
+verdict out       679.0 to 822.2 ps  433.6 to 564.6 ps   clock to out
+``verdict_ready`` -121.9 ps          -108.7 ps           setup
+``verdict_ready`` 304.1 ps           216.0 ps            hold
+punt out          529.8 to 646.6 ps  338.9 to 412.7 ps   clock to out
+``punt_ready``    -89.1 ps           -97.9 ps            setup
+``punt_ready``    313.1 ps           225.2 ps            hold
+================= ================== =================== ============
 
 The hold figures are large because the clock reaches the input registers
 one insertion delay after the pin. A chip tree balanced as above delays the
@@ -251,18 +245,18 @@ has only a QN output, so data inverts at every flop, and a chain of odd
 length returns its pattern inverted. Both outlines use the chains stitched in
 the base outline.
 
-======== ============ ========== ===============
-chains   clock        length     pattern returns
-======== ============ ========== ===============
-0 to 6   ``core_clk`` 1,424 each uninverted
-7        ``core_clk`` 1,423      inverted
-8        ``tref_clk`` 3          inverted
-======== ============ ========== ===============
+============== ============ ========== ===============
+chains         clock        length     pattern returns
+============== ============ ========== ===============
+0, 4           ``core_clk`` 1,458 each uninverted
+1 to 3, 5 to 7 ``core_clk`` 1,457 each inverted
+8              ``tref_clk`` 3          inverted
+============== ============ ========== ===============
 
 The shift simulation of the final netlist holds both resets asserted and
 the functional inputs idle, and shifts one bit into every chain on each
 rising edge. Each chain gave its pattern back after its length, in both outlines
-(``make own-checks``, run 15 layouts). In functional operation ``scan_en``
+(``make own-checks``, release 1.2's layouts). In functional operation ``scan_en``
 must be held low. Only the shift is checked. The block comes with no
 capture patterns.
 
@@ -286,9 +280,13 @@ on M1 and M2.
 ============================================ ======================== ===========
 figure                                       value                    run
 ============================================ ======================== ===========
-power at TT on the sustained workload        92.2 mW, estimate        run 14
-static drop, ``VDD``                         0.91%                    run 14
-static drop, ``VSS``                         0.96%                    run 14
+power at TT on the sustained workload        92.5 mW (base),          runs 19
+                                             92.6 mW (narrowed),      and 20
+                                             estimates
+static drop, ``VDD``                         0.94% (base),            runs 19
+                                             1.15% (narrowed)         and 20
+static drop, ``VSS``                         0.88% (base),            runs 19
+                                             0.98% (narrowed)         and 20
 ============================================ ======================== ===========
 
 The SRAM power in that analysis is 3 mW per 256x256, 2 mW per 2048x39 and
@@ -321,7 +319,7 @@ pin keeps its x, so their order and pitch are unchanged. The neighbour to the
 north sees the same pins 18.630 um lower.
 
 ``make compare-pins`` holds the two outlines to these rules pin by pin, on
-their final databases. On the run 15 layouts it passed: 532 west, 130 east
+their final databases. On release 1.2's layouts it passed: 532 west, 130 east
 and 23 south pins unmoved and 259 north pins 18.630 um lower, in the same
 order and at the same pitch.
 
@@ -333,7 +331,7 @@ The kit's SRAMs (``fakeram7_256x256``, ``fakeram7_2048x39``,
 every corner. These figures are therefore estimates:
 
 - the block's internal setup and hold slack on paths into or out of the
-  SRAMs, among them the worst setup path of run 2,
+  SRAMs, among them the base outline's worst setup path in run 19,
 - the power and the IR drop.
 
 Insertion delay, the clock to output of every output, and the setup and hold
@@ -372,8 +370,8 @@ S2     R270      north    ``state_pin_north`` 84.048 to 84.168   563.148 to 727.
 S3     R90       south    ``state_pin_south`` 104.016 to 104.136 564.972 to 729.612
 ====== ========= ======== =================== ================== ==================
 
-The places are the same in both outlines (``state_pin_contact`` on the
-run 15 layouts). Each bar is 24 nm wide, centred on its pin's x.
+The places are the same in both outlines (``state_pin_contact`` on
+release 1.2's layouts). Each bar is 24 nm wide, centred on its pin's x.
 ``make views`` lists every bar with its pin in
 ``brownbul_pse_state_pin_bars.csv``. The flow's deck, run by sign-off on a
 sample of the die's 10 um windows, found the bars in the windows that it drew
@@ -387,19 +385,18 @@ memory's outline. They must not be used.
 Known weaknesses
 ----------------
 
-- Run 14, on release 1.1's layouts, meets setup and hold at every corner
-  in both modes in both outlines: worst setup +10.4 ps (base) and +3.6 ps (narrowed) at SS, worst
-  hold +3.7 ps and +0.9 ps at FF. The narrowed outline's margins are small:
-  run 12, on run 13's layout, read +0.2 ps of setup there.
-  Every register clock pin is within the 60 ps slew limit at TT (51.6 ps
-  and 50.4 ps).
+- Runs 19 and 20, on release 1.2's layouts, meet setup and hold at every
+  corner in both modes: worst setup +15.8 ps (base) and +5.2 ps (narrowed)
+  at SS, worst hold +2.6 ps and +5.0 ps at FF. The margins are small, and
+  the narrowed outline's hold margin comes from a hold round after the last
+  clock change (it read -7.1 ps before). Every register clock pin is within
+  the 60 ps slew limit at TT (52.9 ps and 50.5 ps).
 - Every ``core_clk`` port register is within 44.4 ps (5% of the period) of
-  the mean at every corner (run 14: at most 26.1 ps base and 39.3 ps
-  narrowed, at SS). A budget counted from the mean is off by up to that much
-  at a given register. The verdict output registers of the base outline
-  carry a clock buffer that the second ECO round added to bring them nearer
-  the mean (ten such buffers in the base outline of layout run 12), so their clock to
-  output is about 23 ps longer than in run 10's views.
+  the mean at every corner (runs 19 and 20: at most 37.7 ps base and
+  34.5 ps narrowed, at SS). A budget counted from the mean is off by up to
+  that much at a given register. In the base outline, 26 clock buffers in
+  series (11 groups) delay early port registers towards the mean, so that
+  their arcs in the models include that delay.
 - The state memory pin vias break deck rule M4.W.5 at every state memory
   signal pin in both outlines (DR-25; see State memory pins), which keeps
   both from sign-off. How the pin vias appear in each hand-off view other than the

@@ -97,8 +97,7 @@ and ``signoff run signoff/brownbul_pse.toml --release`` gave::
 
    SIGNOFF FAIL brownbul_pse (not signed off): 28 passed; failed: drc; not applicable: frozen, antenna, rebuilt, levels, faults
 
-that is, the pending M4.W.5 item alone. The ``--record`` figures stay in the
-build clone: ``runs/signoff.csv`` keeps release 1.1's.
+that is, the pending M4.W.5 item alone.
 
 Hold round (commit 4552c86)
 ---------------------------
@@ -108,11 +107,133 @@ reads sign-off's extraction of the second round's routed database, repairs
 hold where it is missed there (side branches, then ``repair_timing -hold``
 with 10 ps of setup kept), routes the changed nets only and stops on any
 route marker; where nothing is missed it copies the database unchanged, and
-the finish stage reads its output. The finish stage run again on run 23's
-base ``9_eco2.odb`` gave the same ``6_final.odb``, ``.def`` and ``.v`` to the
-byte, so the base outline's sign-off above stands for the flow with this
-round. The round has not been run to its end on the narrowed outline: its
-run started at the end of the session that wrote it. The own checks, the
-negative runs and the pin comparison were not run on run 23's layouts, and
-neither were the narrowed outline's views and release run or the clock
-census.
+the finish stage reads its output.
+
+Base outline, ``make gds`` at commit 4552c86 in run 23's folder: the round
+read setup +15.8 ps and hold +2.6 ps on sign-off's extraction and copied
+``9_eco2.odb``; the finish stage then wrote ``6_final.odb``, ``.def``,
+``.v`` and the GDS equal to the byte to those that full sign-off run 19
+read (SHA-256 compared), so that run and the base views stand for the flow
+with this round.
+
+Narrowed outline, ``make gds-narrow`` at commit 4552c86 (24.3 minutes for
+the round, 15.9 of them in detailed route at 8 threads):
+
+============================== ==============================================
+step                           narrowed
+============================== ==============================================
+before, sign-off's extraction  setup +5.1 ps at SS; hold -7.1 ps at FF, 10
+                               endpoints, -31.3 ps in all
+repair                         26 hold cells (21 HB1xp67, 5 HB2xp67)
+route                          51 nets rerouted, 0 markers, 0 unrouted nets
+after, the flow's extraction   setup +5.1 ps, hold +5.0 ps
+============================== ==============================================
+
+Full sign-off run 20
+--------------------
+
+The narrowed outline's layout after the hold round, with ``--record`` and
+7 threads (68 minutes)::
+
+   SIGNOFF OPEN brownbul_pse_narrow (not signed off): 28 passed; open: drc; not applicable: antenna, rebuilt, levels, faults, record
+
+======================= ==========================================
+figure                  narrowed, run 20
+======================= ==========================================
+port register skew      34.5 ps SS, 28.3 ps TT, 24.8 ps FF, at
+                        ``u_ingress/g_entry[3].data[189]``; 0 of
+                        946 over
+setup, SS               +5.2 ps (``punt_ready`` to
+                        ``u_punt/punt_last``)
+hold, FF                +5.0 ps (``u_punt/answer_tag[4]`` to
+                        ``u_punt/store_data[156]``)
+clock pin slew, TT      50.5 ps
+IR drop, VDD / VSS      1.15% / 0.98%
+drc                     M4.W.5, 4 markers drawn (state macro 3's pin
+                        edge), pending
+power, TT; cell area    92.59 mW; 9,228.1 um2
+======================= ==========================================
+
+Both outlines of run 23 are therefore SIGNOFF OPEN on the pending M4.W.5
+item alone: base in run 19, narrowed in run 20. ``runs/signoff.csv`` holds
+the figures that these two runs recorded.
+
+Own checks and pin comparison
+-----------------------------
+
+``make own-checks own-checks-negative compare-pins compare-pins-negative``
+on run 23's final layouts (narrowed after the hold round), every part
+ended as it must:
+
+============================== ======================== ========================
+check                          base                     narrowed
+============================== ======================== ========================
+scan shift, 9 chains           pass (3 to 1,458 flops,  pass
+                               11,661 scan flops)
+SLVT share                     15.40% of 59,681 cells   12.65% of 58,607 cells
+utilization                    42.16%, listed miss      48.19%, listed miss
+four-state simulation          pass (1,194 cycles)      pass
+state memory pins              368 of 368               368 of 368
+============================== ======================== ========================
+
+Each negative run failed its bad input for the expected reason, and the pin
+comparison passed: 532 west, 130 east and 23 south pins unmoved, 259 north
+pins 18.630 um lower in the same order and pitch; its negative run failed
+the moved south pin and the swapped north pins.
+
+Views and release runs
+----------------------
+
+``make views-base`` and ``make views-narrow`` wrote both outlines' views
+from run 23's layouts with the parasitics of sign-off runs 19 and 20. Mean
+clock arrival with an ideal edge at the pin, from the views' logs:
+``core_clk`` 434.2 ps at SS and 295.9 ps at FF (base), 425.5 ps and
+290.5 ps (narrowed); ``tref_clk`` 45.4 ps and 28.5 ps in both.
+
+``signoff run ... --release`` on each outline::
+
+   SIGNOFF FAIL brownbul_pse (not signed off): 28 passed; failed: drc; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL brownbul_pse_narrow (not signed off): 29 passed; failed: drc; not applicable: antenna, rebuilt, levels, faults
+
+Each fails on the pending M4.W.5 item alone. Release 1.2 is these
+layouts and views (README, Releases); like release 1.1, neither outline is
+DRC-clean.
+
+Clock census
+------------
+
+``make clock-census`` on run 23's layouts with the extraction of sign-off
+runs 19 and 20 (register arrivals, ps, min / mean / max):
+
+=========== ======================= =======================
+corner      base                    narrowed
+=========== ======================= =======================
+SS, func    377.2 / 472.6 / 523.9   398.8 / 463.4 / 523.9
+FF, func    239.9 / 309.0 / 353.1   249.2 / 303.5 / 340.5
+=========== ======================= =======================
+
+The census counts hold cells by their names (``hold<N>`` and side
+branches), so its hold cell count of the narrowed outline (2,276) leaves out
+the hold round's 26 cells, which are named ``eco3hold_*``.
+
+``make state-ram-paths`` on the same sign-off runs, worst over the four
+state memories, in ps (no state memory path misses):
+
+=================== ======== ========
+figure              base     narrowed
+=================== ======== ========
+write setup, SS     15.8     20.9
+read setup, SS      26.7     19.1
+write hold, FF      12.6     7.1
+read hold, FF       202.4    175.5
+=================== ======== ========
+
+Not run on run 23: the clock tree picture.
+
+Weakness
+--------
+
+The second round's extra hold uncertainty covers registers that capture
+below a changed clock net, not those launching from one. The hold round
+catches such a miss on sign-off's extraction, as it did for the narrowed
+outline, but the second round alone does not.

@@ -238,6 +238,9 @@ reading of sign-off's extraction (``eco_before.rpt``) and its eco rows full
 sign-off run 18's figures.
 
 Run 23 takes run 22's build folder on from the second ECO round of both
-outlines with commit 1280e88 (port registers after the leaf split); its
-figures are full sign-off run 19's and stand in ``port_skew_fix.rst``, Full
-sign-off run 19, without rows here.
+outlines with commit 1280e88 (port registers after the leaf split), and then
+through the hold round of commit 4552c86, which copied the base database and
+repaired the narrowed outline's hold (26 cells). Its figures are full
+sign-off run 19's (base) and run 20's (narrowed, after the hold round) and
+stand in ``port_skew_fix.rst`` without rows here. Run 23's layouts and views
+are release 1.2.
